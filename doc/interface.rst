@@ -1,0 +1,457 @@
+..
+   ------------------------------------------------------------------
+   interface.rst  Ports, registers and visible behaviour
+   ------------------------------------------------------------------
+
+=================================
+Thirsk-SIC interface specification
+=================================
+
+1 Overview
+==========
+
+Thirsk-SIC receives the RX and TX-reference sample streams of one antenna
+pair from the converter interface, subtracts a six-tap complex FIR of the
+TX reference from RX, and passes the cancelled stream to the DFE. On
+command it captures snapshots of both streams, measures their
+cross-spectrum, and solves for the eight RF canceller taps and the six
+digital FIR taps. The RF taps leave as attenuation and phase codes on the
+tap-code port, and the digital taps return to the FIR.
+
+This document gives everything that can be seen at the ports and in the
+registers. The algorithm and its arithmetic are defined in the Thirsk-SIC
+design specification, section 4, and are not repeated here.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+The ports are listed in the following table. Every port except the APB
+group, the scan group and the clock and reset pins is timed on smp_clk.
+
+=================  =====  =====  =====  ========  ==================================================
+Port               Dir    Width  Side   Clock     Function
+=================  =====  =====  =====  ========  ==================================================
+core_clk           in     1      north  --        Core clock, 1.0625 GHz
+core_rst_n         in     1      north  --        Core domain reset, active low
+smp_clk            in     1      west   --        Sample clock, 491.52 MHz
+smp_rst_n          in     1      west   --        Sample domain reset, active low
+apb_clk            in     1      south  --        APB clock, 125 MHz
+apb_rst_n          in     1      south  --        APB domain reset, active low
+rx_iq              in     32     west   smp_clk   RX sample, I in 31:16, Q in 15:0
+rx_valid           in     1      west   smp_clk   RX sample valid
+txref_iq           in     32     west   smp_clk   TX reference sample, same format
+txref_valid        in     1      west   smp_clk   TX reference sample valid
+slot_sync          in     1      west   smp_clk   Slot boundary, one cycle high
+tap_code           out    120    west   smp_clk   RF tap codes, tap t in bits 15t+14 to 15t
+tap_strobe         out    1      west   smp_clk   Tap codes changed, one cycle high
+canc_iq            out    32     east   smp_clk   Cancelled RX sample, same format as rx_iq
+canc_valid         out    1      east   smp_clk   Cancelled sample valid
+apb_paddr          in     12     south  apb_clk   APB4 address (byte address)
+apb_psel           in     1      south  apb_clk   APB4 select
+apb_penable        in     1      south  apb_clk   APB4 enable
+apb_pwrite         in     1      south  apb_clk   APB4 direction, 1 for a write
+apb_pwdata         in     32     south  apb_clk   APB4 write data
+apb_pstrb          in     4      south  apb_clk   APB4 byte strobes
+apb_pprot          in     3      south  apb_clk   APB4 protection, ignored
+apb_prdata         out    32     south  apb_clk   APB4 read data
+apb_pready         out    1      south  apb_clk   APB4 ready
+apb_pslverr        out    1      south  apb_clk   APB4 error
+scan_en            in     1      south  tester    Scan shift enable, 0 in functional mode
+scan_in            in     8      south  tester    Scan chain inputs
+scan_out           out    8      south  tester    Scan chain outputs
+=================  =====  =====  =====  ========  ==================================================
+
+Samples are signed two's complement, 16 bits for I and 16 bits for Q,
+with full scale at 1.0 (a value v stands for v/32768).
+
+Each tap code is 15 bits: a 7-bit attenuation code in bits 14:8 and an
+8-bit phase code in bits 7:0. Attenuation code a stands for a·0.25 dB
+(0 to 31.75 dB), and phase code p stands for p·1.40625 degrees. The reset
+code of every tap is attenuation 127 and phase 0 (0x7F00).
+
+The scan ports carry no function in the RTL. scan_out is tied low until
+the chains are stitched during layout. In functional mode scan_en must be
+held low.
+
+2.2 Port timing
+---------------
+
+The budgets at the ports are listed in the following table. Delays are
+counted from the mean arrival of the port's clock at its registers.
+
+==============================  ===============  ===========  ===========
+Ports                           Mode             Input delay  Output delay
+==============================  ===============  ===========  ===========
+rx_*, txref_*, slot_sync        func             0.10 to 0.80 ns
+tap_*                           func                          0.00 to 0.90 ns
+canc_*                          func                          -0.05 to 0.90 ns
+apb_*                           func             0.0 to 3.2 ns 0.0 to 3.2 ns
+every port                      shift            0.0 to 4.0 ns 0.0 to 4.0 ns
+==============================  ===============  ===========  ===========
+
+Every input is driven by a BUFx2_ASAP7_75t_R and every output carries
+8 fF. The DFE captures canc_iq with 50 ps of hold.
+
+3 Sample path
+=============
+
+3.1 Cancellation
+----------------
+
+Every smp_clk cycle, the RX sample and the TX reference sample at the
+ports are registered. The TX delay line holds the six most recent TX
+reference samples that arrived with txref_valid high. It is cleared by
+the sample-domain reset.
+
+A sample on rx_iq in the cycle that ends with edge n leaves on canc_iq
+from edge n+6, so that the DFE captures it at edge n+7. canc_valid is
+rx_valid delayed in the same way. The latency is exactly seven smp_clk
+cycles for every sample, valid or not, and canc_iq is computed in every
+cycle whatever rx_valid is.
+
+The output sample is
+
+    canc = sat16(rx - sat16(rnd(sum over k of c(k)·d(k), 9)))
+
+for I and Q separately, where d(0) to d(5) are the TX delay line after
+edge n (d(0) is the newest), c(k) are the active coefficients, the
+product is complex, and rnd and sat16 are defined in the design
+specification, section 4.1. The TX delay line used for the sample of edge
+n already holds the TX reference sample of edge n when txref_valid was
+high at that edge.
+
+Each coefficient is 10-bit signed I and 10-bit signed Q with 9 fraction
+bits. The active coefficients are all zero after a sample-domain reset.
+
+3.2 Tap codes and coefficient updates
+-------------------------------------
+
+New tap codes and coefficients arrive from the core as one update and are
+held in shadow registers. The update is applied at the first slot_sync
+after it has arrived, unless a capture is in progress, in which case it
+waits for the first slot_sync after the capture has ended. If slot_sync is
+high at edge n and an update is applied, then
+
+- tap_code shows the new codes from edge n+1,
+- tap_strobe is high for exactly one cycle, from edge n+1 to edge n+2,
+- the RX sample of edge n+1 is the first one cancelled with the new
+  coefficients. The sample of edge n still uses the old ones.
+
+A second update that arrives before the first is applied replaces it.
+tap_code changes only together with a tap_strobe, except at a
+sample-domain reset.
+
+After a sample-domain reset, tap_code shows the reset codes with no
+strobe. One update with the reset codes and zero coefficients is then
+pending, so that the first slot_sync after the reset issues a tap_strobe
+with the reset codes. The front-end control master therefore always holds
+the codes that tap_code shows once that strobe has been seen.
+
+3.3 Captures
+------------
+
+A capture writes 512 RX samples and 512 TX reference samples into the
+capture memories. It starts at the first slot_sync (the start cycle) at
+which
+
+- no update is pending, and
+- at least CAP_SETTLE smp_clk cycles have passed since the last cycle in
+  which tap_strobe was high.
+
+RX sample k (k = 0 to 511) of the snapshot is the rx_iq value of the k-th
+cycle, counted from the start cycle and including it, in which rx_valid
+is high. TX sample k is the TX delay line's newest entry d(0) in that
+same cycle. The capture record returned with the snapshot holds the tap
+codes and coefficients that were active during it. Updates are held
+while a capture is in progress, so the record is exact.
+
+4 APB interface
+===============
+
+4.1 Transfers
+-------------
+
+The APB4 slave inserts wait states until the core domain has executed the
+access. apb_pready is low in the first cycle of every access phase. A
+transfer completes in the cycle in which apb_pready is high, and
+apb_pslverr is valid in that cycle only. apb_prdata is valid in that
+cycle for a read and is zero for a write. apb_pprot is ignored. Address
+bits 1:0 are ignored.
+
+While the APB domain is in reset, apb_pready is low, so no transfer
+completes. While the core domain is in reset (as seen from the APB
+domain), every access completes with apb_pslverr high and no effect, and a
+read returns zero.
+
+Register writes honour apb_pstrb byte by byte. Writes to the bank window
+must have all four strobes set.
+
+4.2 Error responses
+-------------------
+
+An access completes with apb_pslverr high, and has no effect, in each of
+the following cases.
+
+- The address is not in the register map.
+- A write to CMD while the engine is busy, with other than exactly one
+  command bit set, or with SOLVE set while no valid measurement is held.
+- An access to WEIGHT registers or to the bank window while the engine is
+  busy.
+- A write to the bank window whose BANK_SEL is a capture bank, or whose
+  apb_pstrb is not 1111.
+- An access to the bank window with BANK_SEL above 12.
+- Any access while the core domain is in reset.
+
+Writes to read-only registers are ignored and complete without an error.
+
+5 Registers
+===========
+
+5.1 Register map
+----------------
+
+The registers are listed in the following table. Addresses are byte
+offsets. Reserved bits read as zero.
+
+=============  =====================  ====  ===========  ==============================================
+Offset         Name                   Type  Reset        Function
+=============  =====================  ====  ===========  ==============================================
+0x000          ID                     RO    0x53494301   Block identifier and version
+0x004          STATUS                 RO    see 5.2      Engine and capture state
+0x008          ERROR                  W1C   0            Sticky error flags
+0x00C          CMD                    WO    --           Engine commands
+0x010          MEAS_CFG               RW    0            Snapshots per measurement
+0x014          CAP_SETTLE             RW    0x0040       Settle cycles after a strobe
+0x018          SOLVE_CFG              RW    0x00000208   Iterations and apply control
+0x01C          MU                     RW    0x00000C0C   Update step shifts
+0x020          FLOOR                  RW    0            Power floor for the bin mask
+0x024          ITER_CYCLES            RO    0            Length of the last iteration
+0x028          ITER_DONE              RO    0            Iterations of the last solve
+0x030..0x03C   MASK0 to MASK3         RO    0            Bin mask, bin 32i+j in bit j of MASKi
+0x040          BANK_SEL               RW    0            Bank shown in the bank window
+0x080..0x0EC   WEIGHT_I(k), WEIGHT_Q(k) RW  0            Weight k at 0x080+8k (I) and 0x084+8k (Q)
+0x100..0x11C   SOL_CODE(t)            RO    0x7F00       Solution tap code t at 0x100+4t
+0x120..0x134   SOL_COEF(j)            RO    0            Solution coefficient j at 0x120+4j
+0x140..0x15C   REC_CODE(t)            RO    0            Recorded tap code t at 0x140+4t
+0x160..0x174   REC_COEF(j)            RO    0            Recorded coefficient j at 0x160+4j
+0x400..0x7FC   BANK                   RW    --           Bank window, word w at 0x400+8w
+=============  =====================  ====  ===========  ==============================================
+
+5.2 STATUS
+----------
+
+STATUS shows the state of the engine. Its fields are listed in the
+following table.
+
+=====  ============  ===========================================================
+Bits   Field         Function
+=====  ============  ===========================================================
+0      BUSY          A command is executing
+3:1    STATE         0 idle, 1 measure, 2 normalize, 3 iterate, 4 apply
+4      MEASURED      A valid measurement is held
+5      NORMALIZED    The held measurement has been normalized
+6      CAPTURING     A capture has been requested and has not returned
+7      SMP_RESET     The sample domain is in reset, as seen from the core
+=====  ============  ===========================================================
+
+5.3 ERROR
+---------
+
+ERROR holds sticky flags. Writing 1 to a bit clears it. A flag that is set
+in the same cycle as it is cleared stays set.
+
+=====  ============  ===========================================================
+Bits   Field         Set when
+=====  ============  ===========================================================
+0      CAP_FAIL      A requested capture was lost to a sample-domain reset
+1      MEAS_FAIL     A measurement failed (section 6.1)
+2      SPEC_SAT      An accumulation into C(b) or P(b) saturated
+=====  ============  ===========================================================
+
+5.4 Commands
+------------
+
+CMD starts the engine. Exactly one bit must be set. The engine is busy
+until the command ends, and STATUS.BUSY shows it.
+
+=====  ============  ===========================================================
+Bits   Command       Action
+=====  ============  ===========================================================
+0      MEASURE       Capture and accumulate MEAS_CFG.SNAPSHOTS+1 snapshots
+1      SOLVE         Normalize if needed, then iterate the least-squares fit
+2      APPLY         Quantize the weights and send codes and coefficients
+=====  ============  ===========================================================
+
+5.5 Configuration registers
+---------------------------
+
+The fields of the configuration registers are listed in the following
+table.
+
+===========  =====  ===============  ======================================================
+Register     Bits   Field            Function
+===========  =====  ===============  ======================================================
+MEAS_CFG     3:0    SNAPSHOTS        Snapshots per measurement, minus one (1 to 16)
+CAP_SETTLE   15:0   SETTLE           smp_clk cycles from the last tap_strobe to a capture
+SOLVE_CFG    7:0    ITERATIONS       Full iterations per solve (0 to 255)
+SOLVE_CFG    11:8   HOLD_ITERATIONS  Final iterations with the RF codes held (0 to 15)
+SOLVE_CFG    16     AUTO_APPLY       Apply the result when a solve ends
+MU           5:0    SHIFT_RF         Step shift of the RF weights, taps 0 to 7 (0 to 63)
+MU           13:8   SHIFT_DIG        Step shift of the digital weights, taps 8 to 13
+FLOOR        31:0   FLOOR            A bin with P(b) <= FLOOR is masked
+BANK_SEL     3:0    BANK             Bank in the window (table in 5.7)
+===========  =====  ===============  ======================================================
+
+5.6 Weights, codes and coefficients
+-----------------------------------
+
+WEIGHT_I(k) and WEIGHT_Q(k), k = 0 to 13, hold the weight state of tap k
+as 24-bit signed values with 23 fraction bits, sign-extended to 32 bits on
+read. A write takes bits 23:0 and honours the byte strobes. Taps 0 to 7
+are the RF taps and taps 8 to 13 the digital taps 0 to 5.
+
+SOL_CODE(t) holds, in bits 14:0, the tap code of RF tap t that the last
+SOLVE or APPLY produced. SOL_COEF(j) holds digital coefficient j of the
+same result, I in bits 25:16 and Q in bits 9:0, each sign-extended to the
+next field boundary (I in 31:16, Q in 15:0). REC_CODE(t) and REC_COEF(j)
+hold, in the same formats, the capture record of the last measurement that
+completed without error.
+
+5.7 Bank window
+---------------
+
+The bank window shows one memory, selected by BANK_SEL, as 128 words of
+64 bits. Word w occupies two registers: its bits 31:0 at 0x400+8w and its
+bits 63:32 at 0x404+8w. A read returns the addressed half of the word. A
+write to the low half stores the data in a staging register, and a write
+to the high half writes the whole word, with the staged data as its low
+half. The staging register is shared by all banks and is not cleared by
+the high write.
+
+=======  ==============  ===========================  ==================================
+BANK     Memory          Access                       Word w holds
+=======  ==============  ===========================  ==================================
+0 to 6   u_resp0..6      read and write               H(2m,w) in 31:0, H(2m+1,w) in 63:32
+7        u_spec_cross    read and write               C(w) or T(w): I in 63:32, Q in 31:0
+8        u_spec_power    read and write               P(w) in 31:0, zero in 63:32
+9, 10    u_cap_rx0, 1    read only                    RX samples 2w (31:0), 2w+1 (63:32)
+11, 12   u_cap_tx0, 1    read only                    TX samples, same layout
+=======  ==============  ===========================  ==================================
+
+Bank m holds the responses of taps 2m and 2m+1. A response has I in the
+upper and Q in the lower 16 bits of its half word, in the same format as a
+sample. Capture banks 9 and 11 hold samples 0 to 255 and banks 10 and 12
+samples 256 to 511. C(w) and T(w) are 32-bit signed for each component,
+and P(w) is a 32-bit signed value that is never negative.
+
+6 Engine commands
+=================
+
+6.1 MEASURE
+-----------
+
+MEASURE clears MEASURED and NORMALIZED, then takes SNAPSHOTS+1 snapshots
+one after the other. For each it requests a capture and waits for it, then
+computes the DFTs and accumulates C(b) and P(b) as the design
+specification, section 4.3, defines. The first snapshot replaces the old
+contents of both spectrum banks. The measurement fails, sets
+ERROR.MEAS_FAIL and ends without setting MEASURED if
+
+- a capture is lost to a sample-domain reset (ERROR.CAP_FAIL is set too),
+- the sample domain is seen in reset at any time during the measurement,
+  or
+- the tap codes of a snapshot's record differ from those of the first
+  snapshot's record.
+
+Otherwise MEASURED is set and REC_CODE and REC_COEF take the first
+snapshot's record. A measurement waits for as long as it takes for a
+slot_sync to start each capture.
+
+6.2 SOLVE
+---------
+
+SOLVE is refused with apb_pslverr unless MEASURED is set. If NORMALIZED
+is clear, the solve first normalizes the spectrum (design specification,
+section 4.4): it computes the bin mask and T(b), writes T(b) over C(b),
+and sets NORMALIZED. A second SOLVE on the same measurement skips this
+step and continues from the same T(b) and the current weights. The solve
+then runs ITERATIONS full iterations and HOLD_ITERATIONS iterations with
+the RF codes held (section 4.5 of the design specification), and writes
+SOL_CODE, SOL_COEF, ITER_DONE and ITER_CYCLES. With AUTO_APPLY set it then
+sends the result to the sample side as APPLY does, within the same
+command.
+
+6.3 APPLY
+---------
+
+APPLY quantizes the current RF weights, forms the coefficients from the
+current digital weights, writes SOL_CODE and SOL_COEF, and sends both to
+the sample side as one update. The command stays busy for at least 64
+core_clk cycles after the update is sent, so that the sample side has
+taken the update before a later command can change it.
+
+7 Resets
+========
+
+7.1 Reset behaviour
+-------------------
+
+Each domain has its own active-low reset. A reset is asserted
+asynchronously at the pin and acts synchronously inside its domain: the
+domain's logic is in reset from at most two edges of its clock after the
+pin falls until four edges after the pin rises. Every reset must be held
+low for at least 64 ns with all three clocks running. The effects of a
+reset of one domain alone are listed in the following table.
+
+==========  ================================================================================
+Reset       Effect
+==========  ================================================================================
+smp_rst_n   canc_valid is low and the FIR pipeline and TX delay line clear. The active
+            coefficients clear to zero and tap_code returns to the reset codes without a
+            strobe, and an update with the reset codes is made pending (section 3.2). A
+            capture in progress is aborted. The core fails a pending capture with
+            ERROR.CAP_FAIL and fails a running measurement with ERROR.MEAS_FAIL.
+core_rst_n  The engine, weights, registers and flags return to their reset values, and
+            MEASURED clears. The sample side keeps its active coefficients and tap codes,
+            drops a pending update and aborts a capture in progress. APB accesses complete
+            with apb_pslverr while the core is in reset.
+apb_rst_n   The APB slave returns to idle with apb_pready low. A core access in flight
+            completes in the core, and its acknowledge is discarded.
+==========  ================================================================================
+
+7.2 Accesses around resets
+--------------------------
+
+The first APB transfer after any reset ends, including one whose setup
+phase is in the first cycle after apb_rst_n rises, completes normally,
+with apb_pslverr as the register map gives, once the core domain has left
+reset. A transfer whose access phase overlaps a core-domain reset completes
+with apb_pslverr high. Whether a write whose access phase overlaps an
+APB-domain reset takes effect in the core is free; no other access is
+affected by it.
+
+8 Requests that meet
+====================
+
+The outcome where two requests meet on one resource is listed in the
+following table.
+
+=========================================  ====================================================
+Case                                       Outcome
+=========================================  ====================================================
+APB bank or weight access while busy       apb_pslverr, no effect; the engine is not disturbed
+CMD write while busy                       apb_pslverr, the running command continues
+Update and capture requested together      The update is applied first; the capture starts at
+                                           a later slot_sync, CAP_SETTLE cycles after the strobe
+Update arrives during a capture            Held until the capture ends, then applied at the
+                                           next slot_sync
+Two updates before a slot_sync             The second replaces the first
+slot_sync during a capture                 Ignored by the capture
+Sample-domain reset during a capture       Capture aborted, CAP_FAIL and MEAS_FAIL
+Core-domain reset during a capture         Capture aborted on the sample side, no record
+Resets in any phase of a handshake         No transfer is taken twice and none is taken from a
+                                           reset-flipped toggle (design specification, 5.4)
+=========================================  ====================================================

@@ -1,0 +1,446 @@
+..
+   ------------------------------------------------------------------
+   specification.rst  Thirsk-SIC design specification
+   ------------------------------------------------------------------
+
+================================
+Thirsk-SIC design specification
+================================
+
+1 Design
+========
+
+Thirsk-SIC is the self-interference canceller controller for one antenna
+pair of a subband full-duplex radio unit. The radio-unit SoC places four
+instances. Each one runs a residual digital canceller on the received
+sample stream and computes the eight tap settings of the RF canceller that
+sits between the PA and the LNA.
+
+The block is one flat level, ``thirsk_sic``, in the ASAP7 kit. It holds
+about 50,000 standard cells and 13 SRAM macros and is signed off at a
+1.0625 GHz core clock at the SS corner. A single level was chosen because
+the fixed-latency sample path and the two-clock capture memories would both
+cross any partition boundary. Flat timing is therefore the sign-off timing.
+
+The ports, registers and everything visible at them are specified in the
+Thirsk-SIC interface specification. This document defines the units, the
+arithmetic, the clocks and resets, the crossings, and the physical plan.
+
+2 Units and data flow
+=====================
+
+Samples enter on the west edge. The canceller subtracts a six-tap FIR of
+the TX reference from RX and sends the result to the DFE on the east edge.
+On request, the capture unit writes 512-sample snapshots of RX and TX into
+four two-clock macros. The core side computes a DFT of each snapshot on the
+shared MAC lanes, accumulates the cross-spectrum and TX power per bin,
+normalizes, and iterates a least-squares fit of 14 complex weights. The
+solved RF weights leave as tap codes on the west edge, and the digital
+weights return to the canceller as FIR coefficients.
+
+The units are listed in the following table.
+
+=====================  ===================  ==========  =============================================
+Unit                   Module               Clock       Function
+=====================  ===================  ==========  =============================================
+Canceller              sic_canceller        smp_clk     Input registers, TX delay line, FIR,
+                                                        subtraction, output pipeline
+Capture                sic_capture          smp_clk     Slot-aligned writer of 512 RX and 512 TX
+                                                        samples
+Tap output             sic_tap_out          smp_clk     Shadow and active coefficients and tap codes,
+                                                        tap-code port registers
+MAC lane (x LANES)     sic_cmac_lane        core_clk    16x16 complex multiply-accumulate
+Measurement            sic_measure          core_clk    DFT sequencer, twiddle table, spectrum
+                                                        read-modify-write
+Solver                 sic_solver           core_clk    Bank feed, normalizer and divider, bin loop,
+                                                        error, weight update
+CORDIC                 sic_cordic           core_clk    Vectoring and rotation, code quantizer and
+                                                        weight rebuild
+Registers              sic_regs             core_clk    Control, status, parameters, bank window,
+                                                        commands
+APB bridge             sic_apb_bridge       apb_clk,    APB4 slave and request handshake into
+                                            core_clk    core_clk
+Wrappers               sic_sync,            all         Synchronizers, reset synchronizers, clock
+                       sic_reset_sync,                  gates and SRAMs
+                       sic_clock_gate,
+                       sic_ram_1p_128x64,
+                       sic_ram_2c_128x64
+=====================  ===================  ==========  =============================================
+
+The lane count LANES (1 to 3) is the sizing parameter, and every unit is
+written for any value in that range. All multiplies of measurement and
+solve run on the lanes. The only other arithmetic units are the FIR, the
+divider and the CORDIC.
+
+3 Clocks, modes and resets
+==========================
+
+3.1 Clocks
+----------
+
+The clocks are listed in the following table. SDC clock names equal the
+port names in both modes.
+
+=========  ==============  ===========  ===================================
+Clock      Period (func)   Port side    Source
+=========  ==============  ===========  ===================================
+core_clk   0.941176 ns     north        SoC core PLL
+smp_clk    2.034505 ns     west         Converter PLL, asynchronous to core_clk
+apb_clk    8.0 ns          south        Peripheral clock, asynchronous to both
+=========  ==============  ===========  ===================================
+
+3.2 Modes
+---------
+
+In ``func`` the three clocks run at the periods above and scan_en is held
+low. In ``shift`` one 100 MHz tester clock drives all three clock ports,
+so the three clocks are defined with a 10 ns period and one waveform and
+are timed against each other. Setup is signed off at SS, and hold at SS,
+TT and FF, in both modes.
+
+3.3 Resets
+----------
+
+Each domain has its own active-low reset pin. The pin is asserted
+asynchronously into a reset synchronizer of two flip-flops with
+asynchronous clear, clocked by the domain's clock. The synchronizer's
+output passes through two further ordinary flip-flops, and only the output
+of the last one is used: as the synchronous reset of the domain's
+registers, in the enable of every clock gate, and as the domain's reset
+status sent to the other domains. Assertion inside the domain is then
+synchronous too, so that every register that a reset clears, a toggle and
+its valid bit among them, clears on the same edge. The domain is in reset
+from at most two edges after the pin falls until four edges after it
+rises.
+
+Every flip-flop outside the reset synchronizers has a synchronous reset or
+none, because the kit's scan flip-flops have no asynchronous reset.
+
+The minimum reset length is set by the deepest handshake that a reset must
+clear, an APB access in flight when apb_rst_n falls. The request reaches
+the core after at most four core_clk cycles (4 ns), the core executes it
+in at most 16 cycles (17 ns), and its acknowledge reaches the APB domain
+after at most three apb_clk cycles (24 ns). The APB domain must still be in
+reset when that acknowledge arrives, so that it is absorbed (section
+5.3). With the two cycles of assertion delay this needs 61 ns, and every
+reset is specified at a minimum of 64 ns with all clocks running.
+
+3.4 Clock gates
+---------------
+
+Clock gates are sic_clock_gate (ICGx1) with the domain's reset ORed into
+the enable, so that a gated register is clocked during reset and takes
+its reset value, and with SE on scan_en.
+
+4 Algorithm and arithmetic
+==========================
+
+4.1 Notation
+------------
+
+All values are integers. The functions used below are listed in the
+following table.
+
+===============  ============================================================
+Function         Definition
+===============  ============================================================
+rnd(v, s)        floor((v + 2^(s-1)) / 2^s) for s >= 1, and v for s = 0
+sat(v, n)        v limited to the range -2^(n-1) to 2^(n-1)-1
+trunc(a / b)     the quotient rounded toward zero
+a·b (complex)    (aI·bI - aQ·bQ, aI·bQ + aQ·bI)
+conj(a)          (aI, -aQ)
+===============  ============================================================
+
+rnd and sat apply to I and Q separately. Shifts of negative values are
+arithmetic (floor). Sums of products on the MAC lanes are exact in 40-bit
+accumulators, so their order does not matter.
+
+4.2 Canceller
+-------------
+
+The canceller computes, for the RX sample x_rx of each cycle and the TX
+delay line d(0) to d(5),
+
+    y   = sum over k = 0 to 5 of c(k)·d(k)
+    f   = sat(rnd(y, 9), 16)
+    out = sat(x_rx - f, 16)
+
+with 10-bit coefficients c(k) (9 fraction bits). The 24 real products are
+16 x 10 bits, and y needs 30 bits.
+
+4.3 Measurement
+---------------
+
+A snapshot holds RX samples y(n) and TX samples x(n), n = 0 to 511. It is
+split into four segments s of 128 samples. The twiddle table holds, for
+m = 0 to 127,
+
+    W(m) = (rh(32767·cos(2πm/128)), rh(-32767·sin(2πm/128)))
+
+where rh rounds half away from zero. For each segment and each bin b = 0
+to 127 the DFTs are
+
+    X(b) = sat(rnd(sum over n = 0 to 127 of x(128s+n)·W(b·n mod 128), 22), 16)
+    Y(b) = sat(rnd(sum over n = 0 to 127 of y(128s+n)·W(b·n mod 128), 22), 16)
+
+and the bin's contributions are
+
+    c(b) = rnd(Y(b)·conj(X(b)), 7)
+    p(b) = rnd(X_I(b)^2 + X_Q(b)^2, 7)
+
+The first segment of the first snapshot of a measurement writes
+C(b) = c(b) and P(b) = p(b). Every later segment accumulates with
+saturation, C(b) = sat(C(b) + c(b), 32) and P(b) = sat(P(b) + p(b), 32),
+in the order of snapshots and, within each, of segments. ERROR.SPEC_SAT is
+set when any of these additions saturates.
+
+One segment's contribution is below 2^24 for each component, so 64
+segments (16 snapshots of four) fit in 32 bits even at full scale. One
+snapshot costs 131,072 complex MACs, which is 65,536 core_clk cycles at
+LANES = 2.
+
+4.4 Normalization
+-----------------
+
+Normalization runs once for each measurement, at the first SOLVE after
+it. For each bin b:
+
+    masked(b) = 1 if P(b) <= FLOOR (unsigned), else 0
+    q(b)      = 0 if masked(b), else sat(trunc(C(b)·2^15 / P(b)), 16)
+    R(b)      = sum over t = 0 to 7 of v(t)·H(t, b)
+    T(b)      = sat(q(b) - rnd(R(b), 15), 16)
+
+q is computed for I and Q separately. v(t) is the weight rebuilt
+(section 4.6) from tap code t of the measurement's capture record, so
+that R(b) is the response of the RF codes that were really applied during
+the capture. T(b) is written over C(b), sign-extended to 32 bits. The mask
+is held in a 128-bit register (MASK0 to MASK3).
+
+The tap responses H(k, b), 16-bit I and Q with 15 fraction bits, are
+loaded by software into the response banks before a solve. Taps 0 to 7
+are the RF taps. Taps 8 to 13 are the digital taps 0 to 5, and their
+responses are loaded as positive delays, H(8+j, b) = 32767·exp(-i2πbj/128)
+rounded, because the canceller's FIR coefficients are the negated digital
+weights (section 4.7).
+
+4.5 Iteration
+-------------
+
+The weight state w(k), k = 0 to 13, is 24 bits for each component with 23
+fraction bits. The forward weights of one iteration are
+
+    u(k)     = sat(rnd(w(k), 8), 16)             for every k
+    a(t), p(t) = quantize(u(t))                  for t = 0 to 7 (section 4.6)
+    f(t)     = rebuild(a(t), p(t))               for t = 0 to 7
+    f(k)     = u(k)                              for k = 8 to 13
+
+One iteration visits the bins b = 0 to 127 in order:
+
+    S(b) = sum over k = 0 to 13 of f(k)·H(k, b)
+    e(b) = 0 if masked(b), else sat(T(b) + rnd(S(b), 15), 16)
+    g(k) = sum over b of conj(H(k, b))·e(b)       for every k
+
+and then updates
+
+    w(k) = sat(w(k) - rnd(g(k), SHIFT_RF), 24)    for k = 0 to 7
+    w(k) = sat(w(k) - rnd(g(k), SHIFT_DIG), 24)   for k = 8 to 13
+
+A solve runs ITERATIONS full iterations followed by HOLD_ITERATIONS
+iterations in which only the digital weights are updated. The RF codes
+are recomputed at the start of every iteration, so in the held iterations
+they stay those of the last full update. The forward pass thus fits the
+digital taps to the rebuilt RF weights, which is what the RF canceller
+really applies, while the update acts on the unquantized RF weights so
+that steps smaller than one code are not lost. At the end, SOL_CODE(t) is
+quantize(u(t)) of the final weights and SOL_COEF(j) is as section 4.7
+gives.
+
+The products and sums have the following bounds: |f·H| < 2^31 for each
+component, so S(b) < 2^35, and g(k) < 2^38, which fits the 40-bit
+accumulators. With weight state at 2^23 and g at 2^30 for unit values, a
+shift s gives a step of 2^(7-s). The reset shift of 12 is a step of 1/32.
+
+4.6 Quantization and rebuild
+----------------------------
+
+The CORDIC uses 14 iterations and 16-bit angles in units of 1/65536 of a
+turn. Its tables are
+
+    A(i)   = rh(atan(2^-i)·65536 / 2π)                  i = 0 to 13
+    K      = product over i = 0 to 13 of sqrt(1 + 2^-2i)
+    THR(j) = rh(4·K·32768·10^(-(j + 0.5)/80))          j = 0 to 126
+    MAG(a) = rh(4·32768·10^(-a/80) / K)                 a = 0 to 127
+
+quantize(wI, wQ) gives attenuation a and phase p:
+
+1. If wI = wQ = 0, then a = 127 and p = 0.
+2. x = 4·wI, y = 4·wQ, z = 0. If x < 0, then x = -x, y = -y and z = 32768.
+3. For i = 0 to 13, from the old values: if y >= 0, then
+   x = x + (y >> i), y = y - (x >> i), z = z + A(i); otherwise
+   x = x - (y >> i), y = y + (x >> i), z = z - A(i).
+4. p = floor(((z mod 65536) + 128) / 256) mod 256.
+5. a is the number of j in 0 to 126 for which x < THR(j).
+
+rebuild(a, p) gives the weight (vI, vQ):
+
+1. x = MAG(a), y = 0, z = 256·p.
+2. If 64 <= p < 192, then x = -x and z = z - 32768. If z >= 32768, then
+   z = z - 65536.
+3. For i = 0 to 13, from the old values: if z >= 0, then
+   x = x - (y >> i), y = y + (x >> i), z = z - A(i); otherwise
+   x = x + (y >> i), y = y - (x >> i), z = z + A(i).
+4. vI = sat(rnd(x, 2), 16), vQ = sat(rnd(y, 2), 16).
+
+x and y stay below 2^19 in magnitude. The rebuilt weight lies within about
+10 LSB of the exact value of its codes.
+
+4.7 Coefficients
+----------------
+
+The digital weights are solved as additions to the residual, and the
+canceller subtracts its FIR. Each coefficient is therefore the negated
+weight:
+
+    c(j) = sat(rnd(-w(8+j), 14), 10)             j = 0 to 5
+
+4.8 Schedule and throughput
+---------------------------
+
+Each iteration reads, for every bin, T(b) and the 14 tap responses. The
+seven response banks hold taps 2m and 2m+1 of bin b at address b, so one
+parallel read gives all 14 taps of a bin. Each read goes into a 448-bit
+bank feed register beside the banks, from which a tap selector gives lane
+i the tap L·c+i in cycle c of a phase. No lane reads a bank output
+directly.
+
+A bin slot takes ceil(28/L) cycles, with the forward pass of bin b+1 run
+in the same slot as the gradient pass of bin b. The iteration then takes
+128·ceil(28/L) cycles plus a fixed overhead for quantization, rebuild and
+update. The goal is 128·ceil(28/L)·1.06 cycles, which is 1,900 cycles at
+L = 2.
+
+Each lane keeps its share of the 14 gradient accumulators (40 bits for
+each component) in a rotating register ring, because the taps are visited
+in a fixed order. The accumulate loop is one register, one adder and one
+enable, with the product registered before the add, so that it closes in
+one core_clk cycle.
+
+5 Crossings
+===========
+
+5.1 Crossing list
+-----------------
+
+The crossings are listed in the following table. Synchronizers into
+core_clk have three stages and all others two.
+
+==========  ==========  ==============================================  ======================
+From        To          Signals                                         Scheme
+==========  ==========  ==============================================  ======================
+apb_clk     core_clk    request toggle; address, data, direction,       synchronizer;
+                        strobes, valid                                  qualified
+core_clk    apb_clk     acknowledge toggle; read data, error, valid     synchronizer;
+                                                                        qualified
+core_clk    smp_clk     capture request toggle; settle count, valid     synchronizer;
+                                                                        qualified
+core_clk    smp_clk     update toggle; codes, coefficients, valid       synchronizer;
+                                                                        qualified
+smp_clk     core_clk    capture-done toggle; record, valid              synchronizer;
+                                                                        qualified
+smp_clk     core_clk    sample-domain reset status                      synchronizer
+core_clk    apb_clk,    core-domain reset status                        synchronizer
+            smp_clk
+apb_clk     core_clk    APB-domain reset status                         synchronizer
+pins        own domain  core_rst_n, smp_rst_n, apb_rst_n                reset
+==========  ==========  ==============================================  ======================
+
+Every crossing path has a set_max_delay bound of the faster clock's
+period with set_false_path -hold.
+
+5.2 Toggle handshakes
+---------------------
+
+Each transfer between domains is a qualified word and a toggle. The sender
+registers the word, with its valid bit set, at least one cycle before it
+flips the toggle, and holds it until the receiver can no longer take it:
+until the acknowledge for an APB request, until the next request for an
+acknowledge or a capture-done word, for as long as the capture is pending
+for a capture request, and for 64 core_clk cycles for an update. The
+receiver synchronizes the toggle, and in the cycle in which the
+synchronized toggle differs from its own copy it updates the copy and
+takes the word if, and only if, its valid bit is set.
+
+5.3 Resets and handshakes
+-------------------------
+
+A reset clears the sender's toggle and the valid bit of its word on the
+same edge. A toggle flipped by a reset therefore arrives with an invalid
+word, and the receiver takes nothing, in whichever order it sees the
+toggle and the reset status. While the receiver is in reset, or while it
+sees the sender's reset status asserted, its copy follows the synchronized
+toggle and it takes no word. A receiver that is not waiting for a word
+(an APB bridge with no access outstanding) lets its copy follow the
+synchronized toggle too. The outcomes are as follows.
+
+- An APB reset during an access: the core completes the access, and its
+  acknowledge arrives while the APB domain is still in reset and is
+  absorbed.
+- An APB reset after a write: the toggle flip has an invalid word, so the
+  write is not repeated.
+- A core reset: the sample side aborts a capture, drops a pending update
+  and keeps its active values. It never applies an update from a
+  reset-flipped toggle. The APB bridge completes accesses with an error.
+- A sample-domain reset: the core fails a pending capture and a running
+  measurement. A capture-done toggle flipped by the reset is never taken as
+  a finished capture.
+
+6 Memories
+==========
+
+The 13 macros are the kit's 128x64 SRAMs, each behind a wrapper, and are
+listed in the following table. Every word is written whole, so the write
+masks of the capture macros are tied to all ones.
+
+===========================  ===================  ======================  ==================
+Instances                    Macro                Clocks                  Contents
+===========================  ===================  ======================  ==================
+u_cap_rx0, u_cap_rx1         fakeregfile_128x64   write smp, read core    RX samples 0 to 255
+                                                                          and 256 to 511
+u_cap_tx0, u_cap_tx1         fakeregfile_128x64   write smp, read core    TX samples, same
+u_spec_cross                 fakeram7_128x64      core                    C(b), then T(b)
+u_spec_power                 fakeram7_128x64      core                    P(b)
+u_resp0 to u_resp6           fakeram7_128x64      core                    H(2m, b), H(2m+1, b)
+===========================  ===================  ======================  ==================
+
+Both macros register their read data on the clock edge that samples the
+address, so data is available one cycle after the address. The kit ships
+no usable simulation model, so the project's own models (tb/macros) have
+the LEF's pins. Their Liberty has a typical view only, so every figure that
+rests on a macro's timing or power is an estimate, and the SDC derates
+these instances by 10%.
+
+The data of a macro is read only after its writer has finished. A capture
+macro is read only after the capture-done handshake, and the banks are
+open to APB only while the engine is idle.
+
+7 Sample path
+=============
+
+RX in to RX out is exactly seven register stages, port registers
+included. The stages are listed in the following table.
+
+=====  ====================  ================================================
+Stage  Place                 Work
+=====  ====================  ================================================
+S1     west edge             Input registers and TX delay line
+S2     sample column         24 real 16x10 products
+S3     sample column         Sum over six taps
+S4     sample column         Round, saturate, subtract from RX, saturate
+S5     north strip, x ~ 90   Retiming
+S6     north strip, x ~ 150  Retiming
+S7     east edge             Port registers
+=====  ====================  ================================================
+
+The TX delay line advances on txref_valid, and canc_valid is rx_valid
+delayed by the same seven stages. New coefficients and tap codes take
+effect together one cycle after slot_sync.
