@@ -185,8 +185,8 @@ to 127 the DFTs are
 
 and the bin's contributions are
 
-    c(b) = rnd(Y(b)·conj(X(b)), 7)
-    p(b) = rnd(X_I(b)^2 + X_Q(b)^2, 7)
+    c(b) = rnd(Y(b)·conj(X(b)), 6)
+    p(b) = rnd(X_I(b)^2 + X_Q(b)^2, 6)
 
 The first segment of the first snapshot of a measurement writes
 C(b) = c(b) and P(b) = p(b). Every later segment accumulates with
@@ -194,8 +194,11 @@ saturation, C(b) = sat(C(b) + c(b), 32) and P(b) = sat(P(b) + p(b), 32),
 in the order of snapshots and, within each, of segments. ERROR.SPEC_SAT is
 set when any of these additions saturates.
 
-One segment's contribution is below 2^24 for each component, so 64
-segments (16 snapshots of four) fit in 32 bits even at full scale. One
+For samples within full scale (a magnitude of at most 32767), |X| and |Y|
+are at most 32767 and one segment's contribution is at most 2^24 for each
+component, so 64 segments (16 snapshots of four) fit in 32 bits. Only
+samples beyond full scale in magnitude, with both components near their
+limits, can saturate the sums. One
 snapshot costs 131,072 complex MACs, which is 65,536 core_clk cycles at
 LANES = 2.
 
