@@ -3,9 +3,9 @@
    interface.rst  Ports, registers and visible behaviour
    ------------------------------------------------------------------
 
-=================================
+===================================
 Thirsk-SIC interface specification
-=================================
+===================================
 
 1 Overview
 ==========
@@ -82,15 +82,15 @@ held low.
 The budgets at the ports are listed in the following table. Delays are
 counted from the mean arrival of the port's clock at its registers.
 
-==============================  ===============  ===========  ===========
-Ports                           Mode             Input delay  Output delay
-==============================  ===============  ===========  ===========
-rx_*, txref_*, slot_sync        func             0.10 to 0.80 ns
-tap_*                           func                          0.00 to 0.90 ns
-canc_*                          func                          -0.05 to 0.90 ns
-apb_*                           func             0.0 to 3.2 ns 0.0 to 3.2 ns
-every port                      shift            0.0 to 4.0 ns 0.0 to 4.0 ns
-==============================  ===============  ===========  ===========
+==========================  ======  ================  =================
+Ports                       Mode    Input delay (ns)  Output delay (ns)
+==========================  ======  ================  =================
+rx_*, txref_*, slot_sync    func    0.10 to 0.80
+tap_*                       func                      0.00 to 0.90
+canc_*                      func                      -0.05 to 0.90
+apb_*                       func    0.0 to 3.2        0.0 to 3.2
+every port                  shift   0.0 to 4.0        0.0 to 4.0
+==========================  ======  ================  =================
 
 Every input is driven by a BUFx2_ASAP7_75t_R and every output carries
 8 fF. The DFE captures canc_iq with 50 ps of hold.
@@ -216,29 +216,29 @@ Writes to read-only registers are ignored and complete without an error.
 The registers are listed in the following table. Addresses are byte
 offsets. Reserved bits read as zero.
 
-=============  =====================  ====  ===========  ==============================================
-Offset         Name                   Type  Reset        Function
-=============  =====================  ====  ===========  ==============================================
-0x000          ID                     RO    0x53494301   Block identifier and version
-0x004          STATUS                 RO    see 5.2      Engine and capture state
-0x008          ERROR                  W1C   0            Sticky error flags
-0x00C          CMD                    WO    --           Engine commands
-0x010          MEAS_CFG               RW    0            Snapshots per measurement
-0x014          CAP_SETTLE             RW    0x0040       Settle cycles after a strobe
-0x018          SOLVE_CFG              RW    0x00000208   Iterations and apply control
-0x01C          MU                     RW    0x00000C0C   Update step shifts
-0x020          FLOOR                  RW    0            Power floor for the bin mask
-0x024          ITER_CYCLES            RO    0            Length of the last iteration
-0x028          ITER_DONE              RO    0            Iterations of the last solve
-0x030..0x03C   MASK0 to MASK3         RO    0            Bin mask, bin 32i+j in bit j of MASKi
-0x040          BANK_SEL               RW    0            Bank shown in the bank window
-0x080..0x0EC   WEIGHT_I(k), WEIGHT_Q(k) RW  0            Weight k at 0x080+8k (I) and 0x084+8k (Q)
-0x100..0x11C   SOL_CODE(t)            RO    0x7F00       Solution tap code t at 0x100+4t
-0x120..0x134   SOL_COEF(j)            RO    0            Solution coefficient j at 0x120+4j
-0x140..0x15C   REC_CODE(t)            RO    0            Recorded tap code t at 0x140+4t
-0x160..0x174   REC_COEF(j)            RO    0            Recorded coefficient j at 0x160+4j
-0x400..0x7FC   BANK                   RW    --           Bank window, word w at 0x400+8w
-=============  =====================  ====  ===========  ==============================================
+=============  ========================  ====  ===========  ==============================================
+Offset         Name                      Type  Reset        Function
+=============  ========================  ====  ===========  ==============================================
+0x000          ID                        RO    0x53494301   Block identifier and version
+0x004          STATUS                    RO    see 5.2      Engine and capture state
+0x008          ERROR                     W1C   0            Sticky error flags
+0x00C          CMD                       WO    --           Engine commands
+0x010          MEAS_CFG                  RW    0            Snapshots per measurement
+0x014          CAP_SETTLE                RW    0x0040       Settle cycles after a strobe
+0x018          SOLVE_CFG                 RW    0x00000208   Iterations and apply control
+0x01C          MU                        RW    0x00000C0C   Update step shifts
+0x020          FLOOR                     RW    0            Power floor for the bin mask
+0x024          ITER_CYCLES               RO    0            Length of the last iteration
+0x028          ITER_DONE                 RO    0            Iterations of the last solve
+0x030..0x03C   MASK0 to MASK3            RO    0            Bin mask, bin 32i+j in bit j of MASKi
+0x040          BANK_SEL                  RW    0            Bank shown in the bank window
+0x080..0x0EC   WEIGHT_I(k), WEIGHT_Q(k)  RW    0            Weight k at 0x080+8k (I) and 0x084+8k (Q)
+0x100..0x11C   SOL_CODE(t)               RO    0x7F00       Solution tap code t at 0x100+4t
+0x120..0x134   SOL_COEF(j)               RO    0            Solution coefficient j at 0x120+4j
+0x140..0x15C   REC_CODE(t)               RO    0            Recorded tap code t at 0x140+4t
+0x160..0x174   REC_COEF(j)               RO    0            Recorded coefficient j at 0x160+4j
+0x400..0x7FC   BANK                      RW    --           Bank window, word w at 0x400+8w
+=============  ========================  ====  ===========  ==============================================
 
 5.2 STATUS
 ----------

@@ -194,8 +194,8 @@ saturation, C(b) = sat(C(b) + c(b), 32) and P(b) = sat(P(b) + p(b), 32),
 in the order of snapshots and, within each, of segments. ERROR.SPEC_SAT is
 set when any of these additions saturates.
 
-For samples within full scale (a magnitude of at most 32767), |X| and |Y|
-are at most 32767 and one segment's contribution is at most 2^24 for each
+For samples within full scale (a magnitude of at most 32767), the
+magnitudes of X and Y are at most 32767 and one segment's contribution is at most 2^24 for each
 component, so 64 segments (16 snapshots of four) fit in 32 bits. Only
 samples beyond full scale in magnitude, with both components near their
 limits, can saturate the sums. One
@@ -258,8 +258,8 @@ that steps smaller than one code are not lost. At the end, SOL_CODE(t) is
 quantize(u(t)) of the final weights and SOL_COEF(j) is as section 4.7
 gives.
 
-The products and sums have the following bounds: |f·H| < 2^31 for each
-component, so S(b) < 2^35, and g(k) < 2^38, which fits the 40-bit
+The products and sums have the following bounds: each component of f·H
+is below 2^31, so S(b) < 2^35, and g(k) < 2^38, which fits the 40-bit
 accumulators. With weight state at 2^23 and g at 2^30 for unit values, a
 shift s gives a step of 2^(7-s). The reset shift of 12 is a step of 1/32.
 
