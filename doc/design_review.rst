@@ -46,7 +46,7 @@ R6     serious    The capture channels were too narrow for    Capture region 36 
 R7     moderate   A capture could start at the slot that      A capture waits for a slot with no update   Bench run with update and capture
                   applied new codes.                          pending and a settle count after the last   requested together
                                                               strobe. Updates wait while a capture runs.
-R8     moderate   C(b) overflowed 32 bits in one snapshot     C and P scaled by 2^-6 for 16 snapshots     Bench cases ``fullscale`` and
+R8     moderate   C(b) overflowed 32 bits in one snapshot     C and P scaled by 2^-5 for 16 snapshots     Bench cases ``fullscale`` and
                   at full scale.                              at full scale, saturating, sticky flag.     ``saturate``
 R9     moderate   The cell total was wrong and the schedule   Corrected totals, bank feed register with   First synthesis count and the lane count
                   served only two lanes.                      a tap selector for any lane count, goal     decision in the run records

@@ -229,7 +229,7 @@ Offset         Name                      Type  Reset        Function
 0x01C          MU                        RW    0x00000C0C   Update step shifts
 0x020          FLOOR                     RW    0            Power floor for the bin mask
 0x024          ITER_CYCLES               RO    0            Length of the last iteration
-0x028          ITER_DONE                 RO    0            Iterations of the last solve
+0x028          ITER_DONE                 RO    0            Iterations of the last solve, held included
 0x030..0x03C   MASK0 to MASK3            RO    0            Bin mask, bin 32i+j in bit j of MASKi
 0x040          BANK_SEL                  RW    0            Bank shown in the bank window
 0x080..0x0EC   WEIGHT_I(k), WEIGHT_Q(k)  RW    0            Weight k at 0x080+8k (I) and 0x084+8k (Q)

@@ -185,8 +185,8 @@ to 127 the DFTs are
 
 and the bin's contributions are
 
-    c(b) = rnd(Y(b)·conj(X(b)), 6)
-    p(b) = rnd(X_I(b)^2 + X_Q(b)^2, 6)
+    c(b) = rnd(Y(b)·conj(X(b)), 5)
+    p(b) = rnd(X_I(b)^2 + X_Q(b)^2, 5)
 
 The first segment of the first snapshot of a measurement writes
 C(b) = c(b) and P(b) = p(b). Every later segment accumulates with
@@ -195,10 +195,11 @@ in the order of snapshots and, within each, of segments. ERROR.SPEC_SAT is
 set when any of these additions saturates.
 
 For samples within full scale (a magnitude of at most 32767), the
-magnitudes of X and Y are at most 32767 and one segment's contribution is at most 2^24 for each
-component, so 64 segments (16 snapshots of four) fit in 32 bits. Only
-samples beyond full scale in magnitude, with both components near their
-limits, can saturate the sums. One
+magnitudes of X and Y stay below 32767.2, so 64 segments (16 snapshots of
+four) stay below 2^31 - 2^16. Only samples beyond full scale in magnitude
+can saturate the sums: a constant input of 0x7FFF7FFF gives
+p(0) = 67,100,672 for each segment and saturates P(0) and the I part of
+C(0) in the 33rd segment. One
 snapshot costs 131,072 complex MACs, which is 65,536 core_clk cycles at
 LANES = 2.
 
@@ -213,7 +214,8 @@ it. For each bin b:
     R(b)      = sum over t = 0 to 7 of v(t)·H(t, b)
     T(b)      = sat(q(b) - rnd(R(b), 15), 16)
 
-q is computed for I and Q separately. v(t) is the weight rebuilt
+q is computed for I and Q separately, and saturates where a component of
+the bin's RX-to-TX gain reaches 1. v(t) is the weight rebuilt
 (section 4.6) from tap code t of the measurement's capture record, so
 that R(b) is the response of the RF codes that were really applied during
 the capture. T(b) is written over C(b), sign-extended to 32 bits. The mask
@@ -294,8 +296,9 @@ rebuild(a, p) gives the weight (vI, vQ):
    x = x + (y >> i), y = y - (x >> i), z = z + A(i).
 4. vI = sat(rnd(x, 2), 16), vQ = sat(rnd(y, 2), 16).
 
-x and y stay below 2^19 in magnitude. The rebuilt weight lies within about
-10 LSB of the exact value of its codes.
+x and y stay below 2^19 in magnitude. The rebuilt weight lies within
+12 LSB of the exact value of its codes, and quantize(rebuild(a, p)) is
+(a, p) for every code.
 
 4.7 Coefficients
 ----------------
