@@ -1,0 +1,133 @@
+# ------------------------------------------------------------------
+# setup.tcl  Libraries, corners, wire values and stage helpers
+# ------------------------------------------------------------------
+
+set flow_dir     [file dirname [file normalize [info script]]]
+set project_dir  [file dirname $flow_dir]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lib_dir      $platform_dir/lib/NLDM
+set lef_dir      $platform_dir/lef
+set design       thirsk_sic
+
+set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "$project_dir/build/flow"}]
+set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$project_dir/build/synth/$design.v"}]
+set flow_sdc $project_dir/constraints/thirsk_sic_flow.sdc
+file mkdir $out_dir
+source $flow_dir/checks.tcl
+
+# ------------------------------------------------------------------
+# Layout rules
+# ------------------------------------------------------------------
+set site_name        asap7sc7p5t
+set row_height       0.270
+set site_width       0.054
+set macro_grid       2.16
+set target_util      0.52
+set macro_halo       1.08
+set min_channel      14.0
+set tap_master       TAPCELL_ASAP7_75t_R
+set tap_distance     25
+set signal_layers    M1-M7
+set clock_layers     M4-M7
+
+set macro_masters    {fakeram7_128x64 fakeregfile_128x64}
+
+# Reset synchronizer stages (registers of sic_reset_sync) are never scanned.
+set scan_exempt {*release_stage* *reset_stage*}
+
+# Scan twins of the kit's flip-flops, by drive, for every threshold flavor
+set scan_twin [dict create]
+foreach vt {R L SL} {
+    foreach drive {1 2 3} {
+        dict set scan_twin DFFHQNx${drive}_ASAP7_75t_$vt SDFHx${drive}_ASAP7_75t_$vt
+        dict set scan_twin DFFLQNx${drive}_ASAP7_75t_$vt SDFLx${drive}_ASAP7_75t_$vt
+    }
+}
+
+# ------------------------------------------------------------------
+# Stage helpers
+# ------------------------------------------------------------------
+# A stage names its corners in flow_corners before it sources this file.
+# The macros have one typical view, which serves every corner.
+if {![info exists flow_corners]} {
+    set flow_corners {SS}
+}
+
+proc load_libraries {} {
+    if {[llength $::flow_corners] > 1} {
+        define_corners {*}$::flow_corners
+    }
+    foreach corner $::flow_corners {
+        set scope [expr {[llength $::flow_corners] > 1 ? [list -corner $corner] : {}}]
+        foreach vt {RVT LVT SLVT} {
+            read_liberty {*}$scope $::lib_dir/asap7sc7p5t_SEQ_${vt}_${corner}_nldm_220123.lib
+            read_liberty {*}$scope $::lib_dir/asap7sc7p5t_INVBUF_${vt}_${corner}_nldm_220122.lib.gz
+            read_liberty {*}$scope $::lib_dir/asap7sc7p5t_SIMPLE_${vt}_${corner}_nldm_211120.lib.gz
+            read_liberty {*}$scope $::lib_dir/asap7sc7p5t_AO_${vt}_${corner}_nldm_211120.lib.gz
+            read_liberty {*}$scope $::lib_dir/asap7sc7p5t_OA_${vt}_${corner}_nldm_211120.lib.gz
+        }
+        foreach macro $::macro_masters {
+            read_liberty {*}$scope $::lib_dir/$macro.lib
+        }
+    }
+}
+
+proc load_lefs {} {
+    read_lef $::lef_dir/asap7_tech_1x_201209.lef
+    foreach vt {R L SL} {
+        read_lef $::lef_dir/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach macro $::macro_masters {
+        read_lef $::lef_dir/$macro.lef
+    }
+}
+
+proc load_wire_values {} {
+    source $::platform_dir/setRC.tcl
+    # The platform leaves M8 and M9 without resistance, which stops the
+    # grid analysis. Values from the kit's extraction rules.
+    set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
+    set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
+    set_wire_rc -clock -layer M5
+}
+
+proc run_hook {name} {
+    if {[info exists ::env(FLOW_HOOKS)]} {
+        set hook $::env(FLOW_HOOKS)/$name.tcl
+        if {[file exists $hook]} {
+            uplevel #0 [list source $hook]
+        }
+    }
+}
+
+# As in synthesis: small cells crowd the rows, and scan cells, clock gates
+# and flip-flops without a scan twin are placed by the flow only. HB delay
+# cells stay free for hold repair.
+proc bar_cells {} {
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+    unset_dont_use {HB*}
+}
+
+proc load_netlist {} {
+    load_libraries
+    load_lefs
+    read_verilog $::netlist
+    link_design $::design
+    read_constraints $::flow_sdc
+    load_wire_values
+    bar_cells
+}
+
+proc load_stage {name {sdc ""}} {
+    load_libraries
+    read_db $::out_dir/$name.odb
+    read_constraints [expr {$sdc eq "" ? $::flow_sdc : $sdc}]
+    load_wire_values
+    bar_cells
+}
+
+proc save_stage {name} {
+    write_db $::out_dir/$name.odb
+    write_def $::out_dir/$name.def
+    write_verilog $::out_dir/$name.v
+}
