@@ -1,0 +1,103 @@
+# ------------------------------------------------------------------
+# Makefile  Synthesis, layout and checks of thirsk_sic
+# ------------------------------------------------------------------
+
+DESIGN    := thirsk_sic
+BUILD     := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR  := $(BUILD)/flow
+EQ_DIR    := $(realpath $(BUILD))/eq
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+
+include tools/tools.mk
+
+RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+FLOW_SDC   := constraints/$(DESIGN)_flow.sdc
+MODE_SDC   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
+FLOW_SETUP := flow/setup.tcl flow/checks.tcl
+
+.PHONY: all ci synth floorplan place report picture
+all: place report picture
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+synth: $(SYNTH_DIR)/$(DESIGN).v
+
+$(SYNTH_DIR)/$(DESIGN).v: design.json $(RTL_FILES) $(FLOW_SDC) $(MODE_SDC) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FLOW_SDC) $(RTL_FILES) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/results.rpt $(SYNTH_DIR)/vt.rpt
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+# Each stage reads the one before and writes its database, DEF and netlist.
+floorplan: $(FLOW_DIR)/3_pdn.odb
+place: $(FLOW_DIR)/4_place.odb
+
+$(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
+$(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
+$(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
+
+$(FLOW_DIR)/%.odb:
+	@mkdir -p $(FLOW_DIR)
+	$(LAYOUT_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(FLOW_DIR)/$*.log 2>&1 \
+	    || { grep -i error $(FLOW_DIR)/$*.log | tail -5; exit 1; }
+
+# ------------------------------------------------------------------
+# Reports
+# ------------------------------------------------------------------
+report: $(FLOW_DIR)/4_place_func.timing.rpt
+picture: $(FLOW_DIR)/4_place.png
+
+$(FLOW_DIR)/4_place_%.timing.rpt: $(FLOW_DIR)/4_place.odb flow/report.tcl constraints/$(DESIGN)_%.sdc
+	REPORT_STAGE=4_place REPORT_MODE=$* $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/4_place_$*.report.log 2>&1 \
+	    || { grep -i error $(FLOW_DIR)/4_place_$*.report.log | tail -5; exit 1; }
+	@cat $@
+
+$(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+.PHONY: ci-flow ci-eq ci-early ci-floorplan
+ci: ci-flow ci-eq ci-early ci-floorplan
+
+# Synthesis and placement; each stage stops on untimed ends, constraints
+# that match nothing, illegal macros and open supplies.
+ci-flow: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place_func.timing.rpt
+
+# The last netlist of that flow against the RTL
+ci-eq: $(FLOW_DIR)/4_place.odb
+	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
+	$(EQ_REFERENCE) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
+	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
+	python3 scripts/drop_ports.py $(DESIGN) $(FLOW_DIR)/4_place.v $(EQ_DIR)/in/net.v scan_out
+	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
+	$(EQ_JOB) > $(EQ_DIR)/job.yaml
+	cd $(EQ_DIR) && $(EQ_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
+	@tail -3 $(EQ_DIR)/run.log
+
+# Constraints and taps of the placed block, in every mode and corner
+ci-early: $(FLOW_DIR)/4_place.odb
+	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/4_place.def --out $(BUILD)/signoff/early
+
+# Floorplan and scan rules on the placed block; the case built by
+# tests/cases/floorplan_bad.tcl must fail the same check.
+BAD_DIR := $(BUILD)/tests/floorplan_bad
+ci-floorplan: $(FLOW_DIR)/4_place.odb
+	CHECK_DB=$(FLOW_DIR)/4_place.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
+	    || { grep -A9 "^ok\|^FAIL" $(FLOW_DIR)/check_floorplan.log; exit 1; }
+	@grep "^ok\|^FAIL\|rules failed" $(FLOW_DIR)/check_floorplan.log
+	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR) && cp $(FLOW_DIR)/outline.rpt $(BAD_DIR)
+	CHECK_DB=$(FLOW_DIR)/4_place.odb BAD_DB=$(BAD_DIR)/bad.odb $(LAYOUT_RUN) tests/cases/floorplan_bad.tcl > $(BAD_DIR)/make.log 2>&1
+	! CHECK_DB=$(BAD_DIR)/bad.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1
+	@grep -q "^FAIL macros" $(BAD_DIR)/check.log && grep -q "^FAIL pins" $(BAD_DIR)/check.log \
+	    && grep -q "^FAIL channels" $(BAD_DIR)/check.log && echo "check_floorplan fails the bad case as it must"

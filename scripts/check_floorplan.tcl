@@ -1,0 +1,334 @@
+# ------------------------------------------------------------------
+# check_floorplan.tcl  Floorplan and scan rules on a placed block
+# ------------------------------------------------------------------
+# Reads the database named by CHECK_DB and the flow's settings, prints one
+# line per rule and exits 1 if any rule fails.
+
+source [file join [file dirname [info script]] .. flow setup.tcl]
+load_libraries
+read_db $::env(CHECK_DB)
+
+set block  [ord::get_db_block]
+set dbu    [[ord::get_db_tech] getDbUnitsPerMicron]
+set die    [$block getDieArea]
+set core   [$block getCoreArea]
+set faults 0
+
+proc um {value} {
+    expr {double($value) / $::dbu}
+}
+
+proc verdict {rule problems {detail ""}} {
+    if {[llength $problems]} {
+        puts [format "FAIL %-16s %s" $rule [join [lrange $problems 0 4] {; }]]
+        incr ::faults
+    } else {
+        puts [format "ok   %-16s %s" $rule $detail]
+    }
+}
+
+# ------------------------------------------------------------------
+# Outline and utilization
+# ------------------------------------------------------------------
+set core_box    [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
+set die_box     [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
+set core_width  [um [$core dx]]
+set core_height [um [$core dy]]
+set problems {}
+if {abs($core_width / $core_height - 2.0) > 0.01} {
+    lappend problems [format "core is %.2f x %.2f um, not twice as wide as high" $core_width $core_height]
+}
+set cell_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set placed_util [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set outline_file [file join [file dirname $::env(CHECK_DB)] outline.rpt]
+if {![file exists $outline_file]} {
+    lappend problems "no $outline_file"
+} else {
+    set outline [open $outline_file]
+    set floorplan_util [lindex [regexp -inline -line {^utilization_pct\s+(\S+)} [read $outline]] 1]
+    close $outline
+    if {$floorplan_util eq "" || abs($floorplan_util - 100.0 * $target_util) > 1.0} {
+        lappend problems "floorplan utilization $floorplan_util%, not [expr {100.0 * $target_util}]%"
+    }
+}
+if {$placed_util > 100.0 * $target_util + 10.0} {
+    lappend problems [format "placed utilization %.1f%% is over %.0f%%" $placed_util [expr {100.0 * $target_util + 10.0}]]
+}
+verdict utilization $problems [format "core %.2f x %.2f um, placed %.1f%%" $core_width $core_height $placed_util]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+set macros {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend macros $inst
+    }
+}
+
+proc box_of {object} {
+    set box [$object getBBox]
+    list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]
+}
+
+# The side of a macro on which its signal pins lie
+proc pin_side {inst} {
+    lassign [box_of $inst] x0 y0 x1 y1
+    set sums {west 0 east 0 south 0 north 0}
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] in {POWER GROUND}} continue
+        foreach geometry [$iterm getGeometries] {
+            set shape [lindex $geometry end]
+            set x [expr {([um [$shape xMin]] + [um [$shape xMax]]) / 2}]
+            set y [expr {([um [$shape yMin]] + [um [$shape yMax]]) / 2}]
+            set near [dict create west [expr {$x - $x0}] east [expr {$x1 - $x}] south [expr {$y - $y0}] north [expr {$y1 - $y}]]
+            set side [lindex [lsort -stride 2 -index 1 -real $near] 0]
+            dict incr sums $side
+        }
+    }
+    lindex [lsort -stride 2 -index 1 -integer -decreasing $sums] 0
+}
+
+# The open space in front of one side of a box, up to the next macro or the
+# core edge, over the span that both share: {gap x0 y0 x1 y1}
+proc space_beside {box side} {
+    lassign $box x0 y0 x1 y1
+    lassign $::core_box cx0 cy0 cx1 cy1
+    switch $side {
+        east  { set found [list $cx1 $y0 $y1] }
+        west  { set found [list $cx0 $y0 $y1] }
+        north { set found [list $cy1 $x0 $x1] }
+        south { set found [list $cy0 $x0 $x1] }
+    }
+    foreach other $::macros {
+        lassign [box_of $other] ox0 oy0 ox1 oy1
+        if {[list $ox0 $oy0 $ox1 $oy1] eq $box} continue
+        set limit [lindex $found 0]
+        set across_y [list [expr {max($y0, $oy0)}] [expr {min($y1, $oy1)}]]
+        set across_x [list [expr {max($x0, $ox0)}] [expr {min($x1, $ox1)}]]
+        switch $side {
+            east  { if {$oy0 < $y1 && $oy1 > $y0 && $ox0 >= $x1 && $ox0 < $limit} { set found [list $ox0 {*}$across_y] } }
+            west  { if {$oy0 < $y1 && $oy1 > $y0 && $ox1 <= $x0 && $ox1 > $limit} { set found [list $ox1 {*}$across_y] } }
+            north { if {$ox0 < $x1 && $ox1 > $x0 && $oy0 >= $y1 && $oy0 < $limit} { set found [list $oy0 {*}$across_x] } }
+            south { if {$ox0 < $x1 && $ox1 > $x0 && $oy1 <= $y0 && $oy1 > $limit} { set found [list $oy1 {*}$across_x] } }
+        }
+    }
+    lassign $found limit low high
+    switch $side {
+        east  { list [expr {$limit - $x1}] $x1 $low $limit $high }
+        west  { list [expr {$x0 - $limit}] $limit $low $x0 $high }
+        north { list [expr {$limit - $y1}] $low $y1 $high $limit }
+        south { list [expr {$y0 - $limit}] $low $limit $high $y0 }
+    }
+}
+
+set problems {}
+foreach inst $macros {
+    set name [$inst getName]
+    if {[$inst getOrient] ni {R0 MY}} {
+        lappend problems "$name is turned [$inst getOrient]"
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    lassign $core_box cx0 cy0 cx1 cy1
+    if {$x0 < $cx0 || $y0 < $cy0 || $x1 > $cx1 || $y1 > $cy1} {
+        lappend problems "$name leaves the core"
+    }
+    set side [pin_side $inst]
+    if {$side ni {west east}} {
+        lappend problems "$name has its pins on the $side side"
+    }
+    if {[lindex [space_beside [box_of $inst] $side] 0] < $min_channel} {
+        lappend problems "$name faces a gap under $min_channel um with its pins ($side)"
+    }
+}
+verdict macros $problems "[llength $macros] macros, R0 or MY, pins towards the logic"
+
+# ------------------------------------------------------------------
+# Channels and keep-outs
+# ------------------------------------------------------------------
+# No cell may stand in a gap narrower than the least channel, nor inside a
+# macro's halo.
+set cells {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        lappend cells [box_of $inst] [$inst getName]
+    }
+}
+
+proc cells_in {x0 y0 x1 y1} {
+    set found {}
+    foreach {box name} $::cells {
+        lassign $box bx0 by0 bx1 by1
+        if {$bx0 < $x1 - 0.001 && $bx1 > $x0 + 0.001 && $by0 < $y1 - 0.001 && $by1 > $y0 + 0.001} {
+            lappend found $name
+        }
+    }
+    return $found
+}
+
+set problems {}
+set narrow 0
+foreach inst $macros {
+    foreach side {west east south north} {
+        lassign [space_beside [box_of $inst] $side] gap x0 y0 x1 y1
+        if {$gap > 0.001 && $gap < $min_channel} {
+            incr narrow
+            set inside [cells_in $x0 $y0 $x1 $y1]
+            if {[llength $inside]} {
+                lappend problems [format "%d cells in the %.2f um gap %s of %s, such as %s" \
+                    [llength $inside] $gap $side [$inst getName] [lindex $inside 0]]
+            }
+        }
+    }
+    lassign [box_of $inst] x0 y0 x1 y1
+    set inside [cells_in [expr {$x0 - $macro_halo + 0.01}] [expr {$y0 - $macro_halo + 0.01}] \
+                         [expr {$x1 + $macro_halo - 0.01}] [expr {$y1 + $macro_halo - 0.01}]]
+    if {[llength $inside]} {
+        lappend problems "[llength $inside] cells in the halo of [$inst getName], such as [lindex $inside 0]"
+    }
+}
+verdict channels $problems "$narrow narrow gaps, all empty; halos empty"
+
+# ------------------------------------------------------------------
+# Pins
+# ------------------------------------------------------------------
+set port_sides {
+    core_clk north  core_rst_n north
+    smp_clk west    smp_rst_n west     rx_iq* west     txref_iq* west
+    rx_valid west   txref_valid west   slot_sync west  tap_code* west
+    tap_strobe west canc_iq* east      canc_valid east
+    apb_* south     scan_* south
+}
+lassign $die_box dx0 dy0 dx1 dy1
+set problems {}
+set counted 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} continue
+    set name [$bterm getName]
+    set want ""
+    foreach {pattern side} $port_sides {
+        if {[string match $pattern $name]} {
+            set want $side
+            break
+        }
+    }
+    lassign [box_of $bterm] x0 y0 x1 y1
+    set reach [dict create west [expr {$x0 - $dx0}] east [expr {$dx1 - $x1}] south [expr {$y0 - $dy0}] north [expr {$dy1 - $y1}]]
+    lassign [lsort -stride 2 -index 1 -real $reach] have distance
+    if {$distance > 0.5} {
+        set have inside
+    }
+    if {$want eq ""} {
+        lappend problems "$name has no side in the port table"
+    } elseif {$have ne $want} {
+        lappend problems "$name is on the $have side, not $want"
+    }
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[[$box getTechLayer] getRoutingLevel] > 7} {
+                lappend problems "$name has a pin on [[$box getTechLayer] getName]"
+            }
+        }
+    }
+    incr counted
+}
+verdict pins $problems "$counted ports on their sides"
+
+# ------------------------------------------------------------------
+# Routing layers
+# ------------------------------------------------------------------
+set problems {}
+lassign [split $signal_layers -] low high
+if {[[[ord::get_db_tech] findLayer $high] getRoutingLevel] > 7} {
+    lappend problems "the flow routes signals up to $high"
+}
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    foreach layer_name {M8 M9} {
+        if {[$wire getLength [[ord::get_db_tech] findLayer $layer_name]] > 0} {
+            lappend problems "[$net getName] is routed on $layer_name"
+        }
+    }
+}
+verdict layers $problems "signals on $signal_layers"
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+# Every flip-flop but the reset synchronizer stages is a scan flip-flop with
+# its SE driven from scan_en through buffers alone. Until the chains are
+# stitched, each SI holds its own QN.
+proc driven_by_port {net port} {
+    for {set depth 0} {$depth < 32} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            if {[$bterm getName] eq $port} {
+                return 1
+            }
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver $iterm
+            }
+        }
+        if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
+set problems {}
+set scan 0
+set exempt 0
+set own_loop 0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    set name [$inst getName]
+    set is_exempt 0
+    foreach pattern $scan_exempt {
+        if {[string match $pattern $name]} {
+            set is_exempt 1
+        }
+    }
+    set is_scan [string match {SDF*} [$master getName]]
+    if {$is_exempt} {
+        incr exempt
+        if {$is_scan} {
+            lappend problems "$name is a reset synchronizer stage but scanned"
+        }
+        continue
+    }
+    if {!$is_scan} {
+        lappend problems "$name is [$master getName], not a scan flip-flop"
+        continue
+    }
+    incr scan
+    if {![driven_by_port [[$inst findITerm SE] getNet] scan_en]} {
+        lappend problems "$name has SE off scan_en"
+    }
+    set scan_input [[$inst findITerm SI] getNet]
+    if {$scan_input eq "NULL"} {
+        lappend problems "$name has SI open"
+    } elseif {$scan_input eq [[$inst findITerm QN] getNet]} {
+        incr own_loop
+    }
+}
+verdict scan $problems "$scan scan flip-flops, $exempt reset synchronizer stages, $own_loop not yet stitched"
+
+puts "check_floorplan: $faults rules failed"
+exit [expr {$faults ? 1 : 0}]

@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------
+# floorplan_bad.tcl  Placed block broken against three floorplan rules
+# ------------------------------------------------------------------
+# Reads CHECK_DB, turns one response bank to MX, moves canc_valid to the west
+# edge and drops one cell into the blocked gap beside the capture region,
+# then writes BAD_DB. check_floorplan must fail it on macros, pins and
+# channels (make ci-floorplan).
+
+source [file join [file dirname [info script]] .. .. flow setup.tcl]
+load_libraries
+read_db $::env(CHECK_DB)
+set block [ord::get_db_block]
+set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+
+# macro turned
+foreach inst [$block getInsts] {
+    if {[string match *u_resp5* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        $inst setPlacementStatus PLACED
+        $inst setOrient MX
+    }
+}
+
+# port on the wrong side
+place_pin -pin_name canc_valid -layer M4 -location {0.1 40.0} -pin_size {0.05 0.05}
+
+# cell in the gap between the capture region and the west response column
+foreach inst [$block getInsts] {
+    if {[string match *u_cap_tx1* [$inst getName]] && [[$inst getMaster] isBlock]} {
+        set gap_x [expr {[[$inst getBBox] xMax] + 1}]
+        set gap_y [expr {[[$inst getBBox] yMin] + 10 * $dbu}]
+    }
+}
+foreach inst [$block getInsts] {
+    if {[string match BUFx2* [[$inst getMaster] getName]]} {
+        $inst setLocation $gap_x $gap_y
+        break
+    }
+}
+
+write_db $::env(BAD_DB)
