@@ -131,8 +131,9 @@ bits. The active coefficients are all zero after a sample-domain reset.
 
 New tap codes and coefficients arrive from the core as one update and are
 held in shadow registers. The update is applied at the first slot_sync
-after it has arrived, unless a capture is in progress, in which case it
-waits for the first slot_sync after the capture has ended. If slot_sync is
+after it has arrived, unless a capture is in progress (from its start
+cycle up to and including the cycle of its last sample), in which case it
+waits for the first slot_sync after that cycle. If slot_sync is
 high at edge n and an update is applied, then
 
 - tap_code shows the new codes from edge n+1,
@@ -148,7 +149,10 @@ After a sample-domain reset, tap_code shows the reset codes with no
 strobe. One update with the reset codes and zero coefficients is then
 pending, so that the first slot_sync after the reset issues a tap_strobe
 with the reset codes. The front-end control master therefore always holds
-the codes that tap_code shows once that strobe has been seen.
+the codes that tap_code shows once that strobe has been seen. A
+core-domain reset drops a pending update from the core. If no tap_strobe
+has been issued since the last sample-domain reset, the update with the
+reset codes is made pending again instead.
 
 3.3 Captures
 ------------
@@ -158,8 +162,9 @@ capture memories. It starts at the first slot_sync (the start cycle) at
 which
 
 - no update is pending, and
-- at least CAP_SETTLE smp_clk cycles have passed since the last cycle in
-  which tap_strobe was high.
+- the start cycle does not precede the last cycle in which tap_strobe was
+  high, and at least CAP_SETTLE smp_clk cycles lie between them (a
+  setting of zero allows the strobe cycle itself).
 
 RX sample k (k = 0 to 511) of the snapshot is the rx_iq value of the k-th
 cycle, counted from the start cycle and including it, in which rx_valid
@@ -409,7 +414,8 @@ reset of one domain alone are listed in the following table.
 ==========  ================================================================================
 Reset       Effect
 ==========  ================================================================================
-smp_rst_n   canc_valid is low and the FIR pipeline and TX delay line clear. The active
+smp_rst_n   canc_valid is low, the TX delay line clears, and canc_iq is zero from the
+            seventh smp_clk cycle of the reset on. The active
             coefficients clear to zero and tap_code returns to the reset codes without a
             strobe, and an update with the reset codes is made pending (section 3.2). A
             capture in progress is aborted. The core fails a pending capture with
@@ -428,7 +434,8 @@ apb_rst_n   The APB slave returns to idle with apb_pready low. A core access in 
 The first APB transfer after any reset ends, including one whose setup
 phase is in the first cycle after apb_rst_n rises, completes normally,
 with apb_pslverr as the register map gives, once the core domain has left
-reset. A transfer whose access phase overlaps a core-domain reset completes
+reset as seen from the APB domain, which is at most three apb_clk cycles
+after it leaves reset. A transfer whose access phase overlaps a core-domain reset completes
 with apb_pslverr high. Whether a write whose access phase overlaps an
 APB-domain reset takes effect in the core is free; no other access is
 affected by it.
