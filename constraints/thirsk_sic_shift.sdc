@@ -86,21 +86,23 @@ set_output_delay {*}$core_edge -min 0    [get_ports {scan_out[*]}]
 # is high. They keep a bound of the tester period but no hold check, which
 # would only pad them. Chain links between domains end on SI pins and stay
 # fully timed.
-set data_pins [get_pins -hierarchical */D]
+proc data_pins_of {clock} {
+    get_pins -of_objects [all_registers -cells -clock $clock] -filter "lib_pin_name == D"
+}
 
 # APB request, address, data and reset status into the core
-set_max_delay $tester_period -ignore_clock_latency -from [get_clocks apb_clk] -through $data_pins -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks apb_clk] -through $data_pins -to [get_clocks core_clk]
+set_max_delay $tester_period -ignore_clock_latency -from [get_clocks apb_clk] -to [data_pins_of core_clk]
+set_false_path -hold -from [get_clocks apb_clk] -to [data_pins_of core_clk]
 
 # Acknowledge, read data, error and core reset status back to APB
-set_max_delay $tester_period -ignore_clock_latency -from [get_clocks core_clk] -through $data_pins -to [get_clocks apb_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $data_pins -to [get_clocks apb_clk]
+set_max_delay $tester_period -ignore_clock_latency -from [get_clocks core_clk] -to [data_pins_of apb_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [data_pins_of apb_clk]
 
 # Capture request, updates, coefficients, tap codes and core reset status
 # to the sample side
-set_max_delay $tester_period -ignore_clock_latency -from [get_clocks core_clk] -through $data_pins -to [get_clocks smp_clk]
-set_false_path -hold -from [get_clocks core_clk] -through $data_pins -to [get_clocks smp_clk]
+set_max_delay $tester_period -ignore_clock_latency -from [get_clocks core_clk] -to [data_pins_of smp_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [data_pins_of smp_clk]
 
 # Capture-done, smp reset status, capture status and record to the core
-set_max_delay $tester_period -ignore_clock_latency -from [get_clocks smp_clk] -through $data_pins -to [get_clocks core_clk]
-set_false_path -hold -from [get_clocks smp_clk] -through $data_pins -to [get_clocks core_clk]
+set_max_delay $tester_period -ignore_clock_latency -from [get_clocks smp_clk] -to [data_pins_of core_clk]
+set_false_path -hold -from [get_clocks smp_clk] -to [data_pins_of core_clk]
