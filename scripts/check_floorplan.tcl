@@ -268,27 +268,46 @@ verdict layers $problems "signals on $signal_layers"
 # Scan
 # ------------------------------------------------------------------
 # Every flip-flop but the reset synchronizer stages is a scan flip-flop with
-# its SE driven from scan_en through buffers alone. Until the chains are
+# its SE driven from scan_en through buffers and inverter pairs alone. Until the chains are
 # stitched, each SI holds its own QN.
 proc driven_by_port {net port} {
-    for {set depth 0} {$depth < 32} {incr depth} {
+    set inverted 0
+    for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
             if {[$bterm getName] eq $port} {
-                return 1
+                return [expr {!$inverted}]
             }
         }
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} {
-                set driver $iterm
-            }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return 0
         }
-        if {$driver eq "" || ![string match {BUF*} [[[$driver getInst] getMaster] getName]]} {
+        set cell [[[$driver getInst] getMaster] getName]
+        if {[string match INV* $cell]} {
+            set inverted [expr {!$inverted}]
+        } elseif {![string match BUF* $cell] && ![string match HB* $cell]} {
             return 0
         }
         set net [[[$driver getInst] findITerm A] getNet]
     }
     return 0
+}
+
+# The cell that drives a net, behind buffers and inverters
+proc source_cell {net} {
+    for {set depth 0} {$depth < 64} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set inst [$driver getInst]
+        set cell [[$inst getMaster] getName]
+        if {![string match BUF* $cell] && ![string match INV* $cell] && ![string match HB* $cell]} {
+            return $inst
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+    return ""
 }
 
 set problems {}
@@ -324,7 +343,7 @@ foreach inst [$block getInsts] {
     set scan_input [[$inst findITerm SI] getNet]
     if {$scan_input eq "NULL"} {
         lappend problems "$name has SI open"
-    } elseif {$scan_input eq [[$inst findITerm QN] getNet]} {
+    } elseif {[source_cell $scan_input] eq $inst} {
         incr own_loop
     }
 }
