@@ -39,7 +39,7 @@ EQ_LIBS := $(foreach vt,RVT LVT SLVT,\
 EQ_REFERENCE = gatesyn ref --top $(DESIGN) $(addprefix --lib ,$(EQ_LIBS)) --remove-port scan_out
 
 # eq_job DIR: writes DIR/job.yaml from the template; eq_run DIR runs it there
-EQ_JOB = sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(EQ_LIBS))|' tools/eqcheck.yaml.in
+EQ_JOB = sed -e 's|@LIBS@|$(subst $(space),$(comma) ,$(strip $(EQ_LIBS)))|' tools/eqcheck.yaml.in
 EQ_RUN = eqcheck --config job.yaml
 
 space := $(subst ,, )
