@@ -265,12 +265,64 @@ foreach net [$block getNets] {
 verdict layers $problems "signals on $signal_layers"
 
 # ------------------------------------------------------------------
+# Bumps
+# ------------------------------------------------------------------
+# The sign-off configuration feeds each rail at points that must lie on
+# that rail's supply pins, the M9 strap under each bump.
+set problems {}
+set config [open [file join $project_dir signoff thirsk_sic.toml]]
+set text [read $config]
+close $config
+set points 0
+foreach rail {VDD VSS} {
+    set pins {}
+    set bterm [$block findBTerm $rail]
+    if {$bterm ne "NULL"} {
+        foreach bpin [$bterm getBPins] {
+            foreach box [$bpin getBoxes] {
+                lappend pins [list [um [$box xMin]] [um [$box yMin]] [um [$box xMax]] [um [$box yMax]]]
+            }
+        }
+    }
+    set start [string first "sources.$rail = \[" $text]
+    set end   [string first "\n\]" $text $start]
+    if {$start < 0 || $end < 0} {
+        lappend problems "no sources for $rail in the sign-off configuration"
+        continue
+    }
+    set list [string range $text $start $end]
+    set fed {}
+    foreach {all x y} [regexp -all -inline {\["M9", ([0-9.]+), ([0-9.]+)\]} $list] {
+        incr points
+        set on ""
+        foreach pin $pins {
+            lassign $pin x0 y0 x1 y1
+            if {$x >= $x0 && $x <= $x1 && $y >= $y0 && $y <= $y1} {
+                set on $pin
+            }
+        }
+        if {$on eq ""} {
+            lappend problems "$rail source at $x $y is on no $rail pin"
+        } else {
+            dict set fed $on 1
+        }
+    }
+    if {[dict size $fed] != [llength $pins]} {
+        lappend problems "[expr {[llength $pins] - [dict size $fed]}] $rail bumps have no source"
+    }
+}
+verdict bumps $problems "$points sources, each on a bump of its rail"
+
+# ------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------
 # Every flip-flop but the reset synchronizer stages is a scan flip-flop with
 # its SE driven from scan_en through buffers and inverter pairs alone. Until the chains are
 # stitched, each SI holds its own QN.
 proc driven_by_port {net port} {
+    if {$net eq "NULL"} {
+        return 0
+    }
     set inverted 0
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {

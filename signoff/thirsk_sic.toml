@@ -41,3 +41,33 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped to scan flip-flops and stitched in layout"
+
+# ------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------
+# The bumps feed each rail through 16 um squares on M9 at 50 um pitch, VSS
+# offset by 25 um. The sources are points on the M9 strap under each square,
+# as flow/pdn.tcl lays them out; scripts/check_floorplan.tcl holds the two
+# alike.
+[power]
+mode = "func"
+sources.VDD = [
+    ["M9", 20.500, 11.580], ["M9", 20.500, 17.580], ["M9", 20.500, 23.580],
+    ["M9", 20.500, 61.580], ["M9", 20.500, 67.580], ["M9", 20.500, 73.580],
+    ["M9", 70.500, 11.580], ["M9", 70.500, 17.580], ["M9", 70.500, 23.580],
+    ["M9", 70.500, 61.580], ["M9", 70.500, 67.580], ["M9", 70.500, 73.580],
+    ["M9", 120.500, 11.580], ["M9", 120.500, 17.580], ["M9", 120.500, 23.580],
+    ["M9", 120.500, 61.580], ["M9", 120.500, 67.580], ["M9", 120.500, 73.580],
+    ["M9", 170.500, 11.580], ["M9", 170.500, 17.580], ["M9", 170.500, 23.580],
+    ["M9", 170.500, 61.580], ["M9", 170.500, 67.580], ["M9", 170.500, 73.580]
+]
+sources.VSS = [
+    ["M9", 45.500, 36.580], ["M9", 45.500, 42.580], ["M9", 45.500, 48.580],
+    ["M9", 45.500, 86.580], ["M9", 45.500, 92.580], ["M9", 45.500, 98.580],
+    ["M9", 95.500, 36.580], ["M9", 95.500, 42.580], ["M9", 95.500, 48.580],
+    ["M9", 95.500, 86.580], ["M9", 95.500, 92.580], ["M9", 95.500, 98.580],
+    ["M9", 145.500, 36.580], ["M9", 145.500, 42.580], ["M9", 145.500, 48.580],
+    ["M9", 145.500, 86.580], ["M9", 145.500, 92.580], ["M9", 145.500, 98.580],
+    ["M9", 195.500, 36.580], ["M9", 195.500, 42.580], ["M9", 195.500, 48.580],
+    ["M9", 195.500, 86.580], ["M9", 195.500, 92.580], ["M9", 195.500, 98.580]
+]

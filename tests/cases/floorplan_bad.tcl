@@ -2,9 +2,10 @@
 # floorplan_bad.tcl  Placed block broken against three floorplan rules
 # ------------------------------------------------------------------
 # Reads CHECK_DB, turns one response bank to MX, moves canc_valid to the west
-# edge and drops one cell into the blocked gap beside the capture region,
-# then writes BAD_DB. check_floorplan must fail it on macros, pins and
-# channels (make ci-floorplan).
+# edge, drops one cell into the blocked gap beside the capture region,
+# removes one VDD bump pin and cuts one scan enable, then writes BAD_DB.
+# check_floorplan must fail it on macros, pins, channels, bumps and scan
+# (make ci-floorplan).
 
 source [file join [file dirname [info script]] .. .. flow setup.tcl]
 load_libraries
@@ -33,6 +34,18 @@ foreach inst [$block getInsts] {
 foreach inst [$block getInsts] {
     if {[string match BUFx2* [[$inst getMaster] getName]]} {
         $inst setLocation $gap_x $gap_y
+        break
+    }
+}
+
+# bump pin removed
+set bump [lindex [[$block findBTerm VDD] getBPins] 0]
+odb::dbBPin_destroy $bump
+
+# scan enable cut
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        [$inst findITerm SE] disconnect
         break
     }
 }
