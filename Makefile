@@ -71,8 +71,12 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 ci: ci-flow ci-eq ci-early ci-floorplan
 
 # Synthesis and placement; each stage stops on untimed ends, constraints
-# that match nothing, illegal macros and open supplies.
+# that match nothing, illegal macros and open supplies, and each of those
+# checks must stop its case in tests/cases.
 ci-flow: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place_func.timing.rpt
+	$(LAYOUT_RUN) tests/cases/flow_checks_bad.tcl > $(FLOW_DIR)/flow_checks_bad.log 2>&1 \
+	    || { grep "^stopped\|^MISSED" $(FLOW_DIR)/flow_checks_bad.log; exit 1; }
+	@grep "^stopped" $(FLOW_DIR)/flow_checks_bad.log | cut -c1-100
 
 # The last netlist of that flow against the RTL
 ci-eq: $(FLOW_DIR)/4_place.odb
