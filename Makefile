@@ -19,7 +19,7 @@ FLOW_SDC   := constraints/$(DESIGN)_flow.sdc
 MODE_SDC   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/checks.tcl
 
-.PHONY: all ci synth floorplan place report picture
+.PHONY: all ci synth floorplan place cts report picture
 all: place report picture
 
 # ------------------------------------------------------------------
@@ -39,11 +39,13 @@ $(SYNTH_DIR)/$(DESIGN).v: design.json $(RTL_FILES) $(FLOW_SDC) $(MODE_SDC) tools
 # Each stage reads the one before and writes its database, DEF and netlist.
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
+cts: $(FLOW_DIR)/5_cts.odb
 
 $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl
 
 $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)

@@ -21,7 +21,7 @@ proc snap {value pitch} {
 # Outline
 # ------------------------------------------------------------------
 # Utilization counts the cells as they will be after the scan swap, plus the
-# macros, over the core. The core is twice as wide as it is high.
+# macros, over the core. The core's size is set in setup.tcl.
 set cell_area  0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -39,8 +39,6 @@ foreach inst [$block getInsts] {
 
 # Heights and vertical places go on a 2.16 um grid, where rows (0.27 um) and
 # the macros' M4 pin tracks (0.048 um) meet.
-set core_height [snap [expr {sqrt(($cell_area + $macro_area) / $target_util / 2.0)}] $macro_grid]
-set core_width  [snap [expr {2.0 * $core_height}] $site_width]
 set core_margin $macro_grid
 set core_x0     $core_margin
 set core_y0     $core_margin

@@ -23,6 +23,12 @@ set row_height       0.270
 set site_width       0.054
 set macro_grid       2.16
 set target_util      0.52
+
+# The outline is fixed from the first full synthesis: 7,323 um2 of cells,
+# flip-flops counted as their scan twins, and 4,374 um2 of macros at 52%,
+# twice as wide as high and on the 2.16 um grid.
+set core_width       211.68
+set core_height      105.84
 set macro_halo       1.08
 set min_channel      14.0
 set tap_master       TAPCELL_ASAP7_75t_R
@@ -89,6 +95,16 @@ proc load_wire_values {} {
     set_layer_rc -layer M8 -resistance 8.4e-3 -capacitance 1.5e-1
     set_layer_rc -layer M9 -resistance 8.9e-3 -capacitance 1.5e-1
     set_wire_rc -clock -layer M5
+}
+
+# Options of the router's own, which a hook adds to a step: the step
+# passes {*}[extra_options NAME] to its command.
+set extra_options_by_step [dict create]
+proc extra_options {step} {
+    if {[dict exists $::extra_options_by_step $step]} {
+        return [dict get $::extra_options_by_step $step]
+    }
+    return {}
 }
 
 proc run_hook {name} {

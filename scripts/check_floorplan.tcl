@@ -32,11 +32,14 @@ proc verdict {rule problems {detail ""}} {
 # ------------------------------------------------------------------
 set core_box    [list [um [$core xMin]] [um [$core yMin]] [um [$core xMax]] [um [$core yMax]]]
 set die_box     [list [um [$die xMin]] [um [$die yMin]] [um [$die xMax]] [um [$die yMax]]]
-set core_width  [um [$core dx]]
-set core_height [um [$core dy]]
+set placed_width  [um [$core dx]]
+set placed_height [um [$core dy]]
 set problems {}
-if {abs($core_width / $core_height - 2.0) > 0.01} {
-    lappend problems [format "core is %.2f x %.2f um, not twice as wide as high" $core_width $core_height]
+if {abs($placed_width / $placed_height - 2.0) > 0.01} {
+    lappend problems [format "core is %.2f x %.2f um, not twice as wide as high" $placed_width $placed_height]
+}
+if {abs($placed_width - $core_width) > 0.001 || abs($placed_height - $core_height) > 0.001} {
+    lappend problems [format "core is %.2f x %.2f um, not the fixed outline" $placed_width $placed_height]
 }
 set cell_area  0.0
 set macro_area 0.0
@@ -49,7 +52,7 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set placed_util [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]
+set placed_util [expr {100.0 * ($cell_area + $macro_area) / ($placed_width * $placed_height)}]
 set outline_file [file join [file dirname $::env(CHECK_DB)] outline.rpt]
 if {![file exists $outline_file]} {
     lappend problems "no $outline_file"
@@ -57,14 +60,16 @@ if {![file exists $outline_file]} {
     set outline [open $outline_file]
     set floorplan_util [lindex [regexp -inline -line {^utilization_pct\s+(\S+)} [read $outline]] 1]
     close $outline
-    if {$floorplan_util eq "" || abs($floorplan_util - 100.0 * $target_util) > 1.0} {
+    # The outline stays fixed while the RTL moves, within two points.
+    if {$floorplan_util eq "" || abs($floorplan_util - 100.0 * $target_util) > 2.0} {
         lappend problems "floorplan utilization $floorplan_util%, not [expr {100.0 * $target_util}]%"
     }
 }
 if {$placed_util > 100.0 * $target_util + 10.0} {
     lappend problems [format "placed utilization %.1f%% is over %.0f%%" $placed_util [expr {100.0 * $target_util + 10.0}]]
 }
-verdict utilization $problems [format "core %.2f x %.2f um, placed %.1f%%" $core_width $core_height $placed_util]
+verdict utilization $problems [format "core %.2f x %.2f um, floorplan %s%%, placed %.1f%%" \
+    $placed_width $placed_height $floorplan_util $placed_util]
 
 # ------------------------------------------------------------------
 # Macros
