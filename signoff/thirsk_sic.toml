@@ -5,10 +5,15 @@
 include = "signoff/thirsk_sic.limits.toml"
 design  = "design.json"
 
+# The routed block; -D stage=4_place judges the placed one while it is the
+# last the flow has made.
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/synth/thirsk_sic.v"
-def   = "build/flow/6_final.def"
-gds   = "build/flow/6_final.gds"
+def   = "build/flow/$stage.def"
+gds   = "build/flow/$stage.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -71,3 +76,38 @@ sources.VSS = [
     ["M9", 195.500, 36.580], ["M9", 195.500, 42.580], ["M9", 195.500, 48.580],
     ["M9", 195.500, 86.580], ["M9", 195.500, 92.580], ["M9", 195.500, 98.580]
 ]
+
+# ------------------------------------------------------------------
+# Crossings
+# ------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.request_toggle", "u_capture.cap_done_toggle"]
+stages = 3
+reason = "APB request and capture-done toggles, three stages into the core"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_bridge.ack_toggle", "u_core.u_measure.cap_request_toggle", "u_core.u_regs.update_toggle"]
+stages = 2
+reason = "acknowledge toggle to APB, capture request and update toggles to the sample side, two stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "smp_rst_n", "apb_rst_n"]
+to     = ["u_core_reset.release_stage", "u_smp_reset.release_stage", "u_apb_reset.release_stage"]
+modes  = ["func"]
+reason = "each reset port is asserted asynchronously into its own domain's reset synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset.reset_stage[1]", "u_smp_reset.reset_stage[1]", "u_apb_reset.reset_stage[1]"]
+modes  = ["func"]
+reason = "each domain's reset status reaches the other side of its handshakes through a synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_bridge.request_word", "u_bridge.ack_word", "u_core.u_measure.cap_request_word",
+          "u_capture.cap_done_word", "u_core.u_regs.update_valid", "u_core.u_regs.solution_code",
+          "u_core.u_regs.solution_coef"]
+reason = "words held by their sender and read only after the toggle of the same handshake has been synchronized"
