@@ -25,6 +25,7 @@ save_stage 4_global_place
 # ------------------------------------------------------------------
 estimate_parasitics -placement
 repair_design
+repair_timing -setup
 detailed_placement
 check_placement -verbose
 check_supplies placed
