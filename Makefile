@@ -6,7 +6,6 @@ DESIGN    := thirsk_sic
 BUILD     := build
 SYNTH_DIR := $(BUILD)/synth
 FLOW_DIR  := $(BUILD)/flow
-EQ_DIR    := $(realpath $(BUILD))/eq
 
 SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
@@ -80,16 +79,17 @@ ci-flow: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_place_func.timing.rpt
 	    || { grep "^stopped\|^MISSED" $(FLOW_DIR)/flow_checks_bad.log; exit 1; }
 	@grep "^stopped" $(FLOW_DIR)/flow_checks_bad.log | cut -c1-100
 
-# The last netlist of that flow against the RTL
+# The last netlist of that flow against the RTL. The checker refuses paths
+# through a link, so it runs in the real build folder.
 ci-eq: $(FLOW_DIR)/4_place.odb
-	rm -rf $(EQ_DIR) && mkdir -p $(EQ_DIR)/in
-	$(EQ_REFERENCE) -o $(EQ_DIR)/in/ref.v $(RTL_FILES) > $(EQ_DIR)/reference.log 2>&1 \
-	    || { tail -20 $(EQ_DIR)/reference.log; exit 1; }
-	python3 scripts/drop_ports.py $(DESIGN) $(FLOW_DIR)/4_place.v $(EQ_DIR)/in/net.v scan_out
-	cp -r $(SYNTH_DIR)/stages $(EQ_DIR)/in/stages
-	$(EQ_JOB) > $(EQ_DIR)/job.yaml
-	cd $(EQ_DIR) && $(EQ_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }
-	@tail -3 $(EQ_DIR)/run.log
+	eq_dir=$$(realpath $(BUILD))/eq && rm -rf $$eq_dir && mkdir -p $$eq_dir/in \
+	&& { $(EQ_REFERENCE) -o $$eq_dir/in/ref.v $(RTL_FILES) > $$eq_dir/reference.log 2>&1 \
+	     || { tail -20 $$eq_dir/reference.log; exit 1; }; } \
+	&& python3 scripts/drop_ports.py $(DESIGN) $(FLOW_DIR)/4_place.v $$eq_dir/in/net.v scan_out \
+	&& cp -r $(SYNTH_DIR)/stages $$eq_dir/in/stages \
+	&& $(EQ_JOB) > $$eq_dir/job.yaml \
+	&& cd $$eq_dir && { $(EQ_RUN) > run.log 2>&1 || { tail -20 run.log; exit 1; }; } \
+	&& tail -1 run.log | cut -c1-200
 
 # Constraints and taps of the placed block, in every mode and corner
 ci-early: $(FLOW_DIR)/4_place.odb
