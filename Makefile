@@ -46,6 +46,11 @@ $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl
 
+# Scan chains stitched by location on the global placement
+$(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
+	$(LAYOUT_RUN) flow/scan_stitch.tcl > $(FLOW_DIR)/4_stitch.log 2>&1 \
+	    || { grep -i error $(FLOW_DIR)/4_stitch.log | tail -5; exit 1; }
+
 $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)
 	$(LAYOUT_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(FLOW_DIR)/$*.log 2>&1 \
@@ -96,9 +101,11 @@ ci-early: $(FLOW_DIR)/4_place.odb
 	signoff run signoff/$(DESIGN).toml --early $(FLOW_DIR)/4_place.def --out $(BUILD)/signoff/early
 
 # Floorplan and scan rules on the placed block; the case built by
-# tests/cases/floorplan_bad.tcl must fail the same check.
+# tests/cases/floorplan_bad.tcl must fail the same check. The chains are
+# judged on the stitched block, before it is legalized, and on a copy with
+# a lockup latch bypassed.
 BAD_DIR := $(BUILD)/tests/floorplan_bad
-ci-floorplan: $(FLOW_DIR)/4_place.odb
+ci-floorplan: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_stitch.odb
 	CHECK_DB=$(FLOW_DIR)/4_place.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(FLOW_DIR)/check_floorplan.log 2>&1 \
 	    || { grep -A9 "^ok\|^FAIL" $(FLOW_DIR)/check_floorplan.log; exit 1; }
 	@grep "^ok\|^FAIL\|rules failed" $(FLOW_DIR)/check_floorplan.log
@@ -109,3 +116,8 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb
 	    grep -q "^FAIL $$rule" $(BAD_DIR)/check.log || { echo "the bad case passed the $$rule rule"; exit 1; }; \
 	done
 	@echo "check_floorplan fails the bad case on every rule that it breaks"
+	CHECK_DB=$(FLOW_DIR)/4_stitch.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/stitched.log 2>&1 || true
+	@grep "^ok   chains" $(BAD_DIR)/stitched.log || { grep chains $(BAD_DIR)/stitched.log; exit 1; }
+	CHECK_DB=$(FLOW_DIR)/4_stitch.odb BAD_DB=$(BAD_DIR)/chains.odb $(LAYOUT_RUN) tests/cases/chains_bad.tcl > $(BAD_DIR)/chains_make.log 2>&1
+	CHECK_DB=$(BAD_DIR)/chains.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/chains.log 2>&1 || true
+	@grep "^FAIL chains" $(BAD_DIR)/chains.log | cut -c1-120 || { echo "the bypassed lockup latch passed the chains rule"; exit 1; }

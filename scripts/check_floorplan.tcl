@@ -373,7 +373,8 @@ set exempt 0
 set own_loop 0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
-    if {[$master isBlock] || ![$master isSequential] || [string match ICG* [$master getName]]} continue
+    if {[$master isBlock] || ![$master isSequential]} continue
+    if {[string match ICG* [$master getName]] || [string match DLL* [$master getName]]} continue
     set name [$inst getName]
     set is_exempt 0
     foreach pattern $scan_exempt {
@@ -404,7 +405,108 @@ foreach inst [$block getInsts] {
         incr own_loop
     }
 }
-verdict scan $problems "$scan scan flip-flops, $exempt reset synchronizer stages, $own_loop not yet stitched"
+verdict scan $problems "$scan scan flip-flops, $exempt reset synchronizer stages, $own_loop SI on their own QN"
+
+# ------------------------------------------------------------------
+# Chains
+# ------------------------------------------------------------------
+# Once stitched, each scan_out[i] leads back to scan_in[i] through every
+# flip-flop of its chain. Chains hold all scan flip-flops, are equal within
+# 5%, change domain at most once and only through a lockup latch clocked by
+# the launching domain, and end on no synchronizer's first stage.
+proc clock_domain {inst} {
+    set pin [$inst findITerm CLK]
+    if {$pin eq "NULL"} {
+        return ""
+    }
+    set net [$pin getNet]
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return ""
+        }
+        set cell [$driver getInst]
+        set input [expr {[string match ICG* [[$cell getMaster] getName]] ? "CLK" : "A"}]
+        set net [[$cell findITerm $input] getNet]
+    }
+    return ""
+}
+
+# The chains count as stitched once scan_out[0] is driven from a flip-flop
+# rather than the RTL's tie.
+set first_out [source_cell [[$block findBTerm "scan_out\[0\]"] getNet]]
+set problems {}
+if {$first_out eq "" || ![string match SDF* [[$first_out getMaster] getName]]} {
+    verdict chains {} "not yet stitched"
+} else {
+    set lengths {}
+    set on_chains 0
+    for {set chain 0} {$chain < 8} {incr chain} {
+        set net    [[$block findBTerm "scan_out\[$chain\]"] getNet]
+        set length 0
+        set domains {}
+        set last ""
+        set reached 0
+        set lockup_domain ""
+        for {set step 0} {$step < 100000} {incr step} {
+            if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$chain\]"] >= 0} {
+                set reached 1
+                break
+            }
+            set cell [source_cell $net]
+            if {$cell eq ""} break
+            set master [[$cell getMaster] getName]
+            if {[string match SDF* $master]} {
+                if {$last eq ""} {
+                    set last [$cell getName]
+                }
+                incr length
+                set domain [clock_domain $cell]
+                if {![llength $domains] || [lindex $domains end] ne $domain} {
+                    if {[llength $domains] && $lockup_domain eq ""} {
+                        lappend problems "chain $chain changes from $domain to [lindex $domains end] at [$cell getName] without a lockup latch"
+                    } elseif {[llength $domains] && $lockup_domain ne $domain} {
+                        lappend problems "chain $chain has a lockup latch on $lockup_domain after $domain"
+                    }
+                    lappend domains $domain
+                }
+                set lockup_domain ""
+                set net [[$cell findITerm SI] getNet]
+            } elseif {[string match DLL* $master]} {
+                set lockup_domain [clock_domain $cell]
+                set net [[$cell findITerm D] getNet]
+            } else {
+                break
+            }
+        }
+        if {!$reached} {
+            lappend problems "chain $chain does not lead back to scan_in\[$chain\]"
+            continue
+        }
+        if {[llength $domains] > 2} {
+            lappend problems "chain $chain passes [llength $domains] domains"
+        }
+        if {[string match {*sync.stage\[0\]*} $last]} {
+            lappend problems "chain $chain ends on the synchronizer stage $last"
+        }
+        lappend lengths $length
+        incr on_chains $length
+    }
+    if {[llength $lengths] == 8} {
+        set shortest [tcl::mathfunc::min {*}$lengths]
+        set longest  [tcl::mathfunc::max {*}$lengths]
+        if {$longest > 1.05 * $shortest} {
+            lappend problems "chains of $shortest to $longest flip-flops differ by over 5%"
+        }
+        if {$on_chains != $scan} {
+            lappend problems "$on_chains of $scan scan flip-flops are on the chains"
+        }
+    }
+    verdict chains $problems "8 chains of [join $lengths {, }] flip-flops"
+}
 
 puts "check_floorplan: $faults rules failed"
 exit [expr {$faults ? 1 : 0}]
