@@ -450,3 +450,148 @@ S7     east edge             Port registers
 The TX delay line advances on txref_valid, and canc_valid is rx_valid
 delayed by the same seven stages. New coefficients and tap codes take
 effect together one cycle after slot_sync.
+
+8 Floorplan
+===========
+
+8.1 Outline
+-----------
+
+The outline is a rectangle with a west-east span twice its height.
+Utilization is the area of the synthesized cells, counted as scan
+flip-flops, plus the macro area, over the core area. The first full
+synthesis gave 7,293 um2 of cells and the 13 macros take 4,374 um2, so
+52% utilization needs 22,434 um2 of core. With heights on a 2.16 um grid,
+where the 0.27 um rows and the macros' 0.048 um M4 pin tracks meet, the
+core is 211.68 um by 105.84 um (22,404 um2, 52.1%). A 2.16 um margin on
+every side gives a die of 216.00 um by 110.16 um.
+
+8.2 Regions
+-----------
+
+Samples enter on the west edge and leave on the east edge, and the engine
+reads the macros column by column, so the macros stand in columns across
+the block with their pin edges facing the logic that uses them. Every pin
+of both macro kinds lies on the macro's long west edge in R0, on M4. The
+columns are placed in R0 or MY only, on the manufacturing grid. A channel
+that holds cells is at least 14 um wide so that its rows get taps, and any
+narrower gap between a macro and another macro or the core edge is
+blocked. The regions, from west to east, are listed in the following
+table. The x positions of the plan were drawn for a 205 um core and are
+scaled by 211.68/205.
+
+==============  ======================  =========================================================
+x (um)          Region                  Contents
+==============  ======================  =========================================================
+0 to 37         sample column           Canceller, capture writer and tap output; input registers
+                                        at mid-height, tap-code registers at the west edge
+37 to 74        capture                 Two columns of two capture macros facing one shared 19 um
+                                        channel (west column MY, east column R0) that holds their
+                                        read and write registers and clock leaves
+74 to 93        west response column    u_resp0 to u_resp3, MY (pins east), on the south edge
+93 to 143       lanes                   MAC lanes, bank feed register, measurement sequencer
+143 to 160      east response column    u_resp4 to u_resp6, R0 (pins west)
+160 to 212      solver                  Solver, divider, CORDIC and weights; u_spec_cross and
+                                        u_spec_power as a column at the north-east corner, R0
+                                        (pins west), clear of the east port registers
+north strip     sample path             S5 and S6 retiming registers
+south, middle   APB                     Bridge and registers beside the APB pins
+==============  ======================  =========================================================
+
+The spectrum column is R0, not MY: on this edge only R0 turns the pins
+west, towards the solver.
+
+8.3 Pins
+--------
+
+The pins are placed by side as the interface specification's port table
+gives. The west edge holds 190 signal pins (the converter inputs, the tap
+codes and the sample clock and reset), spread over its middle on M4 and
+M6. The APB and scan pins are on the south edge near the registers, the
+canceller outputs on the east edge and core_clk and core_rst_n on the
+north edge.
+
+9 Clock trees
+=============
+
+Each domain has its own tree, rooted at its port. core_clk and smp_clk
+are built to a mean insertion delay of 350 ps at SS, within 10%, to
+balance with the neighbouring blocks. Skew is at most 80 ps over the
+flip-flops of each domain at every corner. apb_clk has no insertion
+target. Trunks use a double-width, double-spacing rule on M6 and M7.
+
+Macro clock pins are not left on the tree builder's macro tree. They hang
+on the register tree of their domain, one buffer level above the
+flip-flops that launch into them, so that each macro is clocked about 20
+to 30 ps early at FF. This covers part of the macros' 50 ps input hold,
+and delay cells within the macro-pin share of the hold budget cover the
+rest. A capture macro's write and read clocks each take their leaf in the
+channel beside the macro.
+
+10 Scan
+=======
+
+There are eight chains, scan_in[i] to scan_out[i], of equal length within
+5%. Flip-flops are swapped to the kit's scan flip-flop (SDFHx, with QN
+only, so the chains invert) after the floorplan, and the chains are
+stitched by location after global placement. The flip-flops are ordered
+by domain (smp_clk, core_clk, apb_clk) and cut into eight equal chains, so
+that a chain changes domain at most once. Each change passes through a
+lockup latch (DLLx1) clocked by the launching domain, so that the
+cross-domain links need no delay cells. The reset synchronizers are not
+scanned, and no chain ends on a synchronizer's first stage. Clock gates
+take scan_en on SE, the macros' enables are held off while scan_en is
+high, and scan_en is distributed by a buffer tree clustered by location.
+
+The flow's own constraints leave scan_en free, so that repair sees both
+the functional and the shift paths, because a clock gate whose SE is held
+at 1 passes no edge in the flow's timer. Only the sign-off modes hold
+scan_en by case analysis.
+
+11 Power grid
+=============
+
+The supplies are VDD and VSS. M1 and M2 carry the rails, M5 and M6 the
+lower straps at a 2.7 um pitch, M7 thin straps that join M6 to M8, and M8
+and M9 a mesh of 2 um straps at a 10 um pitch, with one strap of each rail
+through the middle of each of its bumps. No signal uses M8 or M9. Each
+macro gets M5 straps across its M4 supply pins.
+
+The grid is fed at the SoC's bump sites on M9. The integration assumption
+is a 50 um square grid of VDD bumps and another of VSS bumps, offset by
+25 um in both axes, so that eight bumps of each rail fall over the block.
+Each bump lands on a 16 um square of M9, and the sign-off's power sources
+are the strap points under that square.
+
+The static drop is at most 2% of the typical supply on each rail (14 mV
+at 0.7 V). At about 120 mW, including 4 mW for each of the 13 macros, the
+block draws about 170 mA over 0.024 mm2.
+
+12 Timing budgets
+=================
+
+At SS a core_clk stage has about 800 ps for logic and wire after the 28 ps
+uncertainty, the 5% derate, clock-to-output and setup. A macro read gives
+about 240 ps of clock-to-output after the 10% derate on the typical-only
+views, so every macro output is registered with no logic in front. At
+smp_clk the west inputs leave 1.17 ns to the first register and the
+outputs 1.07 ns from the last one. The east outputs must hold 50 ps past
+the DFE's edge, so they form a hold class of their own.
+
+Cells are LVT and RVT, with SLVT only where a path needs it, up to 25% of
+cells. Hold repair uses the kit's HB delay cells. Hold-fixing cells stay
+within 10% of the standard-cell area, planned as 3% for macro pins, 2% for
+scan links, 1% for crossings, 1% for ports and 3% for the rest.
+
+13 Sign-off set-up
+==================
+
+The level is thirsk_sic, the clocks core_clk, smp_clk and apb_clk, the
+modes func and shift, and the port prefixes ``rx_``, ``txref_``,
+``slot_``, ``tap_``, ``canc_``, ``apb_`` and ``scan_``. The corners are the kit's SS, TT and FF. As there
+is one level, flat timing is the sign-off's own timing. The project's own
+scripts measure what the sign-off command does not: utilization, outline
+and aspect, skew, insertion delay and macro clock offsets, the SLVT share,
+the hold-cell share by cause, a scan flush through every chain, a short
+four-state simulation in which no control output is unknown after reset,
+and the floorplan and scan rules of this section and section 8.
