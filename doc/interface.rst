@@ -245,6 +245,10 @@ Offset         Name                      Type  Reset        Function
 0x400..0x7FC   BANK                      RW    --           Bank window, word w at 0x400+8w
 =============  ========================  ====  ===========  ==============================================
 
+ITER_CYCLES counts the core_clk cycles from the start of one iteration to
+the start of the next, or to the start of the result stage for the last
+one. A solve of no iterations leaves it unchanged.
+
 5.2 STATUS
 ----------
 
@@ -255,7 +259,8 @@ following table.
 Bits   Field         Function
 =====  ============  ===========================================================
 0      BUSY          A command is executing
-3:1    STATE         0 idle, 1 measure, 2 normalize, 3 iterate, 4 apply
+3:1    STATE         0 idle, 1 measure, 2 normalize, 3 iterate or result,
+                     4 apply (also the hold-off after an automatic apply)
 4      MEASURED      A valid measurement is held
 5      NORMALIZED    The held measurement has been normalized
 6      CAPTURING     A capture has been requested and has not returned
@@ -279,7 +284,9 @@ Bits   Field         Set when
 5.4 Commands
 ------------
 
-CMD starts the engine. Exactly one bit must be set. The engine is busy
+CMD starts the engine. Only bits 2:0 are command bits, after the byte
+strobes, and the other bits are ignored. Exactly one command bit must be
+set. The engine is busy
 until the command ends, and STATUS.BUSY shows it.
 
 =====  ============  ===========================================================
@@ -341,7 +348,8 @@ BANK     Memory          Access                       Word w holds
 =======  ==============  ===========================  ==================================
 0 to 6   u_resp0..6      read and write               H(2m,w) in 31:0, H(2m+1,w) in 63:32
 7        u_spec_cross    read and write               C(w) or T(w): I in 63:32, Q in 31:0
-8        u_spec_power    read and write               P(w) in 31:0, zero in 63:32
+8        u_spec_power    read and write               P(w) in 31:0, zero in 63:32 as
+                                                      written by MEASURE
 9, 10    u_cap_rx0, 1    read only                    RX samples 2w (31:0), 2w+1 (63:32)
 11, 12   u_cap_tx0, 1    read only                    TX samples, same layout
 =======  ==============  ===========================  ==================================
@@ -372,7 +380,8 @@ ERROR.MEAS_FAIL and ends without setting MEASURED if
   snapshot's record.
 
 Otherwise MEASURED is set and REC_CODE and REC_COEF take the first
-snapshot's record. A measurement waits for as long as it takes for a
+snapshot's record. After a failed measurement the contents of both
+spectrum banks and SPEC_SAT are undefined. A measurement waits for as long as it takes for a
 slot_sync to start each capture.
 
 6.2 SOLVE

@@ -68,7 +68,9 @@ Wrappers               sic_sync,            all         Synchronizers, reset syn
 =====================  ===================  ==========  =============================================
 
 The lane count LANES (1 to 3) is the sizing parameter, and every unit is
-written for any value in that range. All multiplies of measurement and
+written for any value in that range. The first full synthesis gave about
+45,200 cells at two lanes and 50,905 at three, so LANES is 3, the value
+nearest the planned 50,000 cells. All multiplies of measurement and
 solve run on the lanes. The only other arithmetic units are the FIR, the
 divider and the CORDIC.
 
@@ -323,7 +325,7 @@ A bin slot takes ceil(28/L) cycles, with the forward pass of bin b+1 run
 in the same slot as the gradient pass of bin b. The iteration then takes
 128·ceil(28/L) cycles plus a fixed overhead for quantization, rebuild and
 update. The goal is 128·ceil(28/L)·1.06 cycles, which is 1,900 cycles at
-L = 2.
+L = 2 and 1,356 cycles at the chosen L = 3.
 
 Each lane keeps its share of the 14 gradient accumulators (40 bits for
 each component) in a rotating register ring, because the taps are visited
