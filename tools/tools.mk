@@ -17,7 +17,9 @@ SYNTH_RUN = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json 
 # Layout
 # ------------------------------------------------------------------
 # layout_run SCRIPT; the hooks add the router's own settings to each stage
-LAYOUT_RUN = FLOW_HOOKS=$(CURDIR)/tools/hooks laypnr -threads $(THREADS) -exit
+# Runs are pinned to as many cores as they have threads.
+CORES      ?= 0-$(shell echo $$(( $(THREADS) - 1 )))
+LAYOUT_RUN = FLOW_HOOKS=$(CURDIR)/tools/hooks taskset -c $(CORES) laypnr -threads $(THREADS) -exit
 
 # Pictures come from OpenROAD's own viewer
 PICTURE_RUN = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit
