@@ -50,13 +50,15 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # ------------------------------------------------------------------
 # Core grid
 # ------------------------------------------------------------------
-# M9 and M8 straps repeat every 10 um with VSS 5 um after VDD, so that one
-# strap of each rail runs through the middle of each of its bumps. Offsets
-# count from the core edge to a strap's center line.
-set mesh_pitch 10.0
-set mesh_width 2.0
-set mesh_x_offset [expr {fmod($bump_x0 - $core_x0 + $mesh_pitch, $mesh_pitch)}]
-set mesh_y_offset [expr {fmod($bump_y0 - $core_y0 + $mesh_pitch, $mesh_pitch)}]
+# M9 and M8 straps of each rail repeat every 5 um, VSS 2.5 um after VDD,
+# at 1.5 um, the widest that keeps the 1 um spacing of wide metal. The
+# phase puts three straps of the right rail under each 16 um landing, for
+# VDD and VSS alike. Offsets count from the core edge to a strap's center.
+set mesh_pitch 5.0
+set mesh_width 1.5
+set mesh_phase 1.25
+set mesh_x_offset [expr {fmod($bump_x0 + $mesh_phase - $core_x0 + 2 * $mesh_pitch, $mesh_pitch)}]
+set mesh_y_offset [expr {fmod($bump_y0 + $mesh_phase - $core_y0 + 2 * $mesh_pitch, $mesh_pitch)}]
 
 # M5 and M6 at 2.7 um keep the rails' runs to the straps short; at 5.4 um
 # the drop at placement was twice as large.
@@ -69,11 +71,12 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.0 -offset $mesh_x_offs
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_y_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_x_offset
 
-# Via pitches that the kit's deck accepts above M6
+# Via pitches that the kit's deck accepts above M6. The tool's own V6
+# arrays stand 34 nm apart where the deck wants 45.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
-add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.078 0.078}
+add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch {0.078 0.078}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
@@ -93,11 +96,26 @@ pdngen
 # Supply pins
 # ------------------------------------------------------------------
 # The block's supply pins are the pieces of M9 strap under each bump, where
-# the bump feeds the strap through its landing square.
+# the bump feeds the straps through its landing square.
 set m9 [[ord::get_db_tech] findLayer M9]
 proc um_to_dbu {value} {
     expr {round($value * $::dbu)}
 }
+
+# Centers of the straps of a rail that lie wholly under the landing at x
+proc straps_under {x rail} {
+    set phase [expr {$::core_x0 + $::mesh_x_offset + ($rail eq "VSS" ? $::mesh_pitch / 2 : 0.0)}]
+    set low   [expr {$x - $::bump_size / 2 + $::mesh_width / 2}]
+    set high  [expr {$x + $::bump_size / 2 - $::mesh_width / 2}]
+    set center [expr {$phase + ceil(($low - $phase) / $::mesh_pitch) * $::mesh_pitch}]
+    set centers {}
+    while {$center <= $high + 0.0005} {
+        lappend centers $center
+        set center [expr {$center + $::mesh_pitch}]
+    }
+    return $centers
+}
+
 foreach rail {VDD VSS} {
     set net   [$block findNet $rail]
     set bterm [odb::dbBTerm_create $net $rail]
@@ -105,11 +123,13 @@ foreach rail {VDD VSS} {
     $bterm setIoType INOUT
     foreach site [dict get $bumps $rail] {
         lassign $site x y
-        set bpin [odb::dbBPin_create $bterm]
-        odb::dbBox_create $bpin $m9 \
-            [um_to_dbu [expr {$x - $mesh_width / 2}]] [um_to_dbu [expr {$y - $bump_size / 2}]] \
-            [um_to_dbu [expr {$x + $mesh_width / 2}]] [um_to_dbu [expr {$y + $bump_size / 2}]]
-        $bpin setPlacementStatus FIRM
+        foreach center [straps_under $x $rail] {
+            set bpin [odb::dbBPin_create $bterm]
+            odb::dbBox_create $bpin $m9 \
+                [um_to_dbu [expr {$center - $mesh_width / 2}]] [um_to_dbu [expr {$y - $bump_size / 2}]] \
+                [um_to_dbu [expr {$center + $mesh_width / 2}]] [um_to_dbu [expr {$y + $bump_size / 2}]]
+            $bpin setPlacementStatus FIRM
+        }
     }
 }
 
@@ -117,7 +137,7 @@ foreach rail {VDD VSS} {
 # Bump files
 # ------------------------------------------------------------------
 # The flow's grid analysis takes the bumps as sources; sign-off takes points
-# on the M9 strap under each bump.
+# on each M9 strap under each bump.
 foreach {rail volts} {VDD 0.7 VSS 0.0} {
     set sources [open $out_dir/bumps_$rail.csv w]
     foreach site [dict get $bumps $rail] {
@@ -132,8 +152,10 @@ foreach rail {VDD VSS} {
     set points {}
     foreach site [dict get $bumps $rail] {
         lassign $site x y
-        foreach step {-6.0 0.0 6.0} {
-            lappend points [format {["M9", %.3f, %.3f]} $x [expr {$y + $step}]]
+        foreach center [straps_under $x $rail] {
+            foreach step {-6.0 0.0 6.0} {
+                lappend points [format {["M9", %.3f, %.3f]} $center [expr {$y + $step}]]
+            }
         }
     }
     puts $toml "sources.$rail = \[[join $points {, }]\]"

@@ -47,34 +47,79 @@ ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "flip-flops are swapped to scan flip-flops and stitched in layout"
 
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "lockup latches between scan chain segments of two clock domains"
+
+# ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pprot"]
+reason = "the block ignores APB protection, as the interface specification allows"
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 # The bumps feed each rail through 16 um squares on M9 at 50 um pitch, VSS
-# offset by 25 um. The sources are points on the M9 strap under each square,
-# as flow/pdn.tcl lays them out; scripts/check_floorplan.tcl holds the two
-# alike.
+# offset by 25 um. The sources are points on the three M9 straps under each
+# square, as flow/pdn.tcl lays them out; scripts/check_floorplan.tcl holds
+# the two alike.
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 20.500, 11.580], ["M9", 20.500, 17.580], ["M9", 20.500, 23.580],
-    ["M9", 20.500, 61.580], ["M9", 20.500, 67.580], ["M9", 20.500, 73.580],
-    ["M9", 70.500, 11.580], ["M9", 70.500, 17.580], ["M9", 70.500, 23.580],
-    ["M9", 70.500, 61.580], ["M9", 70.500, 67.580], ["M9", 70.500, 73.580],
-    ["M9", 120.500, 11.580], ["M9", 120.500, 17.580], ["M9", 120.500, 23.580],
-    ["M9", 120.500, 61.580], ["M9", 120.500, 67.580], ["M9", 120.500, 73.580],
-    ["M9", 170.500, 11.580], ["M9", 170.500, 17.580], ["M9", 170.500, 23.580],
-    ["M9", 170.500, 61.580], ["M9", 170.500, 67.580], ["M9", 170.500, 73.580]
+    ["M9", 16.750, 11.580], ["M9", 16.750, 17.580], ["M9", 16.750, 23.580],
+    ["M9", 21.750, 11.580], ["M9", 21.750, 17.580], ["M9", 21.750, 23.580],
+    ["M9", 26.750, 11.580], ["M9", 26.750, 17.580], ["M9", 26.750, 23.580],
+    ["M9", 16.750, 61.580], ["M9", 16.750, 67.580], ["M9", 16.750, 73.580],
+    ["M9", 21.750, 61.580], ["M9", 21.750, 67.580], ["M9", 21.750, 73.580],
+    ["M9", 26.750, 61.580], ["M9", 26.750, 67.580], ["M9", 26.750, 73.580],
+    ["M9", 66.750, 11.580], ["M9", 66.750, 17.580], ["M9", 66.750, 23.580],
+    ["M9", 71.750, 11.580], ["M9", 71.750, 17.580], ["M9", 71.750, 23.580],
+    ["M9", 76.750, 11.580], ["M9", 76.750, 17.580], ["M9", 76.750, 23.580],
+    ["M9", 66.750, 61.580], ["M9", 66.750, 67.580], ["M9", 66.750, 73.580],
+    ["M9", 71.750, 61.580], ["M9", 71.750, 67.580], ["M9", 71.750, 73.580],
+    ["M9", 76.750, 61.580], ["M9", 76.750, 67.580], ["M9", 76.750, 73.580],
+    ["M9", 116.750, 11.580], ["M9", 116.750, 17.580], ["M9", 116.750, 23.580],
+    ["M9", 121.750, 11.580], ["M9", 121.750, 17.580], ["M9", 121.750, 23.580],
+    ["M9", 126.750, 11.580], ["M9", 126.750, 17.580], ["M9", 126.750, 23.580],
+    ["M9", 116.750, 61.580], ["M9", 116.750, 67.580], ["M9", 116.750, 73.580],
+    ["M9", 121.750, 61.580], ["M9", 121.750, 67.580], ["M9", 121.750, 73.580],
+    ["M9", 126.750, 61.580], ["M9", 126.750, 67.580], ["M9", 126.750, 73.580],
+    ["M9", 166.750, 11.580], ["M9", 166.750, 17.580], ["M9", 166.750, 23.580],
+    ["M9", 171.750, 11.580], ["M9", 171.750, 17.580], ["M9", 171.750, 23.580],
+    ["M9", 176.750, 11.580], ["M9", 176.750, 17.580], ["M9", 176.750, 23.580],
+    ["M9", 166.750, 61.580], ["M9", 166.750, 67.580], ["M9", 166.750, 73.580],
+    ["M9", 171.750, 61.580], ["M9", 171.750, 67.580], ["M9", 171.750, 73.580],
+    ["M9", 176.750, 61.580], ["M9", 176.750, 67.580], ["M9", 176.750, 73.580]
 ]
 sources.VSS = [
-    ["M9", 45.500, 36.580], ["M9", 45.500, 42.580], ["M9", 45.500, 48.580],
-    ["M9", 45.500, 86.580], ["M9", 45.500, 92.580], ["M9", 45.500, 98.580],
-    ["M9", 95.500, 36.580], ["M9", 95.500, 42.580], ["M9", 95.500, 48.580],
-    ["M9", 95.500, 86.580], ["M9", 95.500, 92.580], ["M9", 95.500, 98.580],
-    ["M9", 145.500, 36.580], ["M9", 145.500, 42.580], ["M9", 145.500, 48.580],
-    ["M9", 145.500, 86.580], ["M9", 145.500, 92.580], ["M9", 145.500, 98.580],
-    ["M9", 195.500, 36.580], ["M9", 195.500, 42.580], ["M9", 195.500, 48.580],
-    ["M9", 195.500, 86.580], ["M9", 195.500, 92.580], ["M9", 195.500, 98.580]
+    ["M9", 39.250, 36.580], ["M9", 39.250, 42.580], ["M9", 39.250, 48.580],
+    ["M9", 44.250, 36.580], ["M9", 44.250, 42.580], ["M9", 44.250, 48.580],
+    ["M9", 49.250, 36.580], ["M9", 49.250, 42.580], ["M9", 49.250, 48.580],
+    ["M9", 39.250, 86.580], ["M9", 39.250, 92.580], ["M9", 39.250, 98.580],
+    ["M9", 44.250, 86.580], ["M9", 44.250, 92.580], ["M9", 44.250, 98.580],
+    ["M9", 49.250, 86.580], ["M9", 49.250, 92.580], ["M9", 49.250, 98.580],
+    ["M9", 89.250, 36.580], ["M9", 89.250, 42.580], ["M9", 89.250, 48.580],
+    ["M9", 94.250, 36.580], ["M9", 94.250, 42.580], ["M9", 94.250, 48.580],
+    ["M9", 99.250, 36.580], ["M9", 99.250, 42.580], ["M9", 99.250, 48.580],
+    ["M9", 89.250, 86.580], ["M9", 89.250, 92.580], ["M9", 89.250, 98.580],
+    ["M9", 94.250, 86.580], ["M9", 94.250, 92.580], ["M9", 94.250, 98.580],
+    ["M9", 99.250, 86.580], ["M9", 99.250, 92.580], ["M9", 99.250, 98.580],
+    ["M9", 139.250, 36.580], ["M9", 139.250, 42.580], ["M9", 139.250, 48.580],
+    ["M9", 144.250, 36.580], ["M9", 144.250, 42.580], ["M9", 144.250, 48.580],
+    ["M9", 149.250, 36.580], ["M9", 149.250, 42.580], ["M9", 149.250, 48.580],
+    ["M9", 139.250, 86.580], ["M9", 139.250, 92.580], ["M9", 139.250, 98.580],
+    ["M9", 144.250, 86.580], ["M9", 144.250, 92.580], ["M9", 144.250, 98.580],
+    ["M9", 149.250, 86.580], ["M9", 149.250, 92.580], ["M9", 149.250, 98.580],
+    ["M9", 189.250, 36.580], ["M9", 189.250, 42.580], ["M9", 189.250, 48.580],
+    ["M9", 194.250, 36.580], ["M9", 194.250, 42.580], ["M9", 194.250, 48.580],
+    ["M9", 199.250, 36.580], ["M9", 199.250, 42.580], ["M9", 199.250, 48.580],
+    ["M9", 189.250, 86.580], ["M9", 189.250, 92.580], ["M9", 189.250, 98.580],
+    ["M9", 194.250, 86.580], ["M9", 194.250, 92.580], ["M9", 194.250, 98.580],
+    ["M9", 199.250, 86.580], ["M9", 199.250, 92.580], ["M9", 199.250, 98.580]
 ]
 
 # ------------------------------------------------------------------
