@@ -36,6 +36,11 @@ $(SYNTH_DIR)/$(DESIGN).v: design.json $(RTL_FILES) $(FLOW_SDC) $(MODE_SDC) tools
 # Layout
 # ------------------------------------------------------------------
 # Each stage reads the one before and writes its database, DEF and netlist.
+# The scan chains are stitched by location on the global placement, before
+# repair and legalization.
+include tools/scan.mk
+SCAN_DIR := $(BUILD)/scan
+
 floorplan: $(FLOW_DIR)/3_pdn.odb
 place: $(FLOW_DIR)/4_place.odb
 cts: $(FLOW_DIR)/5_cts.odb
@@ -43,13 +48,18 @@ cts: $(FLOW_DIR)/5_cts.odb
 $(FLOW_DIR)/1_floorplan.odb: $(SYNTH_DIR)/$(DESIGN).v flow/floorplan.tcl $(FLOW_SETUP) $(FLOW_SDC)
 $(FLOW_DIR)/2_scan.odb: $(FLOW_DIR)/1_floorplan.odb flow/scan.tcl
 $(FLOW_DIR)/3_pdn.odb: $(FLOW_DIR)/2_scan.odb flow/pdn.tcl
-$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/3_pdn.odb flow/place.tcl
-$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl
 
-# Scan chains stitched by location on the global placement
-$(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_place.odb flow/scan_stitch.tcl
+$(FLOW_DIR)/4_global_place.odb: $(FLOW_DIR)/3_pdn.odb flow/global_place.tcl
+	$(LAYOUT_RUN) flow/global_place.tcl > $(FLOW_DIR)/4_global_place.log 2>&1 \
+	    || { grep -i error $(FLOW_DIR)/4_global_place.log | tail -5; exit 1; }
+
+$(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
 	$(LAYOUT_RUN) flow/scan_stitch.tcl > $(FLOW_DIR)/4_stitch.log 2>&1 \
 	    || { grep -i error $(FLOW_DIR)/4_stitch.log | tail -5; exit 1; }
+	@cat $(SCAN_DIR)/chains.rpt
+
+$(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_stitch.odb flow/place.tcl
+$(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(FLOW_SDC)
 
 $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)
@@ -120,4 +130,7 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_stitch.odb
 	@grep "^ok   chains" $(BAD_DIR)/stitched.log || { grep chains $(BAD_DIR)/stitched.log; exit 1; }
 	CHECK_DB=$(FLOW_DIR)/4_stitch.odb BAD_DB=$(BAD_DIR)/chains.odb $(LAYOUT_RUN) tests/cases/chains_bad.tcl > $(BAD_DIR)/chains_make.log 2>&1
 	CHECK_DB=$(BAD_DIR)/chains.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/chains.log 2>&1 || true
-	@grep "^FAIL chains" $(BAD_DIR)/chains.log | cut -c1-120 || { echo "the bypassed lockup latch passed the chains rule"; exit 1; }
+	@grep "^FAIL chains.*without a lockup latch" $(BAD_DIR)/chains.log | cut -c1-120 || { echo "the bypassed lockup latch passed the chains rule"; exit 1; }
+	CHECK_DB=$(FLOW_DIR)/4_stitch.odb BAD_DB=$(BAD_DIR)/chain_end.odb $(LAYOUT_RUN) tests/cases/chain_end_bad.tcl > $(BAD_DIR)/chain_end_make.log 2>&1
+	CHECK_DB=$(BAD_DIR)/chain_end.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/chain_end.log 2>&1 || true
+	@grep "^FAIL chains.*ends on the synchronizer stage" $(BAD_DIR)/chain_end.log | cut -c1-120 || { echo "a chain ending on a first synchronizer stage passed the chains rule"; exit 1; }

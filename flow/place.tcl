@@ -1,28 +1,19 @@
 # ------------------------------------------------------------------
-# place.tcl  Global placement, design repair, detailed placement
+# place.tcl  Design repair and detailed placement of the chains
 # ------------------------------------------------------------------
 
 source [file join [file dirname [info script]] setup.tcl]
-load_stage 3_pdn
+load_stage 4_stitch
 run_hook place_pre
 
-set place_density 0.62
-
-# ------------------------------------------------------------------
-# Global placement
-# ------------------------------------------------------------------
-global_placement -timing_driven -routability_driven -density $place_density
-run_hook global_place_post
-
-estimate_parasitics -placement
-check_constrained
-check_macros
-check_supplies unplaced
-save_stage 4_global_place
+# The latches and buffers of the stitch are new cells.
+global_connect
 
 # ------------------------------------------------------------------
 # Repair and legalization
 # ------------------------------------------------------------------
+# Every port that switches gets a buffer of its own.
+buffer_ports -inputs -outputs -buffer_cell BUFx2_ASAP7_75t_R
 estimate_parasitics -placement
 repair_design
 repair_timing -setup

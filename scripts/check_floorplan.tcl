@@ -482,15 +482,16 @@ if {$first_out eq "" || ![string match SDF* [[$first_out getMaster] getName]]} {
                 break
             }
         }
+        # The database keeps a backslash before each bracket of a name.
+        if {[regexp {sync\.stage\[0\]} [string map {\\ {}} $last]]} {
+            lappend problems "chain $chain ends on the synchronizer stage $last"
+        }
         if {!$reached} {
             lappend problems "chain $chain does not lead back to scan_in\[$chain\]"
             continue
         }
         if {[llength $domains] > 2} {
             lappend problems "chain $chain passes [llength $domains] domains"
-        }
-        if {[string match {*sync.stage\[0\]*} $last]} {
-            lappend problems "chain $chain ends on the synchronizer stage $last"
         }
         lappend lengths $length
         incr on_chains $length
