@@ -19,6 +19,9 @@ set_clock_uncertainty -setup 60  [get_clocks smp_clk]
 set_clock_uncertainty -setup 240 [get_clocks apb_clk]
 set_clock_uncertainty -hold  8   [get_clocks {core_clk smp_clk apb_clk}]
 
+# Clock pins may see 60 ps at TT, about 75 ps at SS, where the tree is built.
+set_max_transition -clock_path 75 [all_clocks]
+
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }

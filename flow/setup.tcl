@@ -147,3 +147,22 @@ proc save_stage {name} {
     write_def $::out_dir/$name.def
     write_verilog $::out_dir/$name.v
 }
+
+# Hold repair that marks each cell it adds with the stage, so that the hold
+# report can find them in the final block.
+proc repair_hold {stage args} {
+    set block [ord::get_db_block]
+    set before [dict create]
+    foreach inst [$block getInsts] {
+        dict set before [$inst getName] 1
+    }
+    repair_timing -hold {*}$args
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![dict exists $before [$inst getName]]} {
+            odb::dbStringProperty_create $inst hold_fix $stage
+            incr added
+        }
+    }
+    puts "repair_hold: $added cells added in $stage"
+}
