@@ -162,10 +162,10 @@ verdict macros $problems "[llength $macros] macros, R0 or MY, pins towards the l
 # Channels and keep-outs
 # ------------------------------------------------------------------
 # No cell may stand in a gap narrower than the least channel, nor inside a
-# macro's halo.
+# macro's halo. Fill and decap cells, which close the rows, may.
 set cells {}
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![[$inst getMaster] isBlock] && ![regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]]} {
         lappend cells [box_of $inst] [$inst getName]
     }
 }

@@ -16,8 +16,19 @@ load_libraries
 read_db $::env(CHECK_DB)
 read_constraints $sdc
 load_wire_values
+# Parasitics: sign-off's SPEF where given, else an extraction of a routed
+# block, else estimates from the placement.
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
+} elseif {$routed} {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
 } else {
     estimate_parasitics -placement
 }
