@@ -40,7 +40,11 @@ if {![info exists scan_en_free]} {
 # ------------------------------------------------------------------
 # Drivers and loads
 # ------------------------------------------------------------------
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+# The hand-off views are written without driving cells, which a timing
+# model would count into every arc (thirsk_sic_views.sdc).
+if {![info exists views_without_drivers]} {
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 8.0 [all_outputs]
 
 # ------------------------------------------------------------------
