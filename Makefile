@@ -18,6 +18,10 @@ FLOW_SDC   := constraints/$(DESIGN)_flow.sdc
 MODE_SDC   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/checks.tcl
 
+# The last stage of the layout, which sign-off and the hand-off read
+FINAL    := 6_final
+FINAL_DB := $(FLOW_DIR)/$(FINAL).odb
+
 .PHONY: all ci synth floorplan place cts report picture
 all: place report picture
 
@@ -61,6 +65,28 @@ $(FLOW_DIR)/4_stitch.odb: $(FLOW_DIR)/4_global_place.odb flow/scan_stitch.tcl
 $(FLOW_DIR)/4_place.odb: $(FLOW_DIR)/4_stitch.odb flow/place.tcl
 $(FLOW_DIR)/5_cts.odb: $(FLOW_DIR)/4_place.odb flow/cts.tcl $(FLOW_SDC)
 
+# Routing, and the GDS with the kit's cell layouts. The macros have no
+# layout in the kit and stay empty.
+route: $(FLOW_DIR)/6_final.odb
+gds: $(FLOW_DIR)/6_final.gds
+
+$(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl
+	$(LAYOUT_RUN) flow/route.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
+	    || { grep -i error $(FLOW_DIR)/6_final.log | tail -5; exit 1; }
+
+KIT_LEFS := $(PDK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+            $(foreach vt,R L SL,$(PDK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+            $(PDK_PLATFORM)/lef/fakeram7_128x64.lef $(PDK_PLATFORM)/lef/fakeregfile_128x64.lef
+KIT_GDS  := $(foreach vt,R L SL,$(PDK_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(FLOW_DIR)/%.gds: $(FLOW_DIR)/%.odb flow/gds.py
+	klayout -zz -rd def=$(FLOW_DIR)/$*.def -rd out=$@ -rd top=$(DESIGN) \
+	    -rd tech=$(PDK_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
+	    -rd empty="^fake" -r flow/gds.py > $(FLOW_DIR)/$*.gds.log 2>&1 \
+	    && grep -q "^gds: .* written" $(FLOW_DIR)/$*.gds.log \
+	    || { rm -f $@; grep -v "DEF UNITS" $(FLOW_DIR)/$*.gds.log | tail -5; exit 1; }
+	@grep "^gds:" $(FLOW_DIR)/$*.gds.log
+
 $(FLOW_DIR)/%.odb:
 	@mkdir -p $(FLOW_DIR)
 	$(LAYOUT_RUN) flow/$(word 2,$(subst _, ,$*)).tcl > $(FLOW_DIR)/$*.log 2>&1 \
@@ -72,13 +98,138 @@ $(FLOW_DIR)/%.odb:
 report: $(FLOW_DIR)/4_place_func.timing.rpt
 picture: $(FLOW_DIR)/4_place.png
 
-$(FLOW_DIR)/4_place_%.timing.rpt: $(FLOW_DIR)/4_place.odb flow/report.tcl constraints/$(DESIGN)_%.sdc
-	REPORT_STAGE=4_place REPORT_MODE=$* $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/4_place_$*.report.log 2>&1 \
-	    || { grep -i error $(FLOW_DIR)/4_place_$*.report.log | tail -5; exit 1; }
-	@cat $@
-
 $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 	PICTURE_DEF=$(FLOW_DIR)/$*.def PICTURE_PNG=$@ $(PICTURE_RUN) flow/picture.tcl > $(FLOW_DIR)/$*.picture.log 2>&1
+
+# The small picture of the final layout that the documents show
+doc/layout.png: $(FINAL_DB) flow/picture.tcl
+	PICTURE_DEF=$(FLOW_DIR)/$(FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) flow/picture.tcl \
+	    > $(FLOW_DIR)/$(FINAL).picture.log 2>&1
+
+# Timing of any saved stage, in either mode
+$(FLOW_DIR)/%_func.timing.rpt: $(FLOW_DIR)/%.odb flow/report.tcl constraints/$(DESIGN)_func.sdc
+	REPORT_STAGE=$* REPORT_MODE=func $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/$*_func.report.log 2>&1 \
+	    || { grep -i error $(FLOW_DIR)/$*_func.report.log | tail -5; exit 1; }
+	@cat $@
+
+$(FLOW_DIR)/%_shift.timing.rpt: $(FLOW_DIR)/%.odb flow/report.tcl constraints/$(DESIGN)_shift.sdc
+	REPORT_STAGE=$* REPORT_MODE=shift $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/$*_shift.report.log 2>&1 \
+	    || { grep -i error $(FLOW_DIR)/$*_shift.report.log | tail -5; exit 1; }
+	@cat $@
+
+# ------------------------------------------------------------------
+# Scan
+# ------------------------------------------------------------------
+.PHONY: scan-flush scan-flush-bad scan-timing scan-flush-final
+scan-flush: $(FLOW_DIR)/4_stitch.odb scripts/scan_flush.tcl tb/scan/scan_flush_tb.sv
+	$(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(FLOW_DIR)/4_stitch.v $(SCAN_DIR)/flush $(SCAN_FLUSH_SIM)
+
+# The final netlist, with its tree and repair cells, flushed the same way
+scan-flush-final: $(FINAL_DB) scripts/scan_flush.tcl tb/scan/scan_flush_tb.sv
+	$(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(FLOW_DIR)/$(FINAL).v $(SCAN_DIR)/flush_final $(SCAN_FLUSH_SIM)
+
+SCAN_BAD := $(SCAN_DIR)/flush_bad
+scan-flush-bad: $(FLOW_DIR)/4_stitch.odb scripts/scan_flush.tcl tests/cases/scan/swap_si.tcl
+	rm -rf $(SCAN_BAD) && mkdir -p $(SCAN_BAD)
+	tclsh tests/cases/scan/swap_si.tcl $(SCAN_DIR)/chains.tsv $(FLOW_DIR)/4_stitch.v $(SCAN_BAD)/4_stitch.v
+	! $(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(SCAN_BAD)/4_stitch.v $(SCAN_BAD) $(SCAN_FLUSH_SIM) > $(SCAN_BAD)/verdict.log
+	grep -q "^chain 3 .*FAIL$$" $(SCAN_BAD)/verdict.log || { cat $(SCAN_BAD)/verdict.log; exit 1; }
+	test $$(grep -c " ok$$" $(SCAN_BAD)/verdict.log) -eq 7 || { cat $(SCAN_BAD)/verdict.log; exit 1; }
+	@grep "^chain 3" $(SCAN_BAD)/verdict.log
+
+scan-timing: $(FLOW_DIR)/4_stitch.odb scripts/scan_flush_timing.tcl constraints/$(DESIGN)_shift.sdc
+	$(LAYOUT_RUN) scripts/scan_flush_timing.tcl > $(SCAN_DIR)/shift_links.log 2>&1 \
+	    || { grep -i error $(SCAN_DIR)/shift_links.log | tail -5; exit 1; }
+	@cat $(SCAN_DIR)/shift_links.rpt
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# The sign-off command, then the project's own checks of what it does not
+# measure. Each own check fails where a target is missed or it cannot run,
+# and each fails its case in tests/cases (own-checks-bad).
+SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
+OWN_DIR     := $(BUILD)/signoff_own
+CORNERS     := SS TT FF
+MODES       := func shift
+OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
+
+.PHONY: signoff signoff-run signoff-quick own-checks own-checks-bad floorplan-final clock-checks cell-checks
+signoff: signoff-run own-checks own-checks-bad
+
+signoff-run: $(FLOW_DIR)/$(FINAL).gds
+	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) --out $(SIGNOFF_DIR)
+
+signoff-quick: $(FINAL_DB)
+	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) --only slack,electrical --out $(BUILD)/signoff_quick
+
+own-checks: floorplan-final clock-checks cell-checks scan-flush-final
+
+# Outline, utilization, macros, pins, layers and chains of the final block
+floorplan-final: $(FINAL_DB)
+	@mkdir -p $(OWN_DIR)
+	CHECK_DB=$(FINAL_DB) $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(OWN_DIR)/floorplan.log 2>&1 \
+	    || { grep "^FAIL\|rror" $(OWN_DIR)/floorplan.log; exit 1; }
+	@grep "^ok\|^FAIL\|rules failed" $(OWN_DIR)/floorplan.log
+
+# Insertion, skew, macro offsets and clock slew at each corner and mode
+clock-checks: $(FINAL_DB) scripts/clock_report.tcl
+	@mkdir -p $(OWN_DIR)
+	@failed=0; for corner in $(CORNERS); do for mode in $(MODES); do \
+	    CHECK_DB=$(FINAL_DB) CORNER=$$corner MODE=$$mode SPEF=$(call OWN_SPEF,$$corner) \
+	    REPORT=$(OWN_DIR)/clock_$${corner}_$$mode.rpt $(LAYOUT_RUN) scripts/clock_report.tcl \
+	        > $(OWN_DIR)/clock_$${corner}_$$mode.log 2>&1 || failed=1; \
+	    test -s $(OWN_DIR)/clock_$${corner}_$$mode.rpt || { grep -i error $(OWN_DIR)/clock_$${corner}_$$mode.log; failed=1; }; \
+	    echo "$$corner $$mode: $$(tail -n +1 $(OWN_DIR)/clock_$${corner}_$$mode.rpt | grep 'targets missed')"; \
+	done; done; exit $$failed
+
+# Hold cells by cause and corner, and the SLVT share
+cell-checks: $(FINAL_DB) scripts/cell_report.tcl
+	@mkdir -p $(OWN_DIR)
+	@for corner in $(CORNERS); do for mode in $(MODES); do \
+	    CHECK_DB=$(FINAL_DB) CORNER=$$corner MODE=$$mode SPEF=$(call OWN_SPEF,$$corner) OUT_DIR=$(OWN_DIR) \
+	    $(LAYOUT_RUN) scripts/cell_report.tcl > $(OWN_DIR)/cells_$${corner}_$$mode.log 2>&1 \
+	        || { grep -i error $(OWN_DIR)/cells_$${corner}_$$mode.log; exit 1; }; \
+	done; done
+	SUMMARY=1 CHECK_DB=$(FINAL_DB) OUT_DIR=$(OWN_DIR) tclsh scripts/cell_report.tcl
+
+# Each own check against a block broken for it
+OWN_BAD := $(BUILD)/tests/own_bad
+own-checks-bad: $(FLOW_DIR)/5_cts.odb
+	rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD)
+	CHECK_DB=$(FLOW_DIR)/5_cts.odb BAD_DB=$(OWN_BAD)/clock.odb $(LAYOUT_RUN) tests/cases/clock_bad.tcl > $(OWN_BAD)/clock_make.log 2>&1
+	! CHECK_DB=$(OWN_BAD)/clock.odb CORNER=FF MODE=func REPORT=$(OWN_BAD)/clock.rpt \
+	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(OWN_BAD)/clock.log 2>&1
+	@for fault in "skew over" "u_spec_cross.u_macro clk offset" "clock pins over"; do \
+	    grep -q "$$fault" $(OWN_BAD)/clock.rpt || { echo "the clock report passed: $$fault"; exit 1; }; done
+	CHECK_DB=$(FLOW_DIR)/5_cts.odb BAD_DB=$(OWN_BAD)/cells.odb $(LAYOUT_RUN) tests/cases/cells_bad.tcl > $(OWN_BAD)/cells_make.log 2>&1
+	CHECK_DB=$(OWN_BAD)/cells.odb CORNER=FF MODE=func OUT_DIR=$(OWN_BAD) \
+	    $(LAYOUT_RUN) scripts/cell_report.tcl > $(OWN_BAD)/cells.log 2>&1
+	@for corner in $(CORNERS); do for mode in $(MODES); do \
+	    cp $(OWN_BAD)/hold_FF_func.tsv $(OWN_BAD)/hold_$${corner}_$$mode.tsv 2>/dev/null || true; done; done
+	! SUMMARY=1 CHECK_DB=$(OWN_BAD)/cells.odb OUT_DIR=$(OWN_BAD) tclsh scripts/cell_report.tcl > $(OWN_BAD)/cells.rpt
+	@for fault in "hold cells are" "SLVT cells are"; do \
+	    grep -q "$$fault" $(OWN_BAD)/cells.rpt || { echo "the cell report passed: $$fault"; exit 1; }; done
+	@echo "each own check fails its bad case"
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+# GDS, abstract, a timing view for each corner (each in a session of its
+# own, from constraints without driving cells), netlist, parasitics and
+# both modes' constraints.
+HANDOFF_DIR := $(BUILD)/handoff
+
+.PHONY: handoff
+handoff: $(FLOW_DIR)/$(FINAL).gds flow/views.tcl constraints/$(DESIGN)_views.sdc
+	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_DIR)
+	for corner in $(CORNERS); do \
+	    STAGE=$(FINAL) CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) $(LAYOUT_RUN) flow/views.tcl \
+	        > $(HANDOFF_DIR)/views_$$corner.log 2>&1 || { grep -i error $(HANDOFF_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	cp $(FLOW_DIR)/$(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
+	cp $(MODE_SDC) $(HANDOFF_DIR)/
+	@ls $(HANDOFF_DIR)
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -88,19 +88,23 @@ proc macro_height {inst} {
     to_um [[$inst getMaster] getHeight]
 }
 
-# Places a column of macros from the bottom up, abutted.
+# Places a column of macros from the bottom up, one grid step apart. Abutted
+# macros left the router no way to the pins at their shared edge, which
+# broke M4 spacing at each join.
+set macro_gap $macro_grid
+
 proc place_column {patterns x y orientation} {
     foreach pattern $patterns {
         set inst [find_macro $pattern]
         place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
-        set y [expr {$y + [macro_height $inst]}]
+        set y [expr {$y + [macro_height $inst] + $::macro_gap}]
     }
 }
 
 proc column_height {patterns} {
-    set height 0.0
+    set height [expr {-$::macro_gap}]
     foreach pattern $patterns {
-        set height [expr {$height + [macro_height [find_macro $pattern]]}]
+        set height [expr {$height + [macro_height [find_macro $pattern]] + $::macro_gap}]
     }
     return $height
 }

@@ -2,7 +2,7 @@
 # picture.tcl  Image of a saved layout, from its DEF
 # ------------------------------------------------------------------
 # Run by openroad with QT_QPA_PLATFORM=offscreen; PICTURE_DEF names the
-# layout and PICTURE_PNG the image.
+# layout, PICTURE_PNG the image and PICTURE_RESOLUTION its microns a pixel.
 
 source [file join [file dirname [info script]] setup.tcl]
 load_lefs
@@ -15,4 +15,5 @@ foreach rail {VDD VSS} {
     }
 }
 gui::set_display_controls "Instances/Physical/*" visible false
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+set resolution [expr {[info exists ::env(PICTURE_RESOLUTION)] ? $::env(PICTURE_RESOLUTION) : 0.1}]
+save_image -resolution $resolution $::env(PICTURE_PNG)

@@ -11,24 +11,57 @@ run_hook route_pre
 # ------------------------------------------------------------------
 # Global routing
 # ------------------------------------------------------------------
-# Signals stay on M2 to M7; M8 and M9 carry only the supply mesh.
+# Signals stay on M2 to M7 and clocks on M4 to M7; M8 and M9 carry only the
+# supply mesh, and M1 only the cells' own pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -congestion_iterations 50 {*}[extra_options global_route]
+global_route -congestion_iterations 50 -congestion_report_file $out_dir/6_route.congestion.rpt \
+    {*}[extra_options global_route]
 estimate_parasitics -global_routing
-repair_timing -setup
-repair_timing -hold -hold_margin 10
-detailed_placement
+
+# ------------------------------------------------------------------
+# Repair on global routes
+# ------------------------------------------------------------------
 global_route -start_incremental
+repair_design
+repair_timing -setup
+repair_hold 6_route -hold_margin 10
+detailed_placement
 global_route -end_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ASAP7's LEF has no antenna rules, so this finds nothing unless they come.
+repair_antennas
+check_antennas
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+# Every row is filled ahead of detailed routing, so that the router sees
+# the decap cells' metal. Each threshold flavor needs fill of its own.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
+    }
+}
+filler_placement $fill_cells
+global_connect
+check_placement -verbose
 
 # ------------------------------------------------------------------
 # Detailed routing
 # ------------------------------------------------------------------
-detailed_route -output_drc $out_dir/6_route.drc.rpt {*}[extra_options detailed_route]
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
-global_connect
-check_placement -verbose
+detailed_route -output_drc $out_dir/6_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    {*}[extra_options detailed_route]
+
+# The first call left shorts on M6 over the east response column, where
+# the straps leave few tracks. A second call starts from those wires and
+# mends them.
+detailed_route -output_drc $out_dir/6_route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 \
+    {*}[extra_options detailed_route]
+check_antennas
 check_supplies placed
 
 run_hook route_post
