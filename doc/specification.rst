@@ -462,11 +462,14 @@ effect together one cycle after slot_sync.
 The outline is a rectangle with a west-east span twice its height.
 Utilization is the area of the synthesized cells, counted as scan
 flip-flops, plus the macro area, over the core area. The first full
-synthesis gave 7,293 um2 of cells and the 13 macros take 4,374 um2, so
-52% utilization needs 22,434 um2 of core. With heights on a 2.16 um grid,
-where the 0.27 um rows and the macros' 0.048 um M4 pin tracks meet, the
-core is 211.68 um by 105.84 um (22,404 um2, 52.1%). A 2.16 um margin on
-every side gives a die of 216.00 um by 110.16 um.
+synthesis at three lanes gave 8,488 um2 of cells (with scan flip-flops)
+and the 13 macros take 4,374 um2, so 52% utilization needs 24,735 um2 of
+core. With heights on a 2.16 um grid, where the 0.27 um rows and the
+macros' 0.048 um M4 pin tracks meet, the nearest outlines are 220.32 um by
+110.16 um (53.0%) and 224.64 um by 112.32 um (51.0%). The larger one is
+used, because repair, the clock trees and hold cells add area later. The
+core is therefore 224.64 um by 112.32 um (25,232 um2), and a 2.16 um
+margin on every side gives a die of 228.96 um by 116.64 um.
 
 8.2 Regions
 -----------
@@ -480,20 +483,20 @@ that holds cells is at least 14 um wide so that its rows get taps, and any
 narrower gap between a macro and another macro or the core edge is
 blocked. The regions, from west to east, are listed in the following
 table. The x positions of the plan were drawn for a 205 um core and are
-scaled by 211.68/205.
+scaled by 224.64/205.
 
 ==============  ======================  =========================================================
 x (um)          Region                  Contents
 ==============  ======================  =========================================================
-0 to 37         sample column           Canceller, capture writer and tap output; input registers
+0 to 39         sample column           Canceller, capture writer and tap output; input registers
                                         at mid-height, tap-code registers at the west edge
-37 to 74        capture                 Two columns of two capture macros facing one shared 19 um
+39 to 80        capture                 Two columns of two capture macros facing one shared 19 um
                                         channel (west column MY, east column R0) that holds their
                                         read and write registers and clock leaves
-74 to 93        west response column    u_resp0 to u_resp3, MY (pins east), on the south edge
-93 to 143       lanes                   MAC lanes, bank feed register, measurement sequencer
-143 to 160      east response column    u_resp4 to u_resp6, R0 (pins west)
-160 to 212      solver                  Solver, divider, CORDIC and weights; u_spec_cross and
+80 to 99        west response column    u_resp0 to u_resp3, MY (pins east), on the south edge
+99 to 151       lanes                   MAC lanes, bank feed register, measurement sequencer
+151 to 170      east response column    u_resp4 to u_resp6, R0 (pins west)
+170 to 225      solver                  Solver, divider, CORDIC and weights; u_spec_cross and
                                         u_spec_power as a column at the north-east corner, R0
                                         (pins west), clear of the east port registers
 north strip     sample path             S5 and S6 retiming registers
@@ -567,7 +570,7 @@ are the strap points under that square.
 
 The static drop is at most 2% of the typical supply on each rail (14 mV
 at 0.7 V). At about 120 mW, including 4 mW for each of the 13 macros, the
-block draws about 170 mA over 0.024 mm2.
+block draws about 170 mA over 0.025 mm2.
 
 12 Timing budgets
 =================
