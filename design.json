@@ -21,14 +21,38 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "core_clk", "period_ns": 0.941176, "target_ns": 0.941176},
-    {"port": "smp_clk", "period_ns": 2.034505, "target_ns": 2.034505},
-    {"port": "apb_clk", "period_ns": 8.0, "target_ns": 8.0}
+    {
+      "port": "core_clk",
+      "period_ns": 0.941176,
+      "target_ns": 0.941176
+    },
+    {
+      "port": "smp_clk",
+      "period_ns": 2.034505,
+      "target_ns": 2.034505
+    },
+    {
+      "port": "apb_clk",
+      "period_ns": 8.0,
+      "target_ns": 8.0
+    }
   ],
-  "reset": {"port": "core_rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "smp_rst_n", "active": "low", "sync": false},
-    {"port": "apb_rst_n", "active": "low", "sync": false}
+    {
+      "port": "smp_rst_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "apb_rst_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "thirsk_sic_tb",
@@ -40,16 +64,44 @@
       "tb/thirsk_sic_tb.sv"
     ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=cases",
+      "+test=saturate",
+      "+test=registers",
+      "+test=collide",
+      "+test=reset_smp",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_all",
+      "+test=reset_all +seed=2",
+      "+test=xcheck"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/sic_model.py",
-  "macros": ["fakeram7_128x64", "fakeregfile_128x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeregfile_128x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/thirsk_sic_flow.sdc"]},
-  "goal": {"figure": "bench_iteration_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/thirsk_sic_flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_iteration_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
