@@ -162,9 +162,9 @@ capture memories. It starts at the first slot_sync (the start cycle) at
 which
 
 - no update is pending, and
-- the start cycle does not precede the last cycle in which tap_strobe was
-  high, and at least CAP_SETTLE smp_clk cycles lie between them (a
-  setting of zero allows the strobe cycle itself).
+- the last tap_strobe lies far enough back: if tap_strobe was last high
+  from edge m to edge m+1, a capture can start at a slot_sync sampled at
+  edge m+1+CAP_SETTLE or later.
 
 RX sample k (k = 0 to 511) of the snapshot is the rx_iq value of the k-th
 cycle, counted from the start cycle and including it, in which rx_valid
@@ -284,9 +284,11 @@ Bits   Field         Set when
 5.4 Commands
 ------------
 
-CMD starts the engine. Only bits 2:0 are command bits, after the byte
-strobes, and the other bits are ignored. Exactly one command bit must be
-set. The engine is busy
+CMD starts the engine. Only bits 2:0 are command bits, and the other
+bits are ignored. A CMD write takes only its strobed bytes, so a write
+that does not strobe byte 0 sets no command bit and is refused. Exactly
+one command bit must be set. A read of CMD returns zero without an
+error. The engine is busy
 until the command ends, and STATUS.BUSY shows it.
 
 =====  ============  ===========================================================
@@ -349,7 +351,8 @@ BANK     Memory          Access                       Word w holds
 0 to 6   u_resp0..6      read and write               H(2m,w) in 31:0, H(2m+1,w) in 63:32
 7        u_spec_cross    read and write               C(w) or T(w): I in 63:32, Q in 31:0
 8        u_spec_power    read and write               P(w) in 31:0, zero in 63:32 as
-                                                      written by MEASURE
+                                                      written by MEASURE, as written
+                                                      by APB otherwise
 9, 10    u_cap_rx0, 1    read only                    RX samples 2w (31:0), 2w+1 (63:32)
 11, 12   u_cap_tx0, 1    read only                    TX samples, same layout
 =======  ==============  ===========================  ==================================
@@ -414,9 +417,11 @@ taken the update before a later command can change it.
 -------------------
 
 Each domain has its own active-low reset. A reset is asserted
-asynchronously at the pin and acts synchronously inside its domain: the
-domain's logic is in reset from at most two edges of its clock after the
-pin falls until four edges after the pin rises. Every reset must be held
+asynchronously at the pin and acts synchronously inside its domain:
+registers take their reset values at every edge of the domain's clock
+from the third after the pin falls to the fourth after it rises, the
+first edge after a pin change counted as the first. The memories keep
+their contents through every reset. Every reset must be held
 low for at least 64 ns with all three clocks running. The effects of a
 reset of one domain alone are listed in the following table.
 
@@ -444,8 +449,9 @@ The first APB transfer after any reset ends, including one whose setup
 phase is in the first cycle after apb_rst_n rises, completes normally,
 with apb_pslverr as the register map gives, once the core domain has left
 reset as seen from the APB domain, which is at most three apb_clk cycles
-after it leaves reset. A transfer whose access phase overlaps a core-domain reset completes
-with apb_pslverr high. Whether a write whose access phase overlaps an
+after it leaves reset. A transfer whose access phase lies inside a core-domain reset as seen
+from the APB domain (from two core_clk and three apb_clk cycles after
+core_rst_n falls until it rises) completes with apb_pslverr high. Whether a write whose access phase overlaps an
 APB-domain reset takes effect in the core is free; no other access is
 affected by it.
 
@@ -463,7 +469,9 @@ CMD write while busy                       apb_pslverr, the running command cont
 Update and capture requested together      The update is applied first; the capture starts at
                                            a later slot_sync, CAP_SETTLE cycles after the strobe
 Update arrives during a capture            Held until the capture ends, then applied at the
-                                           next slot_sync
+                                           next slot_sync. This cannot arise from the
+                                           register interface, because APPLY stays busy
+                                           until the update has arrived
 Two updates before a slot_sync             The second replaces the first
 slot_sync during a capture                 Ignored by the capture
 Sample-domain reset during a capture       Capture aborted, CAP_FAIL and MEAS_FAIL
