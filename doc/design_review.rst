@@ -24,18 +24,18 @@ The findings of the first review are listed in the following table.
 =====  =========  ==========================================  ==========================================  ==========================================
 ID     Severity   Failing case                                Fix                                         Cover
 =====  =========  ==========================================  ==========================================  ==========================================
-R1     serious    A bin with no TX power still pulled the     Bins with P(b) at or below FLOOR are        Bench case ``subband`` against the model
+R1     serious    A bin with no TX power still pulled the     Bins with P(b) at or below FLOOR are        Run ``cases``: case subband against the model
                   fit, and P(b) = 0 with a floor of 0         masked. The quotient is zero and e(b) is
                   divided by zero.                            forced to zero.
-R2     serious    A core reset alone lost the record of the   The capture record returns the applied      Bench case ``record``, and the core reset
-                  applied RF codes, so normalization          codes with capture-done, and                run with a later capture and solve
+R2     serious    A core reset alone lost the record of the   The capture record returns the applied      Run ``cases``: case record, with a core
+                  applied RF codes, so normalization          codes with capture-done, and                reset between APPLY and MEASURE
                   subtracted the wrong response.              normalization uses them.
-R3     serious    No core reset status reached the sample     Both reset statuses are synchronized        Bench reset runs, one per domain
+R3     serious    No core reset status reached the sample     Both reset statuses are synchronized        Runs ``reset_smp``, ``reset_core`` and
                   side and no APB reset status reached the    crossings. Receivers realign while a
                   core, so a reset-flipped toggle was taken   status is asserted.
                   as a transfer.
-R4     serious    A toggle flipped by a reset could arrive    Every qualified word carries a valid bit    Bench reset runs with the reset in each
-                  before the reset status.                    that the sender's reset clears on the       cycle of a transfer
+R4     serious    A toggle flipped by a reset could arrive    Every qualified word carries a valid bit    Sweeps in the three reset runs, each
+                  before the reset status.                    that the sender's reset clears on the       outcome seen at least once
                                                               same edge as the toggle.
 R5     serious    The static drop failed with a checkerboard  A 50 um grid for each rail, eight bumps     Grid analysis at placement, then the
                   of bumps and point feeds.                   each, feed over the 16 um landings,         sign-off drop check
@@ -43,20 +43,20 @@ R5     serious    The static drop failed with a checkerboard  A 50 um grid for e
 R6     serious    The capture channels were too narrow for    Capture region 36 um wide with one shared   Floorplan check in CI, taps in the early
                   cells and their taps.                       19 um channel. Cell channels at least       sign-off run
                                                               14 um, narrower gaps blocked.
-R7     moderate   A capture could start at the slot that      A capture waits for a slot with no update   Bench run with update and capture
-                  applied new codes.                          pending and a settle count after the last   requested together
+R7     moderate   A capture could start at the slot that      A capture waits for a slot with no update   Run ``collide``
+                  applied new codes.                          pending and a settle count after the last
                                                               strobe. Updates wait while a capture runs.
-R8     moderate   C(b) overflowed 32 bits in one snapshot     C and P scaled by 2^-5 for 16 snapshots     Bench cases ``fullscale`` and
-                  at full scale.                              at full scale, saturating, sticky flag.     ``saturate``
+R8     moderate   C(b) overflowed 32 bits in one snapshot     C and P scaled by 2^-5 for 16 snapshots     Run ``saturate``; case fullscale in
+                  at full scale.                              at full scale, saturating, sticky flag.     ``make sim``
 R9     moderate   The cell total was wrong and the schedule   Corrected totals, bank feed register with   First synthesis count and the lane count
                   served only two lanes.                      a tap selector for any lane count, goal     decision in the run records
                                                               restated for the chosen count.
-R10    moderate   Clock gates blocked the synchronous reset,  The reset is ORed into each gate's          Reset runs from a random start state,
+R10    moderate   Clock gates blocked the synchronous reset,  The reset is ORed into each gate's          Run ``reset_all`` and ``make sim-random``;
                   and scan_en held at 1 hid shift paths.      enable. The flow's SDC leaves scan_en       shift-mode hold at sign-off
                                                               free.
 R11    moderate   One buffer level gives only 20 to 30 ps of  Delay cells within the macro-pin share of   Hold report by cause at the first routed
                   macro clock advance at FF.                  the hold budget make up the rest.           run
-R12    moderate   Quantized RF weights as the update state    The update acts on unquantized weights,     Bench cases ``workload`` and ``resolve``
+R12    moderate   Quantized RF weights as the update state    The update acts on unquantized weights,     Runs ``workload`` and ``cases`` (resolve)
                   lose small steps.                           the forward pass on rebuilt ones.           against the model
 R13    minor      Macro pin sides and the write mask were     Corrected: pins on the long west edge, no   Floorplan check of orientation and pin
                   wrong in the plan.                          mask on fakeram7_128x64.                    side
@@ -74,18 +74,18 @@ ID     Severity   Failing case                                Fix               
 R14    serious    The digital weights were solved as          The coefficients are the negated digital    Model sign test, and the workload run's
                   additions while the canceller subtracts     weights, and digital tap responses are      residual on canc_iq after the apply
                   its FIR, so the residual doubled.           loaded as positive delays.
-R15    serious    After a sample-side reset the record named  The first slot_sync after the reset issues  Sample reset run: strobe with reset codes,
+R15    serious    After a sample-side reset the record named  The first slot_sync after the reset issues  Run ``reset_smp``: strobe with reset codes,
                   reset codes that the front end never got.   a strobe with the reset codes, and a        then a capture CAP_SETTLE cycles later
                                                               capture waits its settle count after it.
-R16    serious    Reset assertion reached synchronous resets  Each reset synchronizer is followed by two  Reset runs from a random start state;
-                  asynchronously, so a toggle and its valid   ordinary flip-flops, and only their output  the reset chain's structure in the
-                  bit could clear on different edges.         is used.                                    crossing check
-R17    moderate   A second solve normalized data that was     NORMALIZED is set after normalization and   Bench case ``resolve``
+R16    serious    Reset assertion reached synchronous resets  Each reset synchronizer is followed by two  ``make sim-random``; the reset chain in
+                  asynchronously, so a toggle and its valid   ordinary flip-flops, and only their output  the sign-off crossing check
+                  bit could clear on different edges.         is used.
+R17    moderate   A second solve normalized data that was     NORMALIZED is set after normalization and   Run ``cases``: case resolve
                   already normalized.                         cleared by a new measurement. A solve
                                                               skips normalization while it is set.
-R18    moderate   The final RF codes could differ from those  Every solve ends with HOLD_ITERATIONS       Bench cases ``workload`` and ``resolve``
+R18    moderate   The final RF codes could differ from those  Every solve ends with HOLD_ITERATIONS       Runs ``workload`` and ``cases`` (resolve)
                   the digital taps were fitted to.            iterations with the RF codes held.
-R19    moderate   A sample-side reset between snapshots       The codes of every snapshot's record must   Sample reset run between snapshots
+R19    moderate   A sample-side reset between snapshots       The codes of every snapshot's record must   Run ``reset_smp``
                   mixed two channels in one measurement.      equal the first's, and any sample-domain
                                                               reset fails the measurement.
 =====  =========  ==========================================  ==========================================  ==========================================
