@@ -109,32 +109,57 @@ proc column_height {patterns} {
     return $height
 }
 
+# A macro's pins, 24 nm squares every 48 nm on M4, are reached from the
+# channel between the M5 straps of the core grid, and each pin edge goes to
+# the middle between two straps, east of where it was asked for (west where
+# the core edge is behind it). With a strap 0.3 um in front of the pins the
+# router left 230 markers there.
+#
+# The edge is then moved by up to 24 nm so that no M5 track crosses the
+# pins: a via dropped on a pin from a track meets the end of the macro's
+# own M4 rails 48 nm further in, which left 380 markers at one column.
+# Pins face west in R0 and east in MY.
+set m5_track_offset 0.012
+set m5_track_pitch  0.048
+
+proc pin_edge_at {edge orientation {way up}} {
+    set step  [expr {$::strap_pitch / 2}]
+    set phase [expr {$::core_x0 + $::m5_strap_offset + $step / 2}]
+    set steps [expr {($edge - $phase) / $step}]
+    set steps [expr {$way eq "up" ? ceil($steps - 1e-9) : floor($steps + 1e-9)}]
+    set middle [expr {$phase + $steps * $step}]
+    set clear  [expr {$orientation eq "MY" ? 0.036 : 0.012}]
+    set tracks [expr {round(($middle - $::m5_track_offset - $clear) / $::m5_track_pitch)}]
+    expr {round(1000 * ($::m5_track_offset + $clear + $tracks * $::m5_track_pitch)) / 1000.0}
+}
+
 # Capture: two columns facing one shared channel, centered in height
 set capture_west    {*u_cap_rx0* *u_cap_rx1*}
 set capture_east    {*u_cap_tx0* *u_cap_tx1*}
 set capture_channel 19.0
 set capture_width   [macro_width [find_macro *u_cap_rx0*]]
-set capture_x       [snap [expr {$core_x0 + 36.0 * $plan_scale}] $site_width]
+set capture_x       [expr {[pin_edge_at [expr {$core_x0 + 36.0 * $plan_scale + $capture_width}] MY] - $capture_width}]
 set capture_y       [snap [expr {$core_y0 + ($core_height - [column_height $capture_west]) / 2}] $macro_grid]
 place_column $capture_west $capture_x $capture_y MY
-set capture_east_x  [snap [expr {$capture_x + $capture_width + $capture_channel}] $site_width]
+set capture_east_x  [pin_edge_at [expr {$capture_x + $capture_width + $capture_channel}] R0]
 place_column $capture_east $capture_east_x $capture_y R0
 
 # West response column: back to back with the capture region, on the south edge
 set response_west   {*u_resp0* *u_resp1* *u_resp2* *u_resp3*}
-set response_west_x [snap [expr {$capture_east_x + $capture_width + 2 * $macro_halo}] $site_width]
+set response_width  [macro_width [find_macro *u_resp0*]]
+set response_west_x [expr {[pin_edge_at [expr {$capture_east_x + $capture_width + 2 * $macro_halo + $response_width}] MY] - $response_width}]
 place_column $response_west $response_west_x $core_y0 MY
 
 # East response column: pins west towards the lanes, centered in height
 set response_east   {*u_resp4* *u_resp5* *u_resp6*}
-set response_east_x [snap [expr {$core_x0 + 138.0 * $plan_scale}] $site_width]
+set response_east_x [pin_edge_at [expr {$core_x0 + 138.0 * $plan_scale}] R0]
 set response_east_y [snap [expr {$core_y0 + ($core_height - [column_height $response_east]) / 2}] $macro_grid]
 place_column $response_east $response_east_x $response_east_y R0
 
 # Spectrum banks: one column on the east edge, north corner, pins west
 set spectrum        {*u_spec_power* *u_spec_cross*}
 set spectrum_width  [macro_width [find_macro *u_spec_cross*]]
-set spectrum_x      [expr {$core_x1 - $spectrum_width}]
+set spectrum_x      [pin_edge_at [expr {$core_x1 - $spectrum_width}] R0 down]
 set spectrum_y      [expr {$core_y1 - [column_height $spectrum]}]
 place_column $spectrum $spectrum_x $spectrum_y R0
 
@@ -227,6 +252,27 @@ foreach box $boxes {
     }
 }
 puts "floorplan: $blocked channels under $min_channel um blocked"
+
+# A strip in front of each macro's pin edge holds no cells and no rows.
+# The capture macros bring some 150 pins each into their channel, and with
+# cells up to the halo the router left over 300 markers at one pin edge,
+# where wires from the pins met the cells' own pin access.
+set pin_keepout 2.5
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0  [to_um [$box xMin]]
+    set x1  [to_um [$box xMax]]
+    set y0  [to_um [$box yMin]]
+    set y1  [to_um [$box yMax]]
+    if {[$inst getOrient] eq "MY"} {
+        set strip [list $x1 $y0 [expr {min($x1 + $pin_keepout, $core_x1)}] $y1]
+    } else {
+        set strip [list [expr {max($x0 - $pin_keepout, $core_x0)}] $y0 $x0 $y1]
+    }
+    create_blockage -region $strip
+    cut_rows_in $strip
+}
 
 # ------------------------------------------------------------------
 # Taps

@@ -65,8 +65,8 @@ set mesh_y_offset [expr {fmod($bump_y0 + $mesh_phase - $core_y0 + 2 * $mesh_pitc
 define_pdn_grid -name core -voltage_domains CORE -starts_with POWER
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch 2.7 -offset 0.3
-add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch 2.7 -offset 0.5
+add_pdn_stripe -grid core -layer M5 -width 0.216 -pitch $strap_pitch -offset $m5_strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -pitch $strap_pitch -offset $m6_strap_offset
 add_pdn_stripe -grid core -layer M7 -width 0.544 -pitch 5.0 -offset $mesh_x_offset
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -pitch $mesh_pitch -offset $mesh_y_offset
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -pitch $mesh_pitch -offset $mesh_x_offset

@@ -24,11 +24,12 @@ set site_width       0.054
 set macro_grid       2.16
 set target_util      0.52
 
-# The outline is fixed from the first full synthesis: 7,323 um2 of cells,
-# flip-flops counted as their scan twins, and 4,374 um2 of macros at 52%,
-# twice as wide as high and on the 2.16 um grid.
-set core_width       211.68
-set core_height      105.84
+# The outline is fixed from the synthesis at three lanes: 8,488 um2 of
+# cells, flip-flops counted as their scan twins, and 4,374 um2 of macros.
+# At 52% that is 24,736 um2; twice as wide as high on the 2.16 um grid, the
+# nearest cores give 53.0% and 51.0%, and the roomier one is taken.
+set core_width       224.64
+set core_height      112.32
 set macro_halo       1.08
 set min_channel      14.0
 set tap_master       TAPCELL_ASAP7_75t_R
@@ -37,6 +38,12 @@ set signal_layers    M1-M7
 set clock_layers     M4-M7
 
 set macro_masters    {fakeram7_128x64 fakeregfile_128x64}
+
+# Lower straps of the core grid: VDD's center line from the core edge, VSS
+# half a pitch on
+set strap_pitch      2.7
+set m5_strap_offset  0.3
+set m6_strap_offset  0.5
 
 # Reset synchronizer stages (registers of sic_reset_sync) are never scanned.
 set scan_exempt {*release_stage* *reset_stage*}
@@ -47,6 +54,17 @@ foreach vt {R L SL} {
     foreach drive {1 2 3} {
         dict set scan_twin DFFHQNx${drive}_ASAP7_75t_$vt SDFHx${drive}_ASAP7_75t_$vt
         dict set scan_twin DFFLQNx${drive}_ASAP7_75t_$vt SDFLx${drive}_ASAP7_75t_$vt
+    }
+}
+
+# ------------------------------------------------------------------
+# Fill
+# ------------------------------------------------------------------
+# Every row is filled, with fill of each threshold flavor for its rows.
+set fill_cells {}
+foreach vt {R L SL} {
+    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+        lappend fill_cells ${cell}_ASAP7_75t_$vt
     }
 }
 

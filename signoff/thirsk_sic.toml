@@ -70,56 +70,56 @@ reason = "the block ignores APB protection, as the interface specification allow
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 16.750, 11.580], ["M9", 16.750, 17.580], ["M9", 16.750, 23.580],
-    ["M9", 21.750, 11.580], ["M9", 21.750, 17.580], ["M9", 21.750, 23.580],
-    ["M9", 26.750, 11.580], ["M9", 26.750, 17.580], ["M9", 26.750, 23.580],
-    ["M9", 16.750, 61.580], ["M9", 16.750, 67.580], ["M9", 16.750, 73.580],
-    ["M9", 21.750, 61.580], ["M9", 21.750, 67.580], ["M9", 21.750, 73.580],
-    ["M9", 26.750, 61.580], ["M9", 26.750, 67.580], ["M9", 26.750, 73.580],
-    ["M9", 66.750, 11.580], ["M9", 66.750, 17.580], ["M9", 66.750, 23.580],
-    ["M9", 71.750, 11.580], ["M9", 71.750, 17.580], ["M9", 71.750, 23.580],
-    ["M9", 76.750, 11.580], ["M9", 76.750, 17.580], ["M9", 76.750, 23.580],
-    ["M9", 66.750, 61.580], ["M9", 66.750, 67.580], ["M9", 66.750, 73.580],
-    ["M9", 71.750, 61.580], ["M9", 71.750, 67.580], ["M9", 71.750, 73.580],
-    ["M9", 76.750, 61.580], ["M9", 76.750, 67.580], ["M9", 76.750, 73.580],
-    ["M9", 116.750, 11.580], ["M9", 116.750, 17.580], ["M9", 116.750, 23.580],
-    ["M9", 121.750, 11.580], ["M9", 121.750, 17.580], ["M9", 121.750, 23.580],
-    ["M9", 126.750, 11.580], ["M9", 126.750, 17.580], ["M9", 126.750, 23.580],
-    ["M9", 116.750, 61.580], ["M9", 116.750, 67.580], ["M9", 116.750, 73.580],
-    ["M9", 121.750, 61.580], ["M9", 121.750, 67.580], ["M9", 121.750, 73.580],
-    ["M9", 126.750, 61.580], ["M9", 126.750, 67.580], ["M9", 126.750, 73.580],
-    ["M9", 166.750, 11.580], ["M9", 166.750, 17.580], ["M9", 166.750, 23.580],
-    ["M9", 171.750, 11.580], ["M9", 171.750, 17.580], ["M9", 171.750, 23.580],
-    ["M9", 176.750, 11.580], ["M9", 176.750, 17.580], ["M9", 176.750, 23.580],
-    ["M9", 166.750, 61.580], ["M9", 166.750, 67.580], ["M9", 166.750, 73.580],
-    ["M9", 171.750, 61.580], ["M9", 171.750, 67.580], ["M9", 171.750, 73.580],
-    ["M9", 176.750, 61.580], ["M9", 176.750, 67.580], ["M9", 176.750, 73.580]
+    ["M9", 23.230, 14.820], ["M9", 23.230, 20.820], ["M9", 23.230, 26.820],
+    ["M9", 28.230, 14.820], ["M9", 28.230, 20.820], ["M9", 28.230, 26.820],
+    ["M9", 33.230, 14.820], ["M9", 33.230, 20.820], ["M9", 33.230, 26.820],
+    ["M9", 23.230, 64.820], ["M9", 23.230, 70.820], ["M9", 23.230, 76.820],
+    ["M9", 28.230, 64.820], ["M9", 28.230, 70.820], ["M9", 28.230, 76.820],
+    ["M9", 33.230, 64.820], ["M9", 33.230, 70.820], ["M9", 33.230, 76.820],
+    ["M9", 73.230, 14.820], ["M9", 73.230, 20.820], ["M9", 73.230, 26.820],
+    ["M9", 78.230, 14.820], ["M9", 78.230, 20.820], ["M9", 78.230, 26.820],
+    ["M9", 83.230, 14.820], ["M9", 83.230, 20.820], ["M9", 83.230, 26.820],
+    ["M9", 73.230, 64.820], ["M9", 73.230, 70.820], ["M9", 73.230, 76.820],
+    ["M9", 78.230, 64.820], ["M9", 78.230, 70.820], ["M9", 78.230, 76.820],
+    ["M9", 83.230, 64.820], ["M9", 83.230, 70.820], ["M9", 83.230, 76.820],
+    ["M9", 123.230, 14.820], ["M9", 123.230, 20.820], ["M9", 123.230, 26.820],
+    ["M9", 128.230, 14.820], ["M9", 128.230, 20.820], ["M9", 128.230, 26.820],
+    ["M9", 133.230, 14.820], ["M9", 133.230, 20.820], ["M9", 133.230, 26.820],
+    ["M9", 123.230, 64.820], ["M9", 123.230, 70.820], ["M9", 123.230, 76.820],
+    ["M9", 128.230, 64.820], ["M9", 128.230, 70.820], ["M9", 128.230, 76.820],
+    ["M9", 133.230, 64.820], ["M9", 133.230, 70.820], ["M9", 133.230, 76.820],
+    ["M9", 173.230, 14.820], ["M9", 173.230, 20.820], ["M9", 173.230, 26.820],
+    ["M9", 178.230, 14.820], ["M9", 178.230, 20.820], ["M9", 178.230, 26.820],
+    ["M9", 183.230, 14.820], ["M9", 183.230, 20.820], ["M9", 183.230, 26.820],
+    ["M9", 173.230, 64.820], ["M9", 173.230, 70.820], ["M9", 173.230, 76.820],
+    ["M9", 178.230, 64.820], ["M9", 178.230, 70.820], ["M9", 178.230, 76.820],
+    ["M9", 183.230, 64.820], ["M9", 183.230, 70.820], ["M9", 183.230, 76.820]
 ]
 sources.VSS = [
-    ["M9", 39.250, 36.580], ["M9", 39.250, 42.580], ["M9", 39.250, 48.580],
-    ["M9", 44.250, 36.580], ["M9", 44.250, 42.580], ["M9", 44.250, 48.580],
-    ["M9", 49.250, 36.580], ["M9", 49.250, 42.580], ["M9", 49.250, 48.580],
-    ["M9", 39.250, 86.580], ["M9", 39.250, 92.580], ["M9", 39.250, 98.580],
-    ["M9", 44.250, 86.580], ["M9", 44.250, 92.580], ["M9", 44.250, 98.580],
-    ["M9", 49.250, 86.580], ["M9", 49.250, 92.580], ["M9", 49.250, 98.580],
-    ["M9", 89.250, 36.580], ["M9", 89.250, 42.580], ["M9", 89.250, 48.580],
-    ["M9", 94.250, 36.580], ["M9", 94.250, 42.580], ["M9", 94.250, 48.580],
-    ["M9", 99.250, 36.580], ["M9", 99.250, 42.580], ["M9", 99.250, 48.580],
-    ["M9", 89.250, 86.580], ["M9", 89.250, 92.580], ["M9", 89.250, 98.580],
-    ["M9", 94.250, 86.580], ["M9", 94.250, 92.580], ["M9", 94.250, 98.580],
-    ["M9", 99.250, 86.580], ["M9", 99.250, 92.580], ["M9", 99.250, 98.580],
-    ["M9", 139.250, 36.580], ["M9", 139.250, 42.580], ["M9", 139.250, 48.580],
-    ["M9", 144.250, 36.580], ["M9", 144.250, 42.580], ["M9", 144.250, 48.580],
-    ["M9", 149.250, 36.580], ["M9", 149.250, 42.580], ["M9", 149.250, 48.580],
-    ["M9", 139.250, 86.580], ["M9", 139.250, 92.580], ["M9", 139.250, 98.580],
-    ["M9", 144.250, 86.580], ["M9", 144.250, 92.580], ["M9", 144.250, 98.580],
-    ["M9", 149.250, 86.580], ["M9", 149.250, 92.580], ["M9", 149.250, 98.580],
-    ["M9", 189.250, 36.580], ["M9", 189.250, 42.580], ["M9", 189.250, 48.580],
-    ["M9", 194.250, 36.580], ["M9", 194.250, 42.580], ["M9", 194.250, 48.580],
-    ["M9", 199.250, 36.580], ["M9", 199.250, 42.580], ["M9", 199.250, 48.580],
-    ["M9", 189.250, 86.580], ["M9", 189.250, 92.580], ["M9", 189.250, 98.580],
-    ["M9", 194.250, 86.580], ["M9", 194.250, 92.580], ["M9", 194.250, 98.580],
-    ["M9", 199.250, 86.580], ["M9", 199.250, 92.580], ["M9", 199.250, 98.580]
+    ["M9", 45.730, 39.820], ["M9", 45.730, 45.820], ["M9", 45.730, 51.820],
+    ["M9", 50.730, 39.820], ["M9", 50.730, 45.820], ["M9", 50.730, 51.820],
+    ["M9", 55.730, 39.820], ["M9", 55.730, 45.820], ["M9", 55.730, 51.820],
+    ["M9", 45.730, 89.820], ["M9", 45.730, 95.820], ["M9", 45.730, 101.820],
+    ["M9", 50.730, 89.820], ["M9", 50.730, 95.820], ["M9", 50.730, 101.820],
+    ["M9", 55.730, 89.820], ["M9", 55.730, 95.820], ["M9", 55.730, 101.820],
+    ["M9", 95.730, 39.820], ["M9", 95.730, 45.820], ["M9", 95.730, 51.820],
+    ["M9", 100.730, 39.820], ["M9", 100.730, 45.820], ["M9", 100.730, 51.820],
+    ["M9", 105.730, 39.820], ["M9", 105.730, 45.820], ["M9", 105.730, 51.820],
+    ["M9", 95.730, 89.820], ["M9", 95.730, 95.820], ["M9", 95.730, 101.820],
+    ["M9", 100.730, 89.820], ["M9", 100.730, 95.820], ["M9", 100.730, 101.820],
+    ["M9", 105.730, 89.820], ["M9", 105.730, 95.820], ["M9", 105.730, 101.820],
+    ["M9", 145.730, 39.820], ["M9", 145.730, 45.820], ["M9", 145.730, 51.820],
+    ["M9", 150.730, 39.820], ["M9", 150.730, 45.820], ["M9", 150.730, 51.820],
+    ["M9", 155.730, 39.820], ["M9", 155.730, 45.820], ["M9", 155.730, 51.820],
+    ["M9", 145.730, 89.820], ["M9", 145.730, 95.820], ["M9", 145.730, 101.820],
+    ["M9", 150.730, 89.820], ["M9", 150.730, 95.820], ["M9", 150.730, 101.820],
+    ["M9", 155.730, 89.820], ["M9", 155.730, 95.820], ["M9", 155.730, 101.820],
+    ["M9", 195.730, 39.820], ["M9", 195.730, 45.820], ["M9", 195.730, 51.820],
+    ["M9", 200.730, 39.820], ["M9", 200.730, 45.820], ["M9", 200.730, 51.820],
+    ["M9", 205.730, 39.820], ["M9", 205.730, 45.820], ["M9", 205.730, 51.820],
+    ["M9", 195.730, 89.820], ["M9", 195.730, 95.820], ["M9", 195.730, 101.820],
+    ["M9", 200.730, 89.820], ["M9", 200.730, 95.820], ["M9", 200.730, 101.820],
+    ["M9", 205.730, 89.820], ["M9", 205.730, 95.820], ["M9", 205.730, 101.820]
 ]
 
 # ------------------------------------------------------------------
