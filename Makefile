@@ -19,10 +19,10 @@ MODE_SDC   := constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_shift.sdc
 FLOW_SETUP := flow/setup.tcl flow/checks.tcl
 
 # The last stage of the layout, which sign-off and the hand-off read
-FINAL    := 6_final
+FINAL    := 7_eco
 FINAL_DB := $(FLOW_DIR)/$(FINAL).odb
 
-.PHONY: all ci synth floorplan place cts report picture
+.PHONY: all ci synth floorplan place cts route gds eco report picture
 all: place report picture
 
 # ------------------------------------------------------------------
@@ -74,6 +74,12 @@ $(FLOW_DIR)/6_final.odb: $(FLOW_DIR)/5_cts.odb flow/route.tcl
 	$(LAYOUT_RUN) flow/route.tcl > $(FLOW_DIR)/6_final.log 2>&1 \
 	    || { grep -i error $(FLOW_DIR)/6_final.log | tail -5; exit 1; }
 
+# The last setup and hold repair on the routed block, which routes again
+# what it touched. ECO_SPEF_DIR may name sign-off's parasitics.
+eco: $(FLOW_DIR)/7_eco.odb
+
+$(FLOW_DIR)/7_eco.odb: $(FLOW_DIR)/6_final.odb flow/eco.tcl
+
 KIT_LEFS := $(PDK_PLATFORM)/lef/asap7_tech_1x_201209.lef \
             $(foreach vt,R L SL,$(PDK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
             $(PDK_PLATFORM)/lef/fakeram7_128x64.lef $(PDK_PLATFORM)/lef/fakeregfile_128x64.lef
@@ -103,7 +109,7 @@ $(FLOW_DIR)/%.png: $(FLOW_DIR)/%.odb flow/picture.tcl
 
 # The small picture of the final layout that the documents show
 doc/layout.png: $(FINAL_DB) flow/picture.tcl
-	PICTURE_DEF=$(FLOW_DIR)/$(FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.3 $(PICTURE_RUN) flow/picture.tcl \
+	PICTURE_DEF=$(FLOW_DIR)/$(FINAL).def PICTURE_PNG=$@ PICTURE_RESOLUTION=0.4 $(PICTURE_RUN) flow/picture.tcl \
 	    > $(FLOW_DIR)/$(FINAL).picture.log 2>&1
 
 # Timing of any saved stage, in either mode
@@ -124,9 +130,13 @@ $(FLOW_DIR)/%_shift.timing.rpt: $(FLOW_DIR)/%.odb flow/report.tcl constraints/$(
 scan-flush: $(FLOW_DIR)/4_stitch.odb scripts/scan_flush.tcl tb/scan/scan_flush_tb.sv
 	$(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(FLOW_DIR)/4_stitch.v $(SCAN_DIR)/flush $(SCAN_FLUSH_SIM)
 
-# The final netlist, with its tree and repair cells, flushed the same way
+# The final netlist, with its tree and repair cells, flushed the same way.
+# Fill, decap and tap cells have no pins and, but for RVT, no model.
 scan-flush-final: $(FINAL_DB) scripts/scan_flush.tcl tb/scan/scan_flush_tb.sv
-	$(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(FLOW_DIR)/$(FINAL).v $(SCAN_DIR)/flush_final $(SCAN_FLUSH_SIM)
+	mkdir -p $(SCAN_DIR)/flush_final
+	grep -v -E '^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(FLOW_DIR)/$(FINAL).v \
+	    > $(SCAN_DIR)/flush_final/$(FINAL).v
+	$(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(SCAN_DIR)/flush_final/$(FINAL).v $(SCAN_DIR)/flush_final $(SCAN_FLUSH_SIM)
 
 SCAN_BAD := $(SCAN_DIR)/flush_bad
 scan-flush-bad: $(FLOW_DIR)/4_stitch.odb scripts/scan_flush.tcl tests/cases/scan/swap_si.tcl

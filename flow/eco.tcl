@@ -1,8 +1,10 @@
 # ------------------------------------------------------------------
-# eco.tcl  Changes on the routed block with incremental routing
+# eco.tcl  Last hold repair and route clean-up on the routed block
 # ------------------------------------------------------------------
-# ECO_SCRIPT holds the edits, which run inside an incremental global route
-# and list in eco_nets every net whose pins they moved.
+# Times the routed block on sign-off's parasitics where ECO_SPEF_DIR holds
+# them (CORNER.spef), else on its own extraction. Every end still short of
+# the hold margin gets a delay cell in front of it, and the nets that the
+# router left markers on are routed again.
 
 set flow_corners {SS TT FF}
 source [file join [file dirname [info script]] setup.tcl]
@@ -11,24 +13,146 @@ load_stage 6_final
 run_hook eco_pre
 
 set block [ord::get_db_block]
-remove_fillers
-global_route -start_incremental
-set eco_nets {}
-source $::env(ECO_SCRIPT)
-detailed_placement
-global_route -end_incremental
 
-# Those nets lose their old wires, which the router would keep otherwise.
-foreach name $eco_nets {
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
+# ------------------------------------------------------------------
+# Parasitics
+# ------------------------------------------------------------------
+if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/SS.spef]} {
+    foreach corner $flow_corners {
+        read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
+    }
+} else {
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------
+# Hold
+# ------------------------------------------------------------------
+# The router's own repair re-estimates every wire from the placement, which
+# on a routed block misses what extraction sees, so the delay cells go in
+# by hand: the HB cell whose delay is nearest to what the end lacks, only
+# where the end's setup slack at SS can spare twice that.
+set hold_margin   5.0
+set setup_reserve 2.0
+set delay_cells   {HB1xp67_ASAP7_75t_R 12.0 HB2xp67_ASAP7_75t_R 20.0 HB3xp67_ASAP7_75t_R 28.0 HB4xp67_ASAP7_75t_R 36.0}
+
+set before [dict create]
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+}
+
+set added 0
+set skipped {}
+for {set round 0} {$round < 4} {incr round} {
+    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+                   -endpoint_path_count 1]
+    if {![llength $paths]} break
+    foreach path $paths {
+        set end   [get_property $path endpoint]
+        set name  [get_full_name $end]
+        set need  [expr {$hold_margin - [get_property $path slack]}]
+        set setup [get_property $end slack_max]
+        set cell  ""
+        foreach {master delay} $delay_cells {
+            set cell $master
+            if {$delay >= $need} break
+        }
+        if {[string is double -strict $setup] && $setup < $setup_reserve * [dict get $delay_cells $cell]} {
+            lappend skipped $name
+            continue
+        }
+        if {[get_property $end is_port]} {
+            insert_buffer -buffer_cell $cell -net [get_nets -of_objects $end] \
+                -buffer_name eco_hold -net_name eco_hold
+        } else {
+            insert_buffer -buffer_cell $cell -load_pins [list $end] \
+                -buffer_name eco_hold -net_name eco_hold
+        }
+        incr added
     }
 }
-detailed_route -output_drc $out_dir/7_eco.drc.rpt
-filler_placement {DECAPx10_ASAP7_75t_R DECAPx6_ASAP7_75t_R DECAPx4_ASAP7_75t_R DECAPx2_ASAP7_75t_R
-                  DECAPx1_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+foreach inst [$block getInsts] {
+    if {![dict exists $before [$inst getName]]} {
+        odb::dbStringProperty_create $inst hold_fix 7_eco
+    }
+}
+puts "eco: $added delay cells, [llength [lsort -unique $skipped]] ends left for want of setup slack"
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# ------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------
+# Cells that stand keep their places: they are locked while the new ones
+# are legalized around them.
+remove_fillers
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+    }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+        $inst setPlacementStatus PLACED
+    }
+}
+filler_placement $fill_cells
 global_connect
+
+# ------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------
+# The nets of the new cells, and those that the router left markers on,
+# lose their wires and are routed again.
+proc drop_wires {names} {
+    foreach name [lsort -unique $names] {
+        set net [$::block findNet $name]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+
+proc marker_count {report} {
+    set text [read [set file [open $report]]]
+    close $file
+    regexp -all {violation type} $text
+}
+
+proc marker_nets {report} {
+    if {![file exists $report]} {
+        return {}
+    }
+    set text [read [set file [open $report]]]
+    close $file
+    lmap {all name} [regexp -all -inline {net:(\S+)} $text] {set name}
+}
+
+set touched {}
+foreach inst [$block getInsts] {
+    if {[dict exists $before [$inst getName]]} continue
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getNet] ne "NULL"} {
+            lappend touched [[$iterm getNet] getName]
+        }
+    }
+}
+drop_wires [concat $touched [marker_nets $out_dir/6_route.drc.rpt]]
+
+set report $out_dir/7_eco.drc.rpt
+for {set pass 0} {$pass < 3} {incr pass} {
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7
+    set left [marker_nets $report]
+    puts "eco: route pass $pass leaves [marker_count $report] markers"
+    if {![llength $left]} break
+    drop_wires $left
+}
+check_placement -verbose
 check_supplies placed
 
 run_hook eco_post

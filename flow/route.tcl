@@ -39,13 +39,7 @@ check_antennas
 # Fill
 # ------------------------------------------------------------------
 # Every row is filled ahead of detailed routing, so that the router sees
-# the decap cells' metal. Each threshold flavor needs fill of its own.
-set fill_cells {}
-foreach vt {R L SL} {
-    foreach cell {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
-        lappend fill_cells ${cell}_ASAP7_75t_$vt
-    }
-}
+# the decap cells' metal.
 filler_placement $fill_cells
 global_connect
 check_placement -verbose
