@@ -89,12 +89,22 @@ set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
 # Scan, south
 # scan_in reaches only SI pins and scan_out only chain ends. Both are given
-# the core period so that no endpoint is left unconstrained in this mode.
+# their chain's clock so that no endpoint is left unconstrained in this
+# mode. The stitch orders the domains smp, core, apb: chains 0 and 1 start
+# on smp_clk, chain 0 ends on it and chain 7 ends on apb_clk.
 set core_edge [at_mean_arrival core_clk]
-set_input_delay  {*}$core_edge -max 0 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_edge -min 0 [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0 [get_ports {scan_out[*]}]
+set core_scan_inputs [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set_input_delay  {*}$core_edge -max 0 $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0 $core_scan_inputs
+set_input_delay  {*}$smp_edge  -max 0 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay  {*}$smp_edge  -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_output_delay {*}$core_edge -max 0 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0 $core_scan_outputs
+set_output_delay {*}$smp_edge  -max 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$smp_edge  -min 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$apb_edge  -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_edge  -min 0 [get_ports {scan_out[7]}]
 if {[info exists scan_en_free]} {
     set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
     set_input_delay {*}$core_edge -min 0 [get_ports scan_en]

@@ -60,6 +60,11 @@ what   = "unread_input"
 names  = ["apb_pprot"]
 reason = "the block ignores APB protection, as the interface specification allows"
 
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]"]
+reason = "registers sit at word offsets and take byte lanes from apb_pstrb, so the two low address bits are not decoded"
+
 # ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
