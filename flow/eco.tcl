@@ -22,7 +22,7 @@ if {[info exists ::env(ECO_SPEF_DIR)] && [file exists $::env(ECO_SPEF_DIR)/SS.sp
         read_spef -corner $corner $::env(ECO_SPEF_DIR)/$corner.spef
     }
 } else {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+    extract_routed $out_dir/7_eco.extracted.spef
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

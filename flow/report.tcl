@@ -10,13 +10,12 @@ set mode  $::env(REPORT_MODE)
 # From the tree on, clocks are propagated; routed stages are extracted.
 set ::clock_tree_built [expr {[string index $stage 0] >= 5}]
 load_stage $stage $project_dir/constraints/thirsk_sic_$mode.sdc
-# A layout with router markers left is still extracted, for its report.
+set prefix $out_dir/${stage}_$mode
 if {[string index $stage 0] >= 6} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -allow_connection_faults
+    extract_routed $prefix.spef
 } else {
     estimate_parasitics -placement
 }
-set prefix $out_dir/${stage}_$mode
 
 # ------------------------------------------------------------------
 # Slack by clock

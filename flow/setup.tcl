@@ -160,6 +160,14 @@ proc load_stage {name {sdc ""}} {
     bar_cells
 }
 
+# Extraction of a routed stage. The timer takes the result only through a
+# SPEF; a layout with router markers left is still extracted.
+proc extract_routed {spef} {
+    extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules -allow_connection_faults
+    write_spef $spef
+    read_spef $spef
+}
+
 proc save_stage {name} {
     write_db $::out_dir/$name.odb
     write_def $::out_dir/$name.def

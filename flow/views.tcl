@@ -13,13 +13,13 @@ set ::clock_tree_built 1
 load_stage $stage $project_dir/constraints/thirsk_sic_views.sdc
 file mkdir $view_dir
 
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+extract_routed $view_dir/thirsk_sic_$corner.spef
 write_timing_model -library_name thirsk_sic_$corner $view_dir/thirsk_sic_$corner.lib
 
 # The kit has one set of wire rules, so one abstract, netlist and SPEF
 # serve every corner.
 if {$corner eq "TT"} {
     write_abstract_lef $view_dir/thirsk_sic.lef
-    write_spef $view_dir/thirsk_sic.spef
+    file copy -force $view_dir/thirsk_sic_$corner.spef $view_dir/thirsk_sic.spef
     write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $view_dir/thirsk_sic.v
 }

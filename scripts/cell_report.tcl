@@ -131,7 +131,7 @@ foreach net [[ord::get_db_block] getNets] {
 if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
     read_spef $::env(SPEF)
 } elseif {$routed} {
-    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    extract_routed [file rootname $::env(CHECK_DB)]_$corner.spef
 } else {
     estimate_parasitics -placement
 }
