@@ -184,7 +184,10 @@ access. apb_pready is low in the first cycle of every access phase. A
 transfer completes in the cycle in which apb_pready is high, and
 apb_pslverr is valid in that cycle only. apb_prdata is valid in that
 cycle for a read and is zero for a write. apb_pprot is ignored. Address
-bits 1:0 are ignored.
+bits 1:0 are ignored. The block acts only on transfers with apb_psel high
+in both phases, so a setup phase whose apb_psel falls before the access
+phase has no effect, whatever apb_penable does. apb_pstrb and apb_pwdata
+are ignored during a read.
 
 While the APB domain is in reset, apb_pready is low, so no transfer
 completes. While the core domain is in reset (as seen from the APB
