@@ -7,3 +7,8 @@
 
 set scan_en_free 1
 source [file join [file dirname [info script]] thirsk_sic_func.sdc]
+
+# Shift mode asks hold of the converter inputs with no input delay at all,
+# where the functional mode gives 100 ps. The flow takes the harder of the
+# two, so that repair pads those paths once for both modes.
+set_input_delay {*}$smp_edge -min 0 $converter_inputs

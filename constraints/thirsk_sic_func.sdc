@@ -116,14 +116,17 @@ if {[info exists scan_en_free]} {
 # core_rst_n is asserted asynchronously into the core reset synchronizer.
 # Its release is bounded by one core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_ports core_rst_n]
 
 # smp_rst_n likewise into the sample side, bounded by one smp period.
 set_max_delay $smp_period -ignore_clock_latency -from [get_ports smp_rst_n]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_ports smp_rst_n]
 
 # apb_rst_n likewise into the APB side, bounded by one APB period.
 set_max_delay $apb_period -ignore_clock_latency -from [get_ports apb_rst_n]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_ports apb_rst_n]
 
 # ------------------------------------------------------------------
@@ -133,21 +136,25 @@ set_false_path -hold -from [get_ports apb_rst_n]
 # status, into the core. Synchronized or qualified by the synchronized toggle,
 # so only the skew between bits matters: bounded by the core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_clk] -to [get_clocks core_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks apb_clk] -to [get_clocks core_clk]
 
 # Acknowledge toggle, read data, error and the core reset status, back to
 # APB. Synchronized or qualified: bounded by the core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_clk]
 
 # Capture request and update toggles, coefficients, tap codes, capture
 # parameters and the core reset status, to the sample side. Synchronized or
 # qualified: bounded by the core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks smp_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks smp_clk]
 
 # Capture-done toggle, smp reset status, capture status and the capture
 # record, to the core. Synchronized or qualified by capture-done: bounded by
 # the core period.
 set_max_delay $core_period -ignore_clock_latency -from [get_clocks smp_clk] -to [get_clocks core_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks smp_clk] -to [get_clocks core_clk]

@@ -76,11 +76,22 @@ set_output_delay {*}$apb_edge -max 4000 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
 # Scan, south
+# Each scan port takes its chain's clock. The stitch orders the domains
+# smp, core, apb: chains 0 and 1 start on smp_clk, chain 0 ends on it and
+# chain 7 ends on apb_clk.
 set core_edge [at_mean_arrival core_clk]
-set_input_delay  {*}$core_edge -max 4000 [get_ports {scan_in[*]}]
-set_input_delay  {*}$core_edge -min 0    [get_ports {scan_in[*]}]
-set_output_delay {*}$core_edge -max 4000 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_edge -min 0    [get_ports {scan_out[*]}]
+set core_scan_inputs  [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay  {*}$core_edge -max 4000 $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0    $core_scan_inputs
+set_input_delay  {*}$smp_edge  -max 4000 [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay  {*}$smp_edge  -min 0    [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$core_edge -max 4000 $core_scan_outputs
+set_output_delay {*}$core_edge -min 0    $core_scan_outputs
+set_output_delay {*}$smp_edge  -max 4000 [get_ports {scan_out[0]}]
+set_output_delay {*}$smp_edge  -min 0    [get_ports {scan_out[0]}]
+set_output_delay {*}$apb_edge  -max 4000 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_edge  -min 0    [get_ports {scan_out[7]}]
 
 # ------------------------------------------------------------------
 # Crossings
@@ -95,17 +106,21 @@ proc data_pins_of {clock} {
 
 # APB request, address, data and reset status into the core
 set_max_delay $tester_period -ignore_clock_latency -from [get_clocks apb_clk] -to [data_pins_of core_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks apb_clk] -to [data_pins_of core_clk]
 
 # Acknowledge, read data, error and core reset status back to APB
 set_max_delay $tester_period -ignore_clock_latency -from [get_clocks core_clk] -to [data_pins_of apb_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks core_clk] -to [data_pins_of apb_clk]
 
 # Capture request, updates, coefficients, tap codes and core reset status
 # to the sample side
 set_max_delay $tester_period -ignore_clock_latency -from [get_clocks core_clk] -to [data_pins_of smp_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks core_clk] -to [data_pins_of smp_clk]
 
 # Capture-done, smp reset status, capture status and record to the core
 set_max_delay $tester_period -ignore_clock_latency -from [get_clocks smp_clk] -to [data_pins_of core_clk]
+# No hold check: the receiver resamples, so only the bound above counts.
 set_false_path -hold -from [get_clocks smp_clk] -to [data_pins_of core_clk]

@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 # Times the routed block on sign-off's parasitics where ECO_SPEF_DIR holds
 # them (CORNER.spef), else on its own extraction. Every end still short of
-# the hold margin gets a delay cell in front of it, and the nets that the
-# router left markers on are routed again.
+# the hold margin gets a delay cell in front of it, tree buffers near the
+# clock slew limit grow, and the nets that the router left markers on are
+# routed again.
 
 set flow_corners {SS TT FF}
 source [file join [file dirname [info script]] setup.tcl]
@@ -83,13 +84,64 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
 # ------------------------------------------------------------------
+# Port buffers
+# ------------------------------------------------------------------
+# Repair may take out the buffer that a port was given at placement. Each
+# signal port whose net meets anything but one buffer gets one again.
+foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[$bterm getName] in {core_clk smp_clk apb_clk}} continue
+    set cells [lmap iterm [$net getITerms] {$iterm getInst}]
+    if {[llength $cells] == 1 && [regexp {^(BUF|HB)} [[[lindex $cells 0] getMaster] getName]]} continue
+    if {![llength $cells]} continue
+    insert_buffer -buffer_cell BUFx2_ASAP7_75t_R -net [get_nets -of_objects [get_ports [$bterm getName]]] \
+        -buffer_name eco_port -net_name eco_port
+    puts "eco: buffer put on [$bterm getName]"
+}
+
+# ------------------------------------------------------------------
+# Clock slew
+# ------------------------------------------------------------------
+# A tree buffer whose net's pins come within 2% of the constraints'
+# clock-path slew limit on routed wires is made one size larger.
+set clock_sizes {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R BUFx16f_ASAP7_75t_R}
+set slew_limit 75.0
+set resized {}
+set pending [lmap clock {core_clk smp_clk apb_clk} {$block findNet $clock}]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    set worst 0.0
+    foreach iterm [$net getITerms] {
+        set load [$iterm getInst]
+        set cell [[$load getMaster] getName]
+        if {![$iterm isInputSignal]} continue
+        if {[string match BUF* $cell]} {
+            lappend pending [[$load findITerm Y] getNet]
+        } elseif {[string match ICG* $cell]} {
+            lappend pending [[$load findITerm GCLK] getNet]
+        }
+        set slew [get_property [get_pins "[$load getName]/[[$iterm getMTerm] getName]"] slew_max]
+        set worst [expr {max($worst, $slew)}]
+    }
+    set driver [$net getFirstOutput]
+    if {$worst < 0.98 * $slew_limit || $driver eq "NULL"} continue
+    set index [lsearch $clock_sizes [[[$driver getInst] getMaster] getName]]
+    if {$index >= 0 && $index < [llength $clock_sizes] - 1} {
+        [$driver getInst] swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]]
+        lappend resized [$driver getInst]
+    }
+}
+puts "eco: [llength $resized] clock buffers made larger"
+
+# ------------------------------------------------------------------
 # Placement
 # ------------------------------------------------------------------
 # Cells that stand keep their places: they are locked while the new ones
 # are legalized around them.
 remove_fillers
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    if {[dict exists $before [$inst getName]] && ($inst ni $resized) && [$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
     }
 }
@@ -135,7 +187,7 @@ proc marker_nets {report} {
 
 set touched {}
 foreach inst [$block getInsts] {
-    if {[dict exists $before [$inst getName]]} continue
+    if {[dict exists $before [$inst getName]] && ($inst ni $resized)} continue
     foreach iterm [$inst getITerms] {
         if {[$iterm getNet] ne "NULL"} {
             lappend touched [[$iterm getNet] getName]
@@ -144,9 +196,11 @@ foreach inst [$block getInsts] {
 }
 drop_wires [concat $touched [marker_nets $out_dir/6_route.drc.rpt]]
 
+# Each pass draws the router's choices anew, since a pass on the same seed
+# tends to lay the same wires into the same knots at a macro's pins.
 set report $out_dir/7_eco.drc.rpt
-for {set pass 0} {$pass < 3} {incr pass} {
-    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7
+for {set pass 0} {$pass < 5} {incr pass} {
+    detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -or_seed [expr {$pass + 1}]
     set left [marker_nets $report]
     puts "eco: route pass $pass leaves [marker_count $report] markers"
     if {![llength $left]} break

@@ -156,12 +156,19 @@ set response_east_x [pin_edge_at [expr {$core_x0 + 138.0 * $plan_scale}] R0]
 set response_east_y [snap [expr {$core_y0 + ($core_height - [column_height $response_east]) / 2}] $macro_grid]
 place_column $response_east $response_east_x $response_east_y R0
 
-# Spectrum banks: one column on the east edge, north corner, pins west
+# Spectrum banks: one column back to back with the east response column,
+# pins east towards the solver, and centered on the row of VDD bumps. In
+# the north-east corner, 41 um from the nearest VDD bump, sign-off read a
+# drop of 2.43% at u_spec_cross; here the column stands by a VDD bump.
 set spectrum        {*u_spec_power* *u_spec_cross*}
 set spectrum_width  [macro_width [find_macro *u_spec_cross*]]
-set spectrum_x      [pin_edge_at [expr {$core_x1 - $spectrum_width}] R0 down]
-set spectrum_y      [expr {$core_y1 - [column_height $spectrum]}]
-place_column $spectrum $spectrum_x $spectrum_y R0
+set spectrum_x      [expr {[pin_edge_at [expr {$response_east_x + $response_width + 2 * $macro_halo + $spectrum_width}] MY] - $spectrum_width}]
+# The bump rows as pdn.tcl lays them: 50 um apart, centered on the die
+set die_height      [expr {$core_y1 + $core_margin}]
+set bump_rows       [expr {int(floor(($die_height - 16.0 - 25.0) / 50.0)) + 1}]
+set vdd_bump_row    [expr {($die_height - 50.0 * ($bump_rows - 1) - 25.0) / 2 + 50.0 * ($bump_rows - 1)}]
+set spectrum_y      [snap [expr {$vdd_bump_row - [column_height $spectrum] / 2}] $macro_grid]
+place_column $spectrum $spectrum_x $spectrum_y MY
 
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -218,7 +225,9 @@ set blocked 0
 foreach box $boxes {
     lassign $box x0 y0 x1 y1
     # East and north look for the nearest macro, since each pair is met from
-    # the macro on its lower side; west and south only for the core edge.
+    # the macro on its lower side; west and south only for the core edge. A
+    # gap to the east is blocked along the whole macro, since a column may
+    # face it with several macros.
     set east  [list $core_x1 $y0 $y1]
     set north [list $core_y1 $x0 $x1]
     set west  [list $core_x0 $y0 $y1]
@@ -228,7 +237,7 @@ foreach box $boxes {
         if {$other eq $box} continue
         if {$oy0 < $y1 && $oy1 > $y0} {
             if {$ox0 >= $x1 && $ox0 < [lindex $east 0]} {
-                set east [list $ox0 {*}[overlap $y0 $y1 $oy0 $oy1]]
+                set east [list $ox0 $y0 $y1]
             }
         }
         if {$ox0 < $x1 && $ox1 > $x0} {
@@ -245,6 +254,12 @@ foreach box $boxes {
         lassign $gap_box gx0 gy0 gx1 gy1
         set gap [expr {$edge in {east west} ? $gx1 - $gx0 : $gy1 - $gy0}]
         if {$gap > 0.001 && $gap < $min_channel} {
+            # A gap beside a column also covers the steps between its
+            # macros, which no single pair of macros spans.
+            if {$edge in {east west}} {
+                set gap_box [list $gx0 [expr {max($gy0 - $macro_gap, $core_y0)}] \
+                                  $gx1 [expr {min($gy1 + $macro_gap, $core_y1)}]]
+            }
             create_blockage -region $gap_box
             cut_rows_in $gap_box
             incr blocked

@@ -136,9 +136,11 @@ proc run_hook {name} {
 
 # As in synthesis: small cells crowd the rows, and scan cells, clock gates
 # and flip-flops without a scan twin are placed by the flow only. HB delay
-# cells stay free for hold repair.
+# cells stay free for hold repair. Clock inverters stay out of repairs: the
+# scan stitch counts only INV cells as inverting, and a pair of CKINV cells
+# that placement put on scan_en stopped it.
 proc bar_cells {} {
-    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_*}
+    set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_* DFFLQx4_* CKINV*}
     unset_dont_use {HB*}
 }
 

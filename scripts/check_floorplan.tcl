@@ -48,7 +48,8 @@ foreach inst [$block getInsts] {
     set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
     if {[$master isBlock]} {
         set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST}} {
+    } elseif {[$master getType] ni {CORE_WELLTAP ENDCAP ENDCAP_PRE ENDCAP_POST CORE_SPACER} &&
+              ![regexp {^(FILLER|DECAP)} [$master getName]]} {
         set cell_area [expr {$cell_area + $area}]
     }
 }
@@ -257,14 +258,36 @@ lassign [split $signal_layers -] low high
 if {[[[ord::get_db_tech] findLayer $high] getRoutingLevel] > 7} {
     lappend problems "the flow routes signals up to $high"
 }
+# The wires are read from the stage's DEF, whose NETS section holds the
+# signal routing segment by segment.
+set routed 0
 foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    foreach layer_name {M8 M9} {
-        if {[$wire getLength [[ord::get_db_tech] findLayer $layer_name]] > 0} {
-            lappend problems "[$net getName] is routed on $layer_name"
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    set def_file [file rootname $::env(CHECK_DB)].def
+    if {![file exists $def_file]} {
+        lappend problems "no $def_file to read the wires from"
+    } else {
+        set input [open $def_file]
+        set in_nets 0
+        set name ""
+        while {[gets $input line] >= 0} {
+            if {[string match "NETS *" $line]} {
+                set in_nets 1
+            } elseif {[string match "END NETS*" $line]} {
+                break
+            } elseif {$in_nets} {
+                regexp {^\s*- (\S+)} $line all name
+                if {[regexp {(ROUTED|NEW) (M8|M9) } $line all kind layer]} {
+                    lappend problems "$name is routed on $layer"
+                }
+            }
         }
+        close $input
     }
 }
 verdict layers $problems "signals on $signal_layers"
@@ -435,6 +458,21 @@ proc clock_domain {inst} {
     return ""
 }
 
+# Whether a net comes from a port, behind buffers such as the port's own
+proc reaches_port {net port} {
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+        if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] $port] >= 0} {
+            return 1
+        }
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![regexp {^(BUF|INV|HB)} [[[$driver getInst] getMaster] getName]]} {
+            return 0
+        }
+        set net [[[$driver getInst] findITerm A] getNet]
+    }
+    return 0
+}
+
 # The chains count as stitched once scan_out[0] is driven from a flip-flop
 # rather than the RTL's tie.
 set first_out [source_cell [[$block findBTerm "scan_out\[0\]"] getNet]]
@@ -452,7 +490,7 @@ if {$first_out eq "" || ![string match SDF* [[$first_out getMaster] getName]]} {
         set reached 0
         set lockup_domain ""
         for {set step 0} {$step < 100000} {incr step} {
-            if {[lsearch -exact [lmap bterm [$net getBTerms] {$bterm getName}] "scan_in\[$chain\]"] >= 0} {
+            if {[reaches_port $net "scan_in\[$chain\]"]} {
                 set reached 1
                 break
             }

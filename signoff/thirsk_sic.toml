@@ -66,6 +66,14 @@ names  = ["apb_paddr[0]", "apb_paddr[1]"]
 reason = "registers sit at word offsets and take byte lanes from apb_pstrb, so the two low address bits are not decoded"
 
 # ------------------------------------------------------------------
+# Registers that synthesis rebuilt
+# ------------------------------------------------------------------
+[[retimed]]
+registers = ["u_core.u_regs.solution_code", "u_core.u_solver.u_cordic.vector_stage",
+             "u_core.u_solver.u_cordic.search_zero"]
+reason    = "paired one to one with the RTL, these registers' next states differ after synthesis; equivalence with registers free proves the placed netlist equal to the RTL"
+
+# ------------------------------------------------------------------
 # Power
 # ------------------------------------------------------------------
 # The bumps feed each rail through 16 um squares on M9 at 50 um pitch, VSS
