@@ -10,14 +10,32 @@ Thirsk-SIC layout runs
 1 Runs
 ======
 
-Each run that decided something is listed in the following table, with
-the worst setup slack at SS in the functional mode by clock, the total
-negative slack and the standard-cell area. Hold, overflow and DRC are given
-once the runs reach them.
+Each run that decided something is listed in the following table. WNS and
+TNS are setup at SS in the functional mode, on ideal clocks at placement,
+on the router's estimates at the tree and at global routing (worst of SS,
+TT and FF there), and on extracted wires at sign-off. Hold is the worst
+hold slack the run saw. Markers are the router's at the end of detailed
+routing; n/a marks a figure that the run did not reach or that was not
+kept.
 
-===============  =========  ==============  =========  ========  ========  =====  ====  ========  ===  ==============
-Record           Stage      Repair          core (ps)  smp (ps)  apb (ps)  TNS    Hold  Overflow  DRC  Cells (um2)
-===============  =========  ==============  =========  ========  ========  =====  ====  ========  ===  ==============
-placement_first  placement  design          -64.3      +129.1    +4226.7   -77.4  n/a   n/a       n/a  not kept
-placement_first  placement  design, setup   +20.4      +157.9    +4222.7   0.0    n/a   n/a       n/a  7,914
-===============  =========  ==============  =========  ========  ========  =====  ====  ========  ===  ==============
+=================  ===============================  ========  =====  ========  ========  ============  ===========
+Record             Stage                            WNS (ps)  TNS    Hold      Overflow  Markers, DRC  Cells (um2)
+=================  ===============================  ========  =====  ========  ========  ============  ===========
+placement_first    placement, design repair         -64.3     -77.4  n/a       n/a       n/a           not kept
+placement_first    placement, setup repair          +20.4     0.0    n/a       n/a       n/a           7,914
+cts_macro_leaves   tree, macros on leaf nets        +16.6     0.0    +10.0     n/a       n/a           n/a
+cts_macro_leaves   tree, BUFx4 leaves two up        +17.4     0.0    +10.0     n/a       n/a           n/a
+cts_macro_leaves   tree, BUFx12f leaves three up    +20.7     0.0    +10.0     n/a       n/a           n/a
+cts_macro_leaves   tree, feed and leaf buffers      +24.3     0.0    +10.0     n/a       n/a           n/a
+route_three_lanes  route, old outline, abutted      +12.9     0.0    +11.1     0         97, 9         n/a
+route_three_lanes  route, old outline, spaced       +11.1     0.0    +10.2     0         0             n/a
+route_three_lanes  route, new outline               +13.2     0.0    +10.3     0         313           n/a
+route_three_lanes  route, pin edges between straps  n/a       n/a    +10.5     0         432           n/a
+route_three_lanes  route, keep-out strips           n/a       n/a    n/a       0         424           n/a
+route_three_lanes  route, M5 tracks off the pins    +15.0     0.0    +10.1     0         49            n/a
+signoff_first      whole sign-off of 7_eco          +27.5     0.0    -42.0     0         41, 2         8,969
+=================  ===============================  ========  =====  ========  ========  ============  ===========
+
+The placement and tree rows are at two lanes, and the rest at three. The
+hold figure of the first whole sign-off is the shift mode's, since the
+functional mode met hold at every corner.

@@ -227,7 +227,8 @@ proc ends_of {inst} {
     return $ends
 }
 
-# What drives a hold cell, behind buffers: {port NAME} or {inst INST}
+# What drives a hold cell, behind buffers: {port NAME} or {inst INST}. The
+# start of the hold path that the cell pads is taken where the timer has one.
 proc source_of {inst} {
     set net "NULL"
     foreach iterm [$inst getITerms] {
@@ -266,8 +267,32 @@ proc hold_slack {end} {
     expr {$slack eq "" || $slack eq "INF" || abs($slack) > 1e20 ? "" : $slack}
 }
 
+# The start of the worst hold path into an end: {port NAME} or {inst INST}
+proc start_of {end} {
+    lassign $end kind object
+    if {$kind eq "port"} {
+        return {}
+    }
+    set paths [find_timing_paths -to [get_pins [pin_name $object]] -path_delay min -group_path_count 1]
+    if {![llength $paths]} {
+        return {}
+    }
+    set start [get_property [lindex $paths 0] startpoint]
+    if {[get_property $start is_port]} {
+        return [list port [get_full_name $start]]
+    }
+    return [list inst [sta::sta_to_db_inst [get_cells -of_objects $start]]]
+}
+
 proc cause_of {inst ends} {
     set source [source_of $inst]
+    foreach end $ends {
+        set start [start_of $end]
+        if {[llength $start]} {
+            set source $start
+            break
+        }
+    }
     set found other
     foreach end $ends {
         lassign $end kind object
