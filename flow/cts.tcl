@@ -76,9 +76,11 @@ clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_R \
 # ------------------------------------------------------------------
 # Each pin gets a leaf buffer of its own beside it, for a capture macro in
 # the channel. The leaf is fed three buffer levels above the nearest
-# launching flip-flop, through a second buffer that stands by that net and
-# drives the long wire. The macro is then clocked about one buffer before
-# its launching flip-flops, and no tree net drives a long branch.
+# launching flip-flop, through a second buffer that stands by the driver of
+# that net and drives the long wire. The macro is then clocked about one
+# buffer before its launching flip-flops, and no tree net takes a long
+# branch: fed at the net's far end instead, the trunk nets reached 95 ps of
+# slew at SS.
 proc feed_above {pin flops levels} {
     lassign [$pin getAvgXY] found x y
     set best ""
@@ -131,7 +133,13 @@ foreach {pin net flops} $macro_clocks {
         set feed $net
     }
     $pin connect $feed
-    set feed_place [nearest_on $feed $pin]
+    set feed_driver [$feed getFirstOutput]
+    if {$feed_driver eq "NULL"} {
+        set feed_place [nearest_on $feed $pin]
+    } else {
+        lassign [$feed_driver getAvgXY] found fx fy
+        set feed_place [list [expr {$fx / $dbu}] [expr {$fy / $dbu}]]
+    }
 
     set macro [$pin getInst]
     set box   [$macro getBBox]

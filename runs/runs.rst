@@ -34,8 +34,14 @@ route_three_lanes  route, pin edges between straps  n/a       n/a    +10.5     0
 route_three_lanes  route, keep-out strips           n/a       n/a    n/a       0         424           n/a
 route_three_lanes  route, M5 tracks off the pins    +15.0     0.0    +10.1     0         49            n/a
 signoff_first      whole sign-off of 7_eco          +27.5     0.0    -42.0     0         41, 2         8,969
+layout_final       spectrum column on VDD row       +24.9     0.0    +5.7      0         0             n/a
+layout_final       gaps blocked along the macro     n/a       n/a    n/a       n/a       n/a           n/a
+layout_final       clock inverters out of repairs   +22.0     0.0    +10.5     0         0             n/a
+layout_final       feeds by their net's driver      +16.3     0.0    +10.1     0         0             8,962
 =================  ===============================  ========  =====  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
 hold figure of the first whole sign-off is the shift mode's, since the
-functional mode met hold at every corner.
+functional mode met hold at every corner. The layout_final rows are the
+ECO stage's own extraction, worst of SS, TT and FF; the second of them
+stopped at the scan stitch.
