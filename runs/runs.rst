@@ -36,7 +36,7 @@ route_three_lanes  route, M5 tracks off the pins    +15.0     0.0    +10.1     0
 signoff_first      whole sign-off of 7_eco          +27.5     0.0    -42.0     0         41, 2         8,969
 layout_final       spectrum column on VDD row       +24.9     0.0    +5.7      0         0             n/a
 layout_final       gaps blocked along the macro     n/a       n/a    n/a       n/a       n/a           n/a
-layout_final       clock inverters out of repairs   +22.0     0.0    +10.5     0         0             n/a
+layout_final       clock inverters out of repairs   +37.9     0.0    +10.8     0         0             n/a
 layout_final       feeds by their net's driver      +16.3     0.0    +10.1     0         0             8,962
 =================  ===============================  ========  =====  ========  ========  ============  ===========
 
