@@ -11,7 +11,11 @@ SHELL       := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
+
 include tools/tools.mk
+include tools/sim.mk
+include tools/tests.mk
 
 RTL_FILES  = $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 FLOW_SDC   := constraints/$(DESIGN)_flow.sdc
@@ -245,7 +249,42 @@ handoff: $(FLOW_DIR)/$(FINAL).gds flow/views.tcl constraints/$(DESIGN)_views.sdc
 # Continuous integration
 # ------------------------------------------------------------------
 .PHONY: ci-flow ci-eq ci-early ci-floorplan
-ci: ci-flow ci-eq ci-early ci-floorplan
+# Every step runs, so that one failure does not hide the others; the last
+# line counts them.
+CI_STEPS := ci-model ci-units ci-function ci-flow ci-eq ci-early ci-floorplan ci-scan
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	    if $(MAKE) --no-print-directory $$step; then \
+	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	    else \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	    fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# Reference model self-test, then the generated cases against their files
+ci-model:
+	python3 model/test_model.py
+
+# Wrapper, canceller, sample-side and bridge benches
+UNIT_BENCHES := tb_wrappers tb_canceller tb_sample_side tb_bridge
+ci-units:
+	@mkdir -p $(BUILD)/tests
+	@for bench in $(UNIT_BENCHES); do \
+	    $(UNIT_SIM) tb/unit/$$bench.f > $(BUILD)/tests/$$bench.log 2>&1 \
+	        || { tail -5 $(BUILD)/tests/$$bench.log; exit 1; }; \
+	    tail -1 $(BUILD)/tests/$$bench.log; \
+	done
+
+# Design, testbench, coverage and mutants by the sign-off command; open
+# items in signoff/pending leave it OPEN, which passes
+ci-function:
+	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# Scan flush through every chain of the stitched block, and the broken case
+ci-scan: scan-flush scan-flush-bad
 
 # Synthesis and placement; each stage stops on untimed ends, constraints
 # that match nothing, illegal macros and open supplies, and each of those
