@@ -3,9 +3,9 @@
    cts_macro_leaves.rst  Clock trees and the macro clock leaves
    ------------------------------------------------------------------
 
-=============================
+============================
 Clock trees and macro leaves
-=============================
+============================
 
 1 Runs
 ======

@@ -3,9 +3,9 @@
    hold_cells.rst  Hold-fixing cells of the final block
    ------------------------------------------------------------------
 
-===================================
+====================================
 Hold-fixing cells of the final block
-===================================
+====================================
 
 1 Report
 ========

@@ -3,9 +3,9 @@
    signoff_first.rst  First whole sign-off of the routed block
    ------------------------------------------------------------------
 
-======================================
+========================================
 First whole sign-off of the routed block
-======================================
+========================================
 
 1 Run
 =====
