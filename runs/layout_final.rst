@@ -78,3 +78,21 @@ typical-only views and are estimates.
 
 No whole sign-off ran on the final block. The partial sign-off runs that
 did are recorded in section 5 where they ended in time.
+
+5 Partial sign-off
+==================
+
+Two partial runs of the sign-off command read the final block: one of
+routing, DRC, LVS and the drop (with the power it rests on), one of slack,
+electrical limits and clocks. Their results are listed in the following
+table, beside the first whole run's.
+
+=======================  =========================  ==========================
+Check                    First whole run            Final block
+=======================  =========================  ==========================
+Router markers           41                         0
+DRC markers              2 (V4, V6 spacing)         0 beyond the stock ones
+LVS                      6 shorts                   clean
+Static drop, VDD         2.43% (17.0 mV)            1.04% (7.3 mV)
+Static drop, VSS         1.48% (10.4 mV)            1.48% (10.4 mV)
+=======================  =========================  ==========================
