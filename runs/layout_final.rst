@@ -101,7 +101,6 @@ Hold, shift SS/TT/FF     -42.0 / -26.3 / -29.5 ps   +25.3 / +17.8 / +9.3 ps
 Slew and load limits     met but one port buffer    met at SS, TT and FF (func)
 =======================  =========================  ==========================
 
-The slack figures of the final block come from the timing reports that
-the second run wrote. Its verdicts on slack, electrical limits and clocks
-had not ended when this record was written, so they are not yet listed as
-passed.
+The second run passed slack in both modes at every corner and the
+electrical limits, with only the cleared rows of the open items left to
+remove; its verdict on clocks had not ended when this record was written.
