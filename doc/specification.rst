@@ -600,3 +600,14 @@ and aspect, skew, insertion delay and macro clock offsets, the SLVT share,
 the hold-cell share by cause, a scan flush through every chain, a short
 four-state simulation in which no control output is unknown after reset,
 and the floorplan and scan rules of this section and section 8.
+
+14 RTL freeze
+=============
+
+The RTL is frozen at commit 1fd63fe, the last change to rtl/, which set
+LANES to 3. Synthesis of the frozen RTL gives 50,905 cells and 11,885 um2,
+of which 7,688 um2 are standard cells and 4,197 um2 the macros' Liberty
+area (4,374 um2 by their LEF). With the scan flip-flops, the cells take
+8,488 um2, which sets the 224.64 um by 112.32 um core and the 228.96 um by
+116.64 um die of section 8.1. From the freeze on, a change to the RTL
+needs a reason from a report, a review or a failing test.
