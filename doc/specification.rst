@@ -497,14 +497,17 @@ x (um)          Region                  Contents
 99 to 151       lanes                   MAC lanes, bank feed register, measurement sequencer
 151 to 170      east response column    u_resp4 to u_resp6, R0 (pins west)
 170 to 225      solver                  Solver, divider, CORDIC and weights; u_spec_cross and
-                                        u_spec_power as a column at the north-east corner, R0
-                                        (pins west), clear of the east port registers
+                                        u_spec_power as a column back to back with the east
+                                        response column, MY (pins east), centered on the row of
+                                        VDD bumps
 north strip     sample path             S5 and S6 retiming registers
 south, middle   APB                     Bridge and registers beside the APB pins
 ==============  ======================  =========================================================
 
-The spectrum column is R0, not MY: on this edge only R0 turns the pins
-west, towards the solver.
+The plan put the spectrum column at the north-east corner. There it stood
+41 um from the nearest VDD bump, and sign-off read a static drop of 2.43%
+at u_spec_cross. The column now stands back to back with the east response
+column, facing the solver, on the row of VDD bumps, and the drop is 1.04%.
 
 8.3 Pins
 --------
@@ -558,8 +561,8 @@ scan_en by case analysis.
 
 The supplies are VDD and VSS. M1 and M2 carry the rails, M5 and M6 the
 lower straps at a 2.7 um pitch, M7 thin straps that join M6 to M8, and M8
-and M9 a mesh of 2 um straps at a 10 um pitch, with one strap of each rail
-through the middle of each of its bumps. No signal uses M8 or M9. Each
+and M9 a mesh of 1.5 um straps at a 5 um pitch, with three straps of each
+rail under each of its bumps. No signal uses M8 or M9. Each
 macro gets M5 straps across its M4 supply pins.
 
 The grid is fed at the SoC's bump sites on M9. The integration assumption
