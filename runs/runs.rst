@@ -39,6 +39,7 @@ layout_final       gaps blocked along the macro     n/a       n/a    n/a       n
 layout_final       clock inverters out of repairs   +37.9     0.0    +10.8     0         0             n/a
 layout_final       feeds by their net's driver      +16.3     0.0    +10.1     0         0             8,962
 layout_final       partial sign-off of 7_eco        +23.2     0.0    +9.3      0         0, 0          8,962
+signoff_final      whole sign-off of 7_eco          +23.2     0.0    +9.3      0         0, 0          8,962
 =================  ===============================  ========  =====  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
