@@ -10,9 +10,9 @@ Thirsk-SIC design review
 1 Scope
 =======
 
-The plan was reviewed before design work started, by reviewers who had
-only the requirements and the plan. Each finding below came with a failing
-case worked through the plan. The plan was fixed as the table says, and
+The plan was reviewed before design work started, from the requirements
+and the plan alone. Each finding below came with a failing case worked
+through the plan. The plan was fixed as the table says, and
 each fix is covered by a testbench run, a model test or a flow run. The
 testbench runs are named by their plusargs (``+test=NAME``).
 
