@@ -168,7 +168,8 @@ CORNERS     := SS TT FF
 MODES       := func shift
 OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
 
-.PHONY: signoff signoff-run signoff-quick own-checks own-checks-bad floorplan-final clock-checks cell-checks
+.PHONY: signoff signoff-run signoff-quick own-checks own-checks-bad floorplan-final clock-checks cell-checks \
+        four-state four-state-bad
 signoff: signoff-run own-checks own-checks-bad
 
 signoff-run: $(FLOW_DIR)/$(FINAL).gds
@@ -177,7 +178,7 @@ signoff-run: $(FLOW_DIR)/$(FINAL).gds
 signoff-quick: $(FINAL_DB)
 	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) --only slack,electrical --out $(BUILD)/signoff_quick
 
-own-checks: floorplan-final clock-checks cell-checks scan-flush-final
+own-checks: floorplan-final clock-checks cell-checks scan-flush-final four-state
 
 # Outline, utilization, macros, pins, layers and chains of the final block
 floorplan-final: $(FINAL_DB)
@@ -207,6 +208,28 @@ cell-checks: $(FINAL_DB) scripts/cell_report.tcl
 	done; done
 	SUMMARY=1 CHECK_DB=$(FINAL_DB) OUT_DIR=$(OWN_DIR) tclsh scripts/cell_report.tcl
 
+# The short four-state run of the top-level testbench, in which no output
+# may be unknown after reset; it runs afresh at each sign-off.
+four-state:
+	rm -f $(TB_DIR)/poppy/xcheck.log
+	$(MAKE) --no-print-directory sim-xcheck
+	@grep "^BENCH" $(TB_DIR)/poppy/xcheck.log | tail -1
+
+# The same run must fail on a copy of the RTL whose canceller output valid
+# comes out of reset unknown and keeps it.
+XCHECK_BAD := $(BUILD)/tests/xcheck_bad
+four-state-bad:
+	rm -rf $(XCHECK_BAD) && mkdir -p $(XCHECK_BAD)/rtl
+	sed -e "s/canc_valid <= 1'b0;/canc_valid <= 1'bx;/" -e 's/canc_valid <= valid_s6;/canc_valid <= canc_valid | valid_s6;/' \
+	    rtl/sic_canceller.sv > $(XCHECK_BAD)/rtl/sic_canceller.sv
+	! cmp -s rtl/sic_canceller.sv $(XCHECK_BAD)/rtl/sic_canceller.sv
+	sed -e 's|^rtl/sic_canceller.sv|$(XCHECK_BAD)/rtl/sic_canceller.sv|' $(TB_FILES) > $(XCHECK_BAD)/tb.f
+	$(MAKE) --no-print-directory TB_FILES=$(XCHECK_BAD)/tb.f TB_DIR=$(XCHECK_BAD) sim-xcheck > $(XCHECK_BAD)/make.log 2>&1 \
+	    && { echo "the four-state run passed an output without reset"; exit 1; } || true
+	@grep -q "canc_valid unknown\|BENCH FAIL" $(XCHECK_BAD)/poppy/xcheck.log.tmp \
+	    || { echo "the four-state run did not fail on canc_valid"; tail -5 $(XCHECK_BAD)/poppy/xcheck.log.tmp; exit 1; }
+	@echo "the four-state run fails an output without reset"
+
 # Each own check against a block broken for it
 OWN_BAD := $(BUILD)/tests/own_bad
 own-checks-bad: $(FLOW_DIR)/5_cts.odb
@@ -224,6 +247,7 @@ own-checks-bad: $(FLOW_DIR)/5_cts.odb
 	! SUMMARY=1 CHECK_DB=$(OWN_BAD)/cells.odb OUT_DIR=$(OWN_BAD) tclsh scripts/cell_report.tcl > $(OWN_BAD)/cells.rpt
 	@for fault in "hold cells are" "SLVT cells are"; do \
 	    grep -q "$$fault" $(OWN_BAD)/cells.rpt || { echo "the cell report passed: $$fault"; exit 1; }; done
+	$(MAKE) --no-print-directory four-state-bad
 	@echo "each own check fails its bad case"
 
 # ------------------------------------------------------------------
