@@ -226,7 +226,7 @@ four-state-bad:
 	sed -e 's|^rtl/sic_canceller.sv|$(XCHECK_BAD)/rtl/sic_canceller.sv|' $(TB_FILES) > $(XCHECK_BAD)/tb.f
 	$(MAKE) --no-print-directory TB_FILES=$(XCHECK_BAD)/tb.f TB_DIR=$(XCHECK_BAD) sim-xcheck > $(XCHECK_BAD)/make.log 2>&1 \
 	    && { echo "the four-state run passed an output without reset"; exit 1; } || true
-	@grep -q "canc_valid unknown\|BENCH FAIL" $(XCHECK_BAD)/poppy/xcheck.log.tmp \
+	@grep -q "canc_valid unknown" $(XCHECK_BAD)/poppy/xcheck.log.tmp \
 	    || { echo "the four-state run did not fail on canc_valid"; tail -5 $(XCHECK_BAD)/poppy/xcheck.log.tmp; exit 1; }
 	@echo "the four-state run fails an output without reset"
 
