@@ -461,15 +461,27 @@ effect together one cycle after slot_sync.
 
 The outline is a rectangle with a west-east span twice its height.
 Utilization is the area of the synthesized cells, counted as scan
-flip-flops, plus the macro area, over the core area. The first full
-synthesis at three lanes gave 8,488 um2 of cells (with scan flip-flops)
-and the 13 macros take 4,374 um2, so 52% utilization needs 24,735 um2 of
-core. With heights on a 2.16 um grid, where the 0.27 um rows and the
-macros' 0.048 um M4 pin tracks meet, the nearest outlines are 220.32 um by
-110.16 um (53.0%) and 224.64 um by 112.32 um (51.0%). The larger one is
-used, because repair, the clock trees and hold cells add area later. The
-core is therefore 224.64 um by 112.32 um (25,232 um2), and a 2.16 um
-margin on every side gives a die of 228.96 um by 116.64 um.
+flip-flops, plus the macro area, over the core area. The synthesis at the
+RTL freeze gave 8,488 um2 of cells (with scan flip-flops), and the 13
+macros take 4,374 um2, so 52% utilization needs 24,735 um2 of core. The
+outline must hold 51.5% to 52.5%. Core heights lie on the 0.27 um rows,
+and a core of 410 to 413 rows falls in that window. Only the macros' own
+y positions must meet their M4 pin tracks, which they do on a 2.16 um
+grid. The core is 412 rows high, 222.48 um by 111.24 um (24,749 um2,
+51.97%), and a 2.16 um margin on every side gives a die of 226.80 um by
+115.56 um (26,209 um2).
+
+The following table gives the outline's figures.
+
+=====================  ==================  ==========================
+Figure                 Value               Limit
+=====================  ==================  ==========================
+Core                   222.48 x 111.24 um  twice as wide as high
+Utilization            51.97%              51.5% to 52.5%
+Die                    226.80 x 115.56 um  25,950 to 26,440 um2
+Die area               26,209 um2
+Margin                 2.16 um             every side
+=====================  ==================  ==========================
 
 8.2 Regions
 -----------
@@ -483,7 +495,7 @@ that holds cells is at least 14 um wide so that its rows get taps, and any
 narrower gap between a macro and another macro or the core edge is
 blocked. The regions, from west to east, are listed in the following
 table. The x positions of the plan were drawn for a 205 um core and are
-scaled by 224.64/205.
+scaled by 222.48/205.
 
 ==============  ======================  =========================================================
 x (um)          Region                  Contents
@@ -496,7 +508,7 @@ x (um)          Region                  Contents
 80 to 99        west response column    u_resp0 to u_resp3, MY (pins east), on the south edge
 99 to 151       lanes                   MAC lanes, bank feed register, measurement sequencer
 151 to 170      east response column    u_resp4 to u_resp6, R0 (pins west)
-170 to 225      solver                  Solver, divider, CORDIC and weights; u_spec_cross and
+170 to 222      solver                  Solver, divider, CORDIC and weights; u_spec_cross and
                                         u_spec_power as a column back to back with the east
                                         response column, MY (pins east), centered on the row of
                                         VDD bumps
@@ -611,6 +623,6 @@ The RTL is frozen at commit 1fd63fe, the last change to rtl/, which set
 LANES to 3. Synthesis of the frozen RTL gives 50,905 cells and 11,885 um2,
 of which 7,688 um2 are standard cells and 4,197 um2 the macros' Liberty
 area (4,374 um2 by their LEF). With the scan flip-flops, the cells take
-8,488 um2, which sets the 224.64 um by 112.32 um core and the 228.96 um by
-116.64 um die of section 8.1. From the freeze on, a change to the RTL
+8,488 um2, which sets the 222.48 um by 111.24 um core and the 226.80 um by
+115.56 um die of section 8.1. From the freeze on, a change to the RTL
 needs a reason from a report, a review or a failing test.

@@ -26,10 +26,14 @@ set target_util      0.52
 
 # The outline is fixed from the synthesis at three lanes: 8,488 um2 of
 # cells, flip-flops counted as their scan twins, and 4,374 um2 of macros.
-# At 52% that is 24,736 um2; twice as wide as high on the 2.16 um grid, the
-# nearest cores give 53.0% and 51.0%, and the roomier one is taken.
-set core_width       224.64
-set core_height      112.32
+# At 52% that is 24,735 um2. Twice as wide as high, with the height on the
+# 0.27 um rows, cores of 410 to 413 rows fall between 51.5% and 52.5%; 412
+# rows give 222.48 um by 111.24 um, 51.97%. Only the macros' own y places
+# must lie on the 2.16 um grid of their M4 pin tracks.
+set core_width       222.48
+set core_height      111.24
+set util_window      {51.5 52.5}
+set die_area_window  {25950 26440}
 set macro_halo       1.08
 set min_channel      14.0
 set tap_master       TAPCELL_ASAP7_75t_R

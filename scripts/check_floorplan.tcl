@@ -61,16 +61,23 @@ if {![file exists $outline_file]} {
     set outline [open $outline_file]
     set floorplan_util [lindex [regexp -inline -line {^utilization_pct\s+(\S+)} [read $outline]] 1]
     close $outline
-    # The outline stays fixed while the RTL moves, within two points.
-    if {$floorplan_util eq "" || abs($floorplan_util - 100.0 * $target_util) > 2.0} {
-        lappend problems "floorplan utilization $floorplan_util%, not [expr {100.0 * $target_util}]%"
+    # The outline is fixed at the RTL freeze: its utilization lies in the
+    # window of the specification, section 8.1.
+    lassign $util_window util_low util_high
+    if {$floorplan_util eq "" || $floorplan_util < $util_low || $floorplan_util > $util_high} {
+        lappend problems "floorplan utilization $floorplan_util%, outside $util_low% to $util_high%"
     }
+}
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+lassign $die_area_window die_low die_high
+if {$die_area < $die_low || $die_area > $die_high} {
+    lappend problems [format "die area %.0f um2, outside %s to %s um2" $die_area $die_low $die_high]
 }
 if {$placed_util > 100.0 * $target_util + 10.0} {
     lappend problems [format "placed utilization %.1f%% is over %.0f%%" $placed_util [expr {100.0 * $target_util + 10.0}]]
 }
-verdict utilization $problems [format "core %.2f x %.2f um, floorplan %s%%, placed %.1f%%" \
-    $placed_width $placed_height $floorplan_util $placed_util]
+verdict utilization $problems [format "core %.2f x %.2f um, die %.0f um2, floorplan %s%%, placed %.1f%%" \
+    $placed_width $placed_height $die_area $floorplan_util $placed_util]
 
 # ------------------------------------------------------------------
 # Macros

@@ -83,56 +83,56 @@ reason    = "paired one to one with the RTL, these registers' next states differ
 [power]
 mode = "func"
 sources.VDD = [
-    ["M9", 23.230, 14.820], ["M9", 23.230, 20.820], ["M9", 23.230, 26.820],
-    ["M9", 28.230, 14.820], ["M9", 28.230, 20.820], ["M9", 28.230, 26.820],
-    ["M9", 33.230, 14.820], ["M9", 33.230, 20.820], ["M9", 33.230, 26.820],
-    ["M9", 23.230, 64.820], ["M9", 23.230, 70.820], ["M9", 23.230, 76.820],
-    ["M9", 28.230, 64.820], ["M9", 28.230, 70.820], ["M9", 28.230, 76.820],
-    ["M9", 33.230, 64.820], ["M9", 33.230, 70.820], ["M9", 33.230, 76.820],
-    ["M9", 73.230, 14.820], ["M9", 73.230, 20.820], ["M9", 73.230, 26.820],
-    ["M9", 78.230, 14.820], ["M9", 78.230, 20.820], ["M9", 78.230, 26.820],
-    ["M9", 83.230, 14.820], ["M9", 83.230, 20.820], ["M9", 83.230, 26.820],
-    ["M9", 73.230, 64.820], ["M9", 73.230, 70.820], ["M9", 73.230, 76.820],
-    ["M9", 78.230, 64.820], ["M9", 78.230, 70.820], ["M9", 78.230, 76.820],
-    ["M9", 83.230, 64.820], ["M9", 83.230, 70.820], ["M9", 83.230, 76.820],
-    ["M9", 123.230, 14.820], ["M9", 123.230, 20.820], ["M9", 123.230, 26.820],
-    ["M9", 128.230, 14.820], ["M9", 128.230, 20.820], ["M9", 128.230, 26.820],
-    ["M9", 133.230, 14.820], ["M9", 133.230, 20.820], ["M9", 133.230, 26.820],
-    ["M9", 123.230, 64.820], ["M9", 123.230, 70.820], ["M9", 123.230, 76.820],
-    ["M9", 128.230, 64.820], ["M9", 128.230, 70.820], ["M9", 128.230, 76.820],
-    ["M9", 133.230, 64.820], ["M9", 133.230, 70.820], ["M9", 133.230, 76.820],
-    ["M9", 173.230, 14.820], ["M9", 173.230, 20.820], ["M9", 173.230, 26.820],
-    ["M9", 178.230, 14.820], ["M9", 178.230, 20.820], ["M9", 178.230, 26.820],
-    ["M9", 183.230, 14.820], ["M9", 183.230, 20.820], ["M9", 183.230, 26.820],
-    ["M9", 173.230, 64.820], ["M9", 173.230, 70.820], ["M9", 173.230, 76.820],
-    ["M9", 178.230, 64.820], ["M9", 178.230, 70.820], ["M9", 178.230, 76.820],
-    ["M9", 183.230, 64.820], ["M9", 183.230, 70.820], ["M9", 183.230, 76.820]
+    ["M9", 22.150, 14.280], ["M9", 22.150, 20.280], ["M9", 22.150, 26.280],
+    ["M9", 27.150, 14.280], ["M9", 27.150, 20.280], ["M9", 27.150, 26.280],
+    ["M9", 32.150, 14.280], ["M9", 32.150, 20.280], ["M9", 32.150, 26.280],
+    ["M9", 22.150, 64.280], ["M9", 22.150, 70.280], ["M9", 22.150, 76.280],
+    ["M9", 27.150, 64.280], ["M9", 27.150, 70.280], ["M9", 27.150, 76.280],
+    ["M9", 32.150, 64.280], ["M9", 32.150, 70.280], ["M9", 32.150, 76.280],
+    ["M9", 72.150, 14.280], ["M9", 72.150, 20.280], ["M9", 72.150, 26.280],
+    ["M9", 77.150, 14.280], ["M9", 77.150, 20.280], ["M9", 77.150, 26.280],
+    ["M9", 82.150, 14.280], ["M9", 82.150, 20.280], ["M9", 82.150, 26.280],
+    ["M9", 72.150, 64.280], ["M9", 72.150, 70.280], ["M9", 72.150, 76.280],
+    ["M9", 77.150, 64.280], ["M9", 77.150, 70.280], ["M9", 77.150, 76.280],
+    ["M9", 82.150, 64.280], ["M9", 82.150, 70.280], ["M9", 82.150, 76.280],
+    ["M9", 122.150, 14.280], ["M9", 122.150, 20.280], ["M9", 122.150, 26.280],
+    ["M9", 127.150, 14.280], ["M9", 127.150, 20.280], ["M9", 127.150, 26.280],
+    ["M9", 132.150, 14.280], ["M9", 132.150, 20.280], ["M9", 132.150, 26.280],
+    ["M9", 122.150, 64.280], ["M9", 122.150, 70.280], ["M9", 122.150, 76.280],
+    ["M9", 127.150, 64.280], ["M9", 127.150, 70.280], ["M9", 127.150, 76.280],
+    ["M9", 132.150, 64.280], ["M9", 132.150, 70.280], ["M9", 132.150, 76.280],
+    ["M9", 172.150, 14.280], ["M9", 172.150, 20.280], ["M9", 172.150, 26.280],
+    ["M9", 177.150, 14.280], ["M9", 177.150, 20.280], ["M9", 177.150, 26.280],
+    ["M9", 182.150, 14.280], ["M9", 182.150, 20.280], ["M9", 182.150, 26.280],
+    ["M9", 172.150, 64.280], ["M9", 172.150, 70.280], ["M9", 172.150, 76.280],
+    ["M9", 177.150, 64.280], ["M9", 177.150, 70.280], ["M9", 177.150, 76.280],
+    ["M9", 182.150, 64.280], ["M9", 182.150, 70.280], ["M9", 182.150, 76.280]
 ]
 sources.VSS = [
-    ["M9", 45.730, 39.820], ["M9", 45.730, 45.820], ["M9", 45.730, 51.820],
-    ["M9", 50.730, 39.820], ["M9", 50.730, 45.820], ["M9", 50.730, 51.820],
-    ["M9", 55.730, 39.820], ["M9", 55.730, 45.820], ["M9", 55.730, 51.820],
-    ["M9", 45.730, 89.820], ["M9", 45.730, 95.820], ["M9", 45.730, 101.820],
-    ["M9", 50.730, 89.820], ["M9", 50.730, 95.820], ["M9", 50.730, 101.820],
-    ["M9", 55.730, 89.820], ["M9", 55.730, 95.820], ["M9", 55.730, 101.820],
-    ["M9", 95.730, 39.820], ["M9", 95.730, 45.820], ["M9", 95.730, 51.820],
-    ["M9", 100.730, 39.820], ["M9", 100.730, 45.820], ["M9", 100.730, 51.820],
-    ["M9", 105.730, 39.820], ["M9", 105.730, 45.820], ["M9", 105.730, 51.820],
-    ["M9", 95.730, 89.820], ["M9", 95.730, 95.820], ["M9", 95.730, 101.820],
-    ["M9", 100.730, 89.820], ["M9", 100.730, 95.820], ["M9", 100.730, 101.820],
-    ["M9", 105.730, 89.820], ["M9", 105.730, 95.820], ["M9", 105.730, 101.820],
-    ["M9", 145.730, 39.820], ["M9", 145.730, 45.820], ["M9", 145.730, 51.820],
-    ["M9", 150.730, 39.820], ["M9", 150.730, 45.820], ["M9", 150.730, 51.820],
-    ["M9", 155.730, 39.820], ["M9", 155.730, 45.820], ["M9", 155.730, 51.820],
-    ["M9", 145.730, 89.820], ["M9", 145.730, 95.820], ["M9", 145.730, 101.820],
-    ["M9", 150.730, 89.820], ["M9", 150.730, 95.820], ["M9", 150.730, 101.820],
-    ["M9", 155.730, 89.820], ["M9", 155.730, 95.820], ["M9", 155.730, 101.820],
-    ["M9", 195.730, 39.820], ["M9", 195.730, 45.820], ["M9", 195.730, 51.820],
-    ["M9", 200.730, 39.820], ["M9", 200.730, 45.820], ["M9", 200.730, 51.820],
-    ["M9", 205.730, 39.820], ["M9", 205.730, 45.820], ["M9", 205.730, 51.820],
-    ["M9", 195.730, 89.820], ["M9", 195.730, 95.820], ["M9", 195.730, 101.820],
-    ["M9", 200.730, 89.820], ["M9", 200.730, 95.820], ["M9", 200.730, 101.820],
-    ["M9", 205.730, 89.820], ["M9", 205.730, 95.820], ["M9", 205.730, 101.820]
+    ["M9", 44.650, 39.280], ["M9", 44.650, 45.280], ["M9", 44.650, 51.280],
+    ["M9", 49.650, 39.280], ["M9", 49.650, 45.280], ["M9", 49.650, 51.280],
+    ["M9", 54.650, 39.280], ["M9", 54.650, 45.280], ["M9", 54.650, 51.280],
+    ["M9", 44.650, 89.280], ["M9", 44.650, 95.280], ["M9", 44.650, 101.280],
+    ["M9", 49.650, 89.280], ["M9", 49.650, 95.280], ["M9", 49.650, 101.280],
+    ["M9", 54.650, 89.280], ["M9", 54.650, 95.280], ["M9", 54.650, 101.280],
+    ["M9", 94.650, 39.280], ["M9", 94.650, 45.280], ["M9", 94.650, 51.280],
+    ["M9", 99.650, 39.280], ["M9", 99.650, 45.280], ["M9", 99.650, 51.280],
+    ["M9", 104.650, 39.280], ["M9", 104.650, 45.280], ["M9", 104.650, 51.280],
+    ["M9", 94.650, 89.280], ["M9", 94.650, 95.280], ["M9", 94.650, 101.280],
+    ["M9", 99.650, 89.280], ["M9", 99.650, 95.280], ["M9", 99.650, 101.280],
+    ["M9", 104.650, 89.280], ["M9", 104.650, 95.280], ["M9", 104.650, 101.280],
+    ["M9", 144.650, 39.280], ["M9", 144.650, 45.280], ["M9", 144.650, 51.280],
+    ["M9", 149.650, 39.280], ["M9", 149.650, 45.280], ["M9", 149.650, 51.280],
+    ["M9", 154.650, 39.280], ["M9", 154.650, 45.280], ["M9", 154.650, 51.280],
+    ["M9", 144.650, 89.280], ["M9", 144.650, 95.280], ["M9", 144.650, 101.280],
+    ["M9", 149.650, 89.280], ["M9", 149.650, 95.280], ["M9", 149.650, 101.280],
+    ["M9", 154.650, 89.280], ["M9", 154.650, 95.280], ["M9", 154.650, 101.280],
+    ["M9", 194.650, 39.280], ["M9", 194.650, 45.280], ["M9", 194.650, 51.280],
+    ["M9", 199.650, 39.280], ["M9", 199.650, 45.280], ["M9", 199.650, 51.280],
+    ["M9", 204.650, 39.280], ["M9", 204.650, 45.280], ["M9", 204.650, 51.280],
+    ["M9", 194.650, 89.280], ["M9", 194.650, 95.280], ["M9", 194.650, 101.280],
+    ["M9", 199.650, 89.280], ["M9", 199.650, 95.280], ["M9", 199.650, 101.280],
+    ["M9", 204.650, 89.280], ["M9", 204.650, 95.280], ["M9", 204.650, 101.280]
 ]
 
 # ------------------------------------------------------------------
