@@ -88,22 +88,23 @@ set_output_delay {*}$apb_edge -max 3200 $apb_outputs
 set_output_delay {*}$apb_edge -min 0    $apb_outputs
 
 # Scan, south
-# scan_in reaches only SI pins and scan_out only chain ends. Both are given
-# their chain's clock so that no endpoint is left unconstrained in this
-# mode. The stitch orders the domains smp, core, apb: chains 0 and 1 start
-# on smp_clk, chain 0 ends on it and chain 7 ends on apb_clk.
+# The scan ports carry no traffic in this mode, but the SoC may share each
+# with a test pin, so each keeps its chain's clock and half that clock's
+# period outside the block, input and output. The stitch orders the domains
+# smp, core, apb: chains 0 and 1 start on smp_clk, chain 0 ends on it and
+# chain 7 ends on apb_clk.
 set core_edge [at_mean_arrival core_clk]
-set core_scan_inputs [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_input_delay  {*}$core_edge -max 0 $core_scan_inputs
-set_input_delay  {*}$core_edge -min 0 $core_scan_inputs
-set_input_delay  {*}$smp_edge  -max 0 [get_ports {scan_in[0] scan_in[1]}]
-set_input_delay  {*}$smp_edge  -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set core_scan_inputs  [get_ports {scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set core_scan_outputs [get_ports {scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
-set_output_delay {*}$core_edge -max 0 $core_scan_outputs
+set_input_delay  {*}$core_edge -max [expr {$core_period / 2}] $core_scan_inputs
+set_input_delay  {*}$core_edge -min 0 $core_scan_inputs
+set_input_delay  {*}$smp_edge  -max [expr {$smp_period / 2}] [get_ports {scan_in[0] scan_in[1]}]
+set_input_delay  {*}$smp_edge  -min 0 [get_ports {scan_in[0] scan_in[1]}]
+set_output_delay {*}$core_edge -max [expr {$core_period / 2}] $core_scan_outputs
 set_output_delay {*}$core_edge -min 0 $core_scan_outputs
-set_output_delay {*}$smp_edge  -max 0 [get_ports {scan_out[0]}]
+set_output_delay {*}$smp_edge  -max [expr {$smp_period / 2}] [get_ports {scan_out[0]}]
 set_output_delay {*}$smp_edge  -min 0 [get_ports {scan_out[0]}]
-set_output_delay {*}$apb_edge  -max 0 [get_ports {scan_out[7]}]
+set_output_delay {*}$apb_edge  -max [expr {$apb_period / 2}] [get_ports {scan_out[7]}]
 set_output_delay {*}$apb_edge  -min 0 [get_ports {scan_out[7]}]
 if {[info exists scan_en_free]} {
     set_input_delay {*}$core_edge -max 0 [get_ports scan_en]
