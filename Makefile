@@ -172,8 +172,13 @@ OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
         four-state four-state-bad
 signoff: signoff-run own-checks own-checks-bad
 
+# The cores are pinned, so that a run repeats exactly; RECORD=1 writes the
+# figures of a passing run to runs/signoff.csv.
+SIGNOFF_JOBS ?= 8
+SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+
 signoff-run: $(FLOW_DIR)/$(FINAL).gds
-	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) --out $(SIGNOFF_DIR)
+	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)
 
 signoff-quick: $(FINAL_DB)
 	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) --only slack,electrical --out $(BUILD)/signoff_quick
