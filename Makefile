@@ -400,7 +400,7 @@ ci-floorplan: $(FLOW_DIR)/4_place.odb $(FLOW_DIR)/4_stitch.odb
 	rm -rf $(BAD_DIR) && mkdir -p $(BAD_DIR) && cp $(FLOW_DIR)/outline.rpt $(BAD_DIR)
 	CHECK_DB=$(FLOW_DIR)/4_place.odb BAD_DB=$(BAD_DIR)/bad.odb $(LAYOUT_RUN) tests/cases/floorplan_bad.tcl > $(BAD_DIR)/make.log 2>&1
 	! CHECK_DB=$(BAD_DIR)/bad.odb $(LAYOUT_RUN) scripts/check_floorplan.tcl > $(BAD_DIR)/check.log 2>&1
-	@for rule in macros channels pins bumps scan; do \
+	@for rule in utilization macros channels pins bumps scan; do \
 	    grep -q "^FAIL $$rule" $(BAD_DIR)/check.log || { echo "the bad case passed the $$rule rule"; exit 1; }; \
 	done
 	@echo "check_floorplan fails the bad case on every rule that it breaks"
