@@ -493,28 +493,46 @@ of both macro kinds lies on the macro's long west edge in R0, on M4. The
 columns are placed in R0 or MY only, on the manufacturing grid. A channel
 that holds cells is at least 14 um wide so that its rows get taps, and any
 narrower gap between a macro and another macro or the core edge is
-blocked. The regions, from west to east, are listed in the following
-table. The x positions of the plan were drawn for a 205 um core and are
-scaled by 222.48/205.
+blocked. The macro columns, from west to east, are listed in the
+following table with their places in the final layout.
 
-==============  ======================  =========================================================
-x (um)          Region                  Contents
-==============  ======================  =========================================================
-0 to 39         sample column           Canceller, capture writer and tap output; input registers
-                                        at mid-height, tap-code registers at the west edge
-39 to 80        capture                 Two columns of two capture macros facing one shared 19 um
-                                        channel (west column MY, east column R0) that holds their
-                                        read and write registers and clock leaves
-80 to 99        west response column    u_resp0 to u_resp3, MY (pins east), on the south edge
-99 to 151       lanes                   MAC lanes, bank feed register, measurement sequencer
-151 to 170      east response column    u_resp4 to u_resp6, R0 (pins west)
-170 to 222      solver                  Solver, divider, CORDIC and weights; u_spec_cross and
-                                        u_spec_power as a column back to back with the east
-                                        response column, MY (pins east), centered on the row of
-                                        VDD bumps
-north strip     sample path             S5 and S6 retiming registers
-south, middle   APB                     Bridge and registers beside the APB pins
-==============  ======================  =========================================================
+==================  ================  ===========  =============================================
+x (um)              Column            Orientation  Contents
+==================  ================  ===========  =============================================
+42.04 to 50.40      capture, west     MY           u_cap_rx0, u_cap_rx1, pins east
+70.63 to 78.99      capture, east     R0           u_cap_tx0, u_cap_tx1, pins west, across a
+                                                   20.2 um channel that holds the capture read
+                                                   and write registers and clock leaves
+82.26 to 98.98      west response     MY           u_resp0 to u_resp3 from the south edge, pins
+                                                   east
+153.00 to 169.72    east response     R0           u_resp4 to u_resp6, centered, pins west
+172.74 to 189.46    spectrum          MY           u_spec_power, u_spec_cross, back to back with
+                                                   the east response column, centered on the row
+                                                   of VDD bumps, pins east
+==================  ================  ===========  =============================================
+
+The logic is not fenced. The placer puts each unit where its macros and
+ports draw it, and the following table gives where each unit's registers
+lie in the final layout (10th to 90th percentile in x, and the median y),
+from the region report of stage 7_eco. The sample path fills the west
+edge by its ports. The solver lies between the two response columns, and
+the MAC lanes lie east of the spectrum column, which they write. This
+differs from the plan, which put the lanes between the response columns
+and the solver in the east. The placed order met timing at every stage,
+so the regions were left to the placer.
+
+==============  =========  ==============  ========  ==================================
+Unit            Registers  x (um)          y (um)    Neighbours
+==============  =========  ==============  ========  ==================================
+canceller       789        9.5 to 66.2     86.1      converter pins on the west edge
+tap_out         489        6.9 to 58.5     64.5      tap-code pins on the west edge
+capture         432        12.4 to 66.5    68.3      capture macros
+solver          3,693      37.2 to 137.7   44.5      west and east response columns
+lanes           3,072      152.1 to 213.5  50.8      spectrum column, east response column
+measure         1,189      16.5 to 194.9   48.9      spread between capture and lanes
+regs            730        20.2 to 119.8   71.3      capture settings, solver settings
+bridge          186        79.7 to 133.6   7.6       APB pins on the south edge
+==============  =========  ==============  ========  ==================================
 
 The plan put the spectrum column at the north-east corner. There it stood
 41 um from the nearest VDD bump, and sign-off read a static drop of 2.43%
