@@ -284,7 +284,7 @@ handoff:
 	cp $(FLOW_DIR)/$(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
 	cp $(MODE_SDC) $(HANDOFF_DIR)/
 
-	@# Timing views and parasitics, with the abstract and netlist at TT
+# Timing views and parasitics, with the abstract and netlist at TT
 	for corner in $(CORNERS); do \
 	    abstract=$$(test $$corner = TT && echo $(HANDOFF_LOG)/abstract.lef); \
 	    FLOW_OUT=$(FLOW_DIR) STAGE=$(FINAL) CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) ABSTRACT_LEF=$$abstract \
@@ -294,7 +294,7 @@ handoff:
 	python3 scripts/check_views.py $(foreach corner,$(CORNERS),--view $(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
 	    > $(HANDOFF_DIR)/$(DESIGN)_views.rpt || { cat $(HANDOFF_DIR)/$(DESIGN)_views.rpt; exit 1; }
 
-	@# Abstract with the supply mesh, checked against the database
+# Abstract with the supply mesh, checked against the database
 	CHECK_DB=$(FINAL_DB) LEF_IN=$(HANDOFF_LOG)/abstract.lef LEF_OUT=$(HANDOFF_LEF) \
 	    $(LAYOUT_RUN) scripts/lef_supply.tcl > $(HANDOFF_LOG)/lef_supply.log 2>&1 \
 	    || { grep -i "error\|lef_supply" $(HANDOFF_LOG)/lef_supply.log; exit 1; }
@@ -302,8 +302,8 @@ handoff:
 	    $(LAYOUT_RUN) scripts/check_lef.tcl > $(HANDOFF_LOG)/check_lef.log 2>&1 \
 	    || { grep -i error $(HANDOFF_LOG)/check_lef.log; cat $(HANDOFF_DIR)/$(DESIGN)_lef.rpt; exit 1; }
 
-	@# Clock trees and hold cells by cause. A missed target is reported,
-	@# not fatal; a report that is not written fails.
+# Clock trees and hold cells by cause. A missed target is reported, not
+# fatal; a report that is not written fails.
 	for corner in $(CORNERS); do \
 	    CHECK_DB=$(FINAL_DB) CORNER=$$corner MODE=func SPEF=$(HANDOFF_SPEF) REPORT=$(HANDOFF_LOG)/clock_$$corner.rpt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(HANDOFF_LOG)/clock_$$corner.log 2>&1; \
