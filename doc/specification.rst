@@ -560,11 +560,66 @@ target. Trunks use a double-width, double-spacing rule on M6 and M7.
 
 Macro clock pins are not left on the tree builder's macro tree. They hang
 on the register tree of their domain, one buffer level above the
-flip-flops that launch into them, so that each macro is clocked about 20
-to 30 ps early at FF. This covers part of the macros' 50 ps input hold,
-and delay cells within the macro-pin share of the hold budget cover the
-rest. A capture macro's write and read clocks each take their leaf in the
-channel beside the macro.
+flip-flops that launch into them, so that each macro is clocked early. A
+capture macro's write and read clocks each take their leaf in the channel
+beside the macro.
+
+The offset of a macro clock pin is its arrival less the mean arrival at
+the flip-flops of the same clock that launch into its inputs, both taken
+without derates. It must be 20 to 130 ps early at every corner. The lower
+end is set by hold on the write paths (flip-flop to macro input) at FF and
+the upper end by hold on the read paths (macro output to flip-flop) at SS.
+As the offsets grow from FF to SS with the delay of the tree, each end is
+checked at every corner.
+
+The shortest write path runs from u_capture.write_enable[3] to the wen_in
+pin of u_cap_tx1. Its clock-to-Q, the NOR2 in front of the pin and the
+wire take 56.4 ps at FF under the 0.95 early derate. The launching
+flip-flops have a QN output only, and every write path therefore holds one
+gate. The macros' 0.90 cell derate acts on their clock-to-output alone, and
+the 50 ps hold check is timed as the view gives it. The macro-pin share of the
+hold budget (section 12) is 269 um2, which would put four HB1xp67 cells
+(59 ps at FF) on each of the 977 timed write pins and cover their hold
+even without an early clock. Because the macros' hold comes from a
+typical-only view, that share is kept for the view's error, and the early
+clock alone must meet the write paths' hold.
+
+Clocking a macro earlier takes the same amount from the setup slack of its
+write paths and from the hold slack of its read paths, and adds it to the
+setup slack of its read paths. At zero offset (the measured slack plus the
+present offset) the write paths keep at least 380.6 ps of setup at SS.
+This slack is read after the 28 ps and 60 ps setup uncertainty of core_clk
+and smp_clk, which is the setup margin of section 12, so the offset may
+take the rest. The read paths' hold is tighter. It is least at SS, because
+the view gives the macros the same clock-to-output at every corner while
+the capturing flip-flops behind the solver's clock gate are clocked later,
+and at zero offset it is 133.8 ps. The read paths' setup only gains, and
+is at least 354.8 ps at SS at zero offset.
+
+The terms and the resulting window are listed in the following table. The
+lower-end terms are those of the shortest write path, and each end is
+rounded to 10 ps towards the inside of the window.
+
+=======================================================  ======  ========
+Term                                                     Corner  ps
+=======================================================  ======  ========
+Macro input hold, from the view without derate           FF      +50.0
+Hold uncertainty                                         FF      +8.0
+Clock-to-Q, NOR2 and wire at the 0.95 derate             FF      -56.4
+Clock derates below the common point, after CRPR         FF      +9.6
+Launching flip-flop ahead of its macro's mean            FF      +5.3
+Delay cells at the macro pins                            FF      0.0
+Offset needed                                            FF      16.5
+Lower end of the window                                  FF      20
+Write-path setup slack at zero offset, u_resp0 wd_in[2]  SS      380.6
+Read-path hold slack at zero offset, u_resp6 rd_out[61]  SS      133.8
+Upper end of the window                                  SS      130
+=======================================================  ======  ========
+
+Every measured number in this section comes from the 7_eco stage at
+commit 72abb9e, timed on its own extraction with the functional
+constraints. On that stage the offsets are 30.2 to 48.9 ps early at FF,
+43.1 to 63.0 ps at TT and 67.4 to 90.7 ps at SS.
 
 10 Scan
 =======

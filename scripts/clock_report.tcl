@@ -42,8 +42,11 @@ set faults {}
 set insertion_target 350.0
 set insertion_spread 0.10
 set skew_limit       80.0
-set macro_early_min  10.0
-set macro_early_max  60.0
+
+# Macro clock window, in ps early, at every corner: hold of the write paths
+# at FF sets the lower end, hold of the read paths at SS the upper end.
+set macro_early_min  20.0
+set macro_early_max  130.0
 
 # The clock-path slew limit as the mode's constraints set it
 set slew_limit ""
@@ -133,8 +136,8 @@ foreach clock {core_clk smp_clk apb_clk} {
 # Macro offsets
 # ------------------------------------------------------------------
 # A macro's offset is its clock pin's arrival less the mean arrival at the
-# flip-flops of the same clock that launch into its inputs; negative is
-# early. The target band holds at FF.
+# flip-flops of the same clock that launch into its inputs. Negative is
+# early.
 proc launching_flops {macro clock_pin clock} {
     set clock_net [$clock_pin getNet]
     set pending {}
@@ -169,6 +172,8 @@ proc launching_flops {macro clock_pin clock} {
 }
 
 puts $report ""
+puts $report [format "Macro clock pins must be %.0f to %.0f ps early (offset %.0f to %.0f ps)." \
+    $macro_early_min $macro_early_max -$macro_early_max -$macro_early_min]
 puts $report [format "%-30s %-5s %-9s %6s %10s %10s %10s  %s" macro pin clock flops pin_ps flops_ps offset_ps verdict]
 foreach clock {core_clk smp_clk} {
     if {![dict exists $macro_pins $clock]} continue
@@ -187,9 +192,10 @@ foreach clock {core_clk smp_clk} {
         set flop_arrival [expr {$sum / [llength $flops]}]
         set offset [expr {$pin_arrival - $flop_arrival}]
         set verdict ok
-        if {$corner eq "FF" && (-$offset < $macro_early_min || -$offset > $macro_early_max)} {
+        if {-$offset < $macro_early_min || -$offset > $macro_early_max} {
             set verdict [format "FAIL not %.0f to %.0f ps early" $macro_early_min $macro_early_max]
-            lappend faults "[$macro getName] [[$iterm getMTerm] getName] offset [format %.1f $offset] ps"
+            lappend faults [format "%s %s offset %.1f ps, not %.0f to %.0f ps early" [$macro getName] \
+                [[$iterm getMTerm] getName] $offset $macro_early_min $macro_early_max]
         }
         puts $report [format "%-30s %-5s %-9s %6d %10.1f %10.1f %10.1f  %s" [string map {.u_macro ""} [$macro getName]] \
             [[$iterm getMTerm] getName] $clock [llength $flops] $pin_arrival $flop_arrival $offset $verdict]
