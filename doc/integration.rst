@@ -10,99 +10,444 @@ Thirsk-SIC integration notes
 1 Block
 =======
 
-Thirsk-SIC is delivered as one hard block, ``thirsk_sic``, for the ASAP7
+Thirsk-SIC is delivered as one hard block, ``thirsk_sic``, in the ASAP7
 kit. The radio-unit SoC places four instances, one per antenna pair, each
-in a slot between the converter interface (west) and the DFE (east). The
-ports and registers are specified in the Thirsk-SIC interface
-specification, and the design in the Thirsk-SIC design specification.
+between the converter interface on its west side and the DFE on its east
+side. The final layout holds 56,360 standard cells and 13 SRAM macros.
+The ports and registers are specified in the Thirsk-SIC interface
+specification and the design in the Thirsk-SIC design specification.
 
-2 Hand-off views
-================
+The figures in these notes come from the runs in the following table.
+Each table names its run.
 
-The views are built by ``make handoff`` from the committed sources and
-are listed in the following table.
+==============  =======================================================================
+Run             What it is
+==============  =======================================================================
+hand-off run    ``make handoff`` at commit 9363b4d on the final layout (stage 7_eco,
+                core 222.48 um by 111.24 um), with the clock and hold reports it runs
+previous run    The whole sign-off of the previous layout (core 224.64 um by 112.32 um),
+                recorded in the run record Whole sign-off of the final layout,
+                section 2. Its figures stand until the sign-off of the final layout
+                replaces them.
+==============  =======================================================================
 
-==================  ============================================================
-View                Contents
-==================  ============================================================
-GDS                 Routed block with fill, macros as the kit's abstracts
-LEF                 Abstract with pins on their sides and obstructions on M1 to M7
-Liberty             One timing view per corner (SS, TT, FF), written one corner
-                    per session from constraints without port driving cells
-Netlist             Final Verilog netlist with scan chains and lockup latches
-SPEF                Extracted parasitics per corner
-SDC                 constraints/thirsk_sic_func.sdc and thirsk_sic_shift.sdc
-==================  ============================================================
+2 Outline and pins
+==================
 
-The SRAM macros' Liberty has a typical view only. Every timing or power
-figure that rests on the macros is therefore an estimate, and the block's
-own constraints derate the macros by 10%.
+The block is a rectangle with its origin at the lower-left corner of the
+die, and it must be placed in R0 so that its supply pins meet the SoC's
+bump lattice (section 3). Its outline is given in the following table
+(hand-off run).
 
-3 Clocks and resets
-===================
+==============  ====================  ========================================
+Figure          Value                 Note
+==============  ====================  ========================================
+Die             226.80 x 115.56 um    LEF SIZE, 26,209 um2
+Core            222.48 x 111.24 um    2.16 um inside the die on every side
+Signal pins     332                   on the die edge, 0.024 um wide
+Routing layers  M1 to M7              M8 and M9 carry the supply mesh only
+==============  ====================  ========================================
 
-The block has three clock inputs, core_clk (north), smp_clk (west) and
-apb_clk (south), which are asynchronous to each other in functional mode.
-The trees of core_clk and smp_clk are built to a mean insertion delay of
-350 ps at SS, so that the SoC can balance the four instances with their
-neighbours. apb_clk has no insertion target. In scan shift, one 100 MHz
-tester clock must drive all three clock ports.
+The signal pins lie on the sides that the interface specification,
+section 2.1, gives. Their layers and spans, read from the abstract, are
+listed in the following table (hand-off run).
+
+=====  =====  =====  ================  ==================================================
+Side   Layer  Pins   Span (um)         Ports
+=====  =====  =====  ================  ==================================================
+North  M5     2      x 97.6 to 117.6   core_clk, core_rst_n
+West   M4     190    y 34.7 to 80.0    smp_clk, smp_rst_n, rx_*, txref_*, slot_sync,
+                                       tap_code, tap_strobe
+South  M5     107    x 2.0 to 224.8    apb_*, scan_en, scan_in, scan_out
+East   M4     33     y 2.4 to 45.5     canc_iq, canc_valid
+=====  =====  =====  ================  ==================================================
+
+The scan inputs are spread along the whole south edge.
+
+3 Supply
+========
+
+3.1 Pins and mesh
+-----------------
+
+The supplies are VDD (0.7 V typical) and VSS. The abstract gives each rail
+as one pin that holds the M8 and M9 straps of the block's mesh and the
+pieces of M9 strap under each bump landing. The mesh is listed in the
+following table (hand-off run).
+
+=====  ==========  =====  =====  ===========  ==========  ==========
+Layer  Direction   Width  Pitch  VSS offset   VDD straps  VSS straps
+=====  ==========  =====  =====  ===========  ==========  ==========
+M9     vertical    1.5    5.0    2.5          44          43
+M8     horizontal  1.5    5.0    2.5          22          21
+=====  ==========  =====  =====  ===========  ==========  ==========
+
+Widths, pitches and offsets are in microns. The straps are cut out of the
+abstract's M8 and M9 obstructions, so that the SoC's grid can join them,
+and the 1 um gaps between them stay obstructed.
+
+3.2 Bumps
+---------
+
+The grid is designed for the SoC's bumps on M9, one 50 um lattice for VDD
+and another for VSS offset by 25 um in both axes (design specification,
+section 11). Each bump lands on a 16 um square over three straps of its
+rail, and the block's pins of that rail are the three 1.5 um by 16 um
+strap pieces under the square. The other rail's straps pass between them
+under the same square, so the bump's connection must contact the pin
+pieces alone. The bump centres in block coordinates are listed in the
+following table (hand-off run).
+
+=====  ==================================  ==============  =====  ==========
+Rail   x (um)                              y (um)          Bumps  Pin pieces
+=====  ==================================  ==============  =====  ==========
+VDD    25.90, 75.90, 125.90, 175.90        20.28, 70.28    8      24
+VSS    50.90, 100.90, 150.90, 200.90       45.28, 95.28    8      24
+=====  ==================================  ==============  =====  ==========
+
+The lattice is centred on the die. An instance must therefore be placed
+with its origin 25.90 um west and 20.28 um south of a VDD bump, and the
+four instances must stand a multiple of 50 um apart in each axis (250 um
+side by side leaves a 23.2 um gap).
+
+3.3 Drop and power
+------------------
+
+The block's own static drop and power are listed in the following table.
+These figures come from the previous run, on the previous layout, because
+the sign-off of the final layout had not been done when these notes were
+written. The previous layout has the same mesh and bump pitches on a die
+2.16 um wider and 1.08 um higher.
+
+=======================  =============  =========================
+Figure                   Previous run   Limit or plan
+=======================  =============  =========================
+Static drop, VDD         1.04%          2% of 0.7 V (14 mV)
+Static drop, VSS         1.48%          2% of 0.7 V (14 mV)
+Power on the workload    114.4 mW       about 120 mW planned
+=======================  =============  =========================
+
+The drop is measured with the sources on the strap points under each
+16 um landing, so the drop of the SoC's grid above the bumps adds to it.
+The macro share of the power (4 mW each) is an estimate, because the
+SRAMs have a typical view only, and the drop rests on that power.
+
+4 Clocks
+========
+
+4.1 Clock ports
+---------------
+
+The three clocks are asynchronous to each other in functional mode. In
+scan shift one 100 MHz tester clock drives all three ports. The clock
+ports are listed in the following table.
+
+=========  =====  ===================  =============  ==============
+Clock      Side   Source               Period, func   Period, shift
+=========  =====  ===================  =============  ==============
+core_clk   north  SoC core PLL         0.941176 ns    10 ns
+smp_clk    west   Converter PLL        2.034505 ns    10 ns
+apb_clk    south  Peripheral clock     8.0 ns         10 ns
+=========  =====  ===================  =============  ==============
+
+4.2 Insertion delays
+--------------------
+
+Each clock has its own tree, rooted at its port. The SoC should clock the
+registers that exchange data with the block at the block's mean
+insertion, so that the port budgets of section 6 hold as written. The
+insertion delays from each port to the block's flip-flops are listed in
+the following table (hand-off run, clock report in functional mode). The
+mean and the range are over every flip-flop of the domain, without
+derates.
+
+=========  ======  =========================  =========================  =========================
+Clock      Flops   SS mean, range (ps)        TT mean, range (ps)        FF mean, range (ps)
+=========  ======  =========================  =========================  =========================
+core_clk   9,172   361.0, 342.9 to 380.8      251.7, 239.8 to 263.8      190.3, 180.6 to 198.9
+smp_clk    1,711   357.8, 348.7 to 367.4      248.4, 243.9 to 255.0      186.4, 181.4 to 192.2
+apb_clk    96      155.7, 154.1 to 156.7      106.5, 105.1 to 107.5      79.2, 78.0 to 80.9
+=========  ======  =========================  =========================  =========================
+
+Skew is at most 37.9 ps (core_clk at SS), against the 80 ps limit. The
+timing views carry each tree as a clock tree path over every sink, the
+macros' clock pins included, which are clocked early. Its range at a
+20 ps transition at the port is listed in the following table (hand-off
+run).
+
+=========  ==================  ==================  ==================
+Clock      SS (ps)             TT (ps)             FF (ps)
+=========  ==================  ==================  ==================
+core_clk   262.0 to 385.0      185.7 to 269.6      140.9 to 206.9
+smp_clk    331.2 to 392.7      232.1 to 268.1      175.1 to 200.5
+apb_clk    120.4 to 150.8      86.3 to 103.2       66.2 to 77.5
+=========  ==================  ==================  ==================
+
+The views also give a minimum period of 919.3 ps for core_clk,
+1,949.3 ps for smp_clk and 680.2 ps for apb_clk at SS (hand-off run).
+The core_clk figure lies 21.9 ps below the 941.2 ps period. These periods
+cover the internal paths from and to the macros too, whose timing is an
+estimate (section 9).
+
+5 Resets
+========
 
 Each domain has its own active-low reset, which may be asserted
-asynchronously and is released inside the block through a synchronizer.
-Every reset must be held low for at least 64 ns with all three clocks
-running. The effect of each reset alone is given in the interface
-specification, section 7.
+asynchronously and is released inside the block through a synchronizer
+of the domain's clock. The reset ports are listed in the following table.
 
-4 Timing at the ports
-=====================
+==========  =====  ========  ======================================================
+Port        Side   Domain    Requirement
+==========  =====  ========  ======================================================
+core_rst_n  north  core_clk  Low for at least 64 ns with all three clocks running
+smp_rst_n   west   smp_clk   Low for at least 64 ns with all three clocks running
+apb_rst_n   south  apb_clk   Low for at least 64 ns with all three clocks running
+==========  =====  ========  ======================================================
 
-The port budgets that the block is signed off against are listed in the
-following table. Delays count from the mean arrival of the port's clock
-at the block's registers, so the SoC's timing must use the insertion
-delay of the delivered block.
+The 64 ns cover the deepest handshake that a reset must clear, an APB
+access in flight (design specification, section 3.3). A domain is in
+reset from at most two edges of its clock after its pin falls until four
+edges after it rises.
 
-==========================  ======  ===============  ================
-Ports                       Mode    Input (ns)       Output (ns)
-==========================  ======  ===============  ================
-rx_*, txref_*, slot_sync    func    0.10 to 0.80
-tap_*                       func                     0.00 to 0.90
-canc_*                      func                     -0.05 to 0.90
-apb_*                       func    0.0 to 3.2       0.0 to 3.2
-every port                  shift   0.0 to 4.0       0.0 to 4.0
-==========================  ======  ===============  ================
+The resets may be asserted and released in any order, because every
+crossing absorbs a reset in either order (design specification, section
+5.3). Software must not access the block until four core_clk and three
+apb_clk cycles (about 28 ns) after core_rst_n rises, because an earlier
+access completes with apb_pslverr (interface specification, section
+7.2). In scan shift
+the three resets are held high.
 
-The DFE captures canc_iq with 50 ps of hold, which the negative minimum
-output delay covers. The latency from rx_iq to canc_iq is exactly seven
-smp_clk cycles, which the DFE's delay compensation assumes.
+The constraints bound each reset's path inside the block to one period of
+its own clock, with no hold check, so the SoC need not time the reset
+pins against the clocks.
 
-5 Power
-=======
+6 Port budgets
+==============
 
-The supplies are VDD and VSS, on an M8 and M9 mesh. The block expects the
-SoC's bumps on a 50 um grid for each rail, with the VSS grid offset by
-25 um in both axes, so that eight bumps of each rail fall over the block,
-each landing on a 16 um square of M9. The block's own static drop is
-budgeted at 2% of the typical supply on each rail. In the SoC, that share
-adds to the drop above the block.
+6.1 Functional mode
+-------------------
 
-6 Scan
+The budgets are the input and output delays outside the block, counted
+from the mean arrival of the port's clock at the block's registers.
+Counted from the clock edge at the block's clock port, each budget is
+therefore later by the mean insertion of section 4.2 at the same corner.
+The SoC's own launching or capturing registers, clocked at that mean
+insertion, keep the budget for their whole path. The budgets of the
+functional mode are listed in the following table, from the hand-off's
+functional-mode constraints.
+
+=====================================  =========  ====================  ====================
+Ports                                  Clock      Input, min to max     Output, min to max
+=====================================  =========  ====================  ====================
+rx_iq, rx_valid, txref_iq,             smp_clk    0.10 to 0.80 ns
+txref_valid, slot_sync
+tap_code, tap_strobe                   smp_clk                          0.00 to 0.90 ns
+canc_iq, canc_valid                    smp_clk                          -0.05 to 0.90 ns
+apb_paddr, apb_psel, apb_penable,      apb_clk    0.0 to 3.2 ns
+apb_pwrite, apb_pwdata, apb_pstrb,
+apb_pprot
+apb_prdata, apb_pready, apb_pslverr    apb_clk                          0.0 to 3.2 ns
+scan_in[0], scan_in[1]                 smp_clk    0 to 1.017 ns
+scan_in[2] to scan_in[7]               core_clk   0 to 0.471 ns
+scan_out[0]                            smp_clk                          0 to 1.017 ns
+scan_out[1] to scan_out[6]             core_clk                         0 to 0.471 ns
+scan_out[7]                            apb_clk                          0 to 4.0 ns
+scan_en                                --         held at 0
+=====================================  =========  ====================  ====================
+
+The DFE captures canc_iq with 50 ps of hold, which the minimum output
+delay of -0.05 ns covers. The scan ports carry no traffic in this mode,
+but the SoC may share each with a test pin, so each is budgeted at half
+the period of its chain's clock, input and output. The sign-off assumed
+a BUFx2_ASAP7_75t_R at every input and 8 fF on every output. The timing
+views leave the driver out, because a timing model would count it into
+every arc.
+
+6.2 Shift mode
+--------------
+
+In scan shift every data port is budgeted at 0 to 4.0 ns, input and
+output, against the 10 ns tester clock of its chain or group, and
+scan_en and the three resets are held high (the hand-off's shift-mode
+constraints).
+
+6.3 Port timing of the views
+----------------------------
+
+The functional-mode timing views give the clock-to-output delays in the
+following table, at a 20 ps clock transition and 8 fF, as the earliest
+and the latest delay over each group (hand-off run). Every output is
+faster at FF than at TT and at TT than at SS, both early and late, which
+shows that no view took the delays of another corner.
+
+============  =====  ==============  ==============  ==============
+Outputs       Pins   SS (ps)         TT (ps)         FF (ps)
+============  =====  ==============  ==============  ==============
+tap_code      120    488.5 to 595.0  338.7 to 402.6  253.3 to 294.7
+tap_strobe    1      650.5 to 675.9  441.8 to 457.6  322.3 to 333.2
+canc_iq       32     552.9 to 815.8  385.5 to 548.4  290.0 to 395.9
+canc_valid    1      791.3 to 851.1  539.5 to 568.5  393.2 to 409.4
+apb_prdata    32     273.3 to 361.0  188.0 to 243.4  138.4 to 175.8
+apb_pready    1      284.7 to 396.1  195.1 to 268.1  142.8 to 195.8
+apb_pslverr   1      271.0 to 291.3  186.7 to 197.6  137.6 to 144.2
+scan_out      8      344.0 to 635.1  234.4 to 436.2  170.1 to 325.1
+============  =====  ==============  ==============  ==============
+
+The worst setup and hold at the inputs, at 20 ps clock and data
+transitions, are listed in the following table (hand-off run). A negative
+setup means that data may arrive after the clock edge at the port.
+
+=================  =====  ===============  ===============  ===============
+Inputs             Pins   SS setup, hold   TT setup, hold   FF setup, hold
+=================  =====  ===============  ===============  ===============
+rx_iq              32     -125.2, 273.8    -97.1, 194.9     -76.4, 149.1
+rx_valid           1      -101.7, 228.1    -85.7, 164.5     -72.2, 128.1
+txref_iq           32     -101.6, 268.6    -81.3, 191.3     -65.7, 146.5
+txref_valid        1      194.1, 259.0     123.9, 182.6     86.1, 138.9
+slot_sync          1      -83.0, 211.9     -73.6, 153.3     -63.7, 120.0
+apb_paddr          10     25.6, 57.6       13.0, 44.3       6.6, 34.2
+apb_psel           1      218.0, 58.1      140.5, 43.8      96.5, 32.3
+apb_penable        1      125.8, 43.2      79.5, 33.8       57.8, 24.7
+apb_pwrite         1      16.9, 59.5       7.5, 45.5        3.0, 34.9
+apb_pwdata         32     30.9, 75.2       16.3, 55.4       9.0, 41.8
+apb_pstrb          4      24.1, 78.2       12.1, 57.6       6.0, 43.4
+scan_in            8      -71.1, 274.0     -65.3, 188.6     -62.9, 144.6
+=================  =====  ===============  ===============  ===============
+
+Values are in ps. The two low address bits and apb_pprot are unused and
+have no check.
+
+7 Scan
 ======
 
-The block has eight scan chains from scan_in[i] to scan_out[i] on the
-south edge, ordered by clock domain with a lockup latch at each change of
-domain. The kit's scan flip-flop has an inverting output, so a chain
-inverts data an even or odd number of times as its length and latches
-give. The chain lengths and polarities are in the scan report that
-``make scan-flush`` writes. scan_en must be held low in functional mode.
+The block has eight chains from scan_in[i] to scan_out[i]. The flip-flops
+are ordered by domain (smp_clk, then core_clk, then apb_clk) and cut into
+equal chains, so that a chain changes domain at most once. Each change
+passes through a lockup latch (DLLx1) clocked by the launching domain. The
+chains are listed in the following table, from the scan report of the
+final layout's stitch stage, whose netlist the hand-off run checked.
 
-7 Software
-==========
+=====  ======  ===============================  =============================  ==========
+Chain  Length  Domains                          Lockup latch                   Polarity
+=====  ======  ===============================  =============================  ==========
+0      1,371   smp_clk                          none                           inverted
+1      1,371   smp_clk 336, core_clk 1,035      scan_lockup_1 on smp_clk       inverted
+2      1,371   core_clk                         none                           inverted
+3      1,371   core_clk                         none                           inverted
+4      1,371   core_clk                         none                           inverted
+5      1,371   core_clk                         none                           inverted
+6      1,371   core_clk                         none                           inverted
+7      1,370   core_clk 1,278, apb_clk 92       scan_lockup_7 on core_clk      true
+=====  ======  ===============================  =============================  ==========
 
-A calibration first loads the 14 tap responses into the seven response
-banks through the bank window. A measurement (MEASURE) then captures one
-or more snapshots at slot boundaries, and a solve (SOLVE) normalizes the
-spectrum and fits the RF and digital taps. The result reaches the RF
-canceller and the digital FIR at the next slot_sync after APPLY, or at
-once when SOLVE_CFG.AUTO_APPLY is set. A second SOLVE on the same
-measurement continues the fit from the current weights.
+The kit's scan flip-flop (SDFHx) has only an inverting output, so a chain
+of odd length returns its data inverted. The hand-off netlist holds
+10,967 scan flip-flops and the two lockup latches. The reset
+synchronizers are not scanned (design specification, section 10).
+
+scan_en enters on the south edge and reaches its 11,038 loads through a
+buffer tree clustered by location. It must be held low in functional
+mode. For shift, scan_en and the three resets are held high and the one
+tester clock drives core_clk, smp_clk and apb_clk. Capture is not a
+constrained mode of the block.
+
+8 Hold cells
+============
+
+The hold-fixing cells of the final layout, by cause and by the corner
+whose hold slack binds them, over both modes, are listed in the following
+table (hand-off run, 8,950.9 um2 of standard cells).
+
+==========  =========  =======  ======  ==========
+Cause       FF (um2)   Total    Share   Plan
+==========  =========  =======  ======  ==========
+macro_pin   0.0        0.0      0.00%   3.0%
+scan_link   67.1       67.1     0.75%   2.0%
+crossing    0.0        0.0      0.00%   1.0%
+port        6.9        6.9      0.08%   1.0%
+other       8.2        8.2      0.09%   3.0%
+total       82.1       82.1     0.92%   10.0%
+==========  =========  =======  ======  ==========
+
+No hold cell is bound at SS or TT. Of the 1,393 cells, 1,334 are the
+kit's HB1 delay cell. SLVT cells are 3,588 of 56,360 (6.4%, against 25%).
+
+9 Hand-off views
+================
+
+Every view is built by ``make handoff`` into ``build/handoff`` from the
+final stage, 7_eco, and none is kept under version control. The target
+fails when any view is missing or empty, when the abstract's pins differ
+from the database, or when the clock-to-output of the views is not
+ordered FF, TT, SS. The views of the hand-off run are listed in the
+following table, with the target that makes each.
+
+========================  ===========  ===========  ======  ========  =======================================
+File                      Size (B)     Target       Stage   Corner    Contents
+========================  ===========  ===========  ======  ========  =======================================
+thirsk_sic.gds            85,167,528   gds          7_eco   all       Layout with fill, macros as empty cells
+thirsk_sic.lef            1,787,184    handoff      7_eco   all       Abstract with pins, obstructions, mesh
+thirsk_sic_SS.lib         843,005      handoff      7_eco   SS        Timing view, functional mode
+thirsk_sic_TT.lib         915,543      handoff      7_eco   TT        Timing view, functional mode
+thirsk_sic_FF.lib         893,641      handoff      7_eco   FF        Timing view, functional mode
+thirsk_sic.v              7,699,454    handoff      7_eco   all       Netlist with scan, no fill, decap, taps
+thirsk_sic_SS.spef        69,682,872   handoff      7_eco   SS        Parasitics
+thirsk_sic_TT.spef        69,682,866   handoff      7_eco   TT        Parasitics
+thirsk_sic_FF.spef        69,682,908   handoff      7_eco   FF        Parasitics
+thirsk_sic_func.sdc       8,141        (source)     none    all       Functional-mode constraints
+thirsk_sic_shift.sdc      6,434        (source)     none    all       Shift-mode constraints
+thirsk_sic_hold.rpt       763          handoff      7_eco   all       Hold cells by cause (section 8)
+thirsk_sic_clocks.rpt     7,098        handoff      7_eco   all       Clock trees (section 4.2)
+thirsk_sic_views.rpt      2,694        handoff      7_eco   all       Port timing of the views (section 6.3)
+thirsk_sic_lef.rpt        489          handoff      7_eco   all       Abstract against the database
+thirsk_sic_manifest.txt   1,664        handoff      7_eco   all       Sizes, stages and corners of the above
+========================  ===========  ===========  ======  ========  =======================================
+
+The GDS is merged by the layout's own ``gds`` target and copied as it is.
+The timing views and SPEF are written by the router, one corner per
+session, from the functional constraints without driving cells. The kit
+has one set of wire rules, so the three SPEF files hold the same
+extraction, apart from rounding in the last digit of a few hundred
+values. The views carry timing only, with no power.
+
+The SRAM macros have a typical view only, which the constraints derate by
+10% at every corner. Every output is driven by a flip-flop, apb_pready
+through one NOR2, so the clock-to-output figures of section 6.3 do not
+pass through a macro. The figures that rest on the macros' typical views
+are listed in the following table.
+
+=======================  ==========================================================
+View                     Figures that rest on the macros' typical views
+=======================  ==========================================================
+Timing views             Minimum periods, and any input check that ends at a macro
+Constraints              The 10% macro derates, which stand for the missing corners
+Hold report              The macro_pin row
+Clock report             The macro clock offsets, through the macros' pin loads
+Previous run             Power and static drop (section 3.3)
+=======================  ==========================================================
+
+The GDS, abstract, netlist and SPEF do not depend on them.
+
+10 Not checked
+==============
+
+The following points were not checked for this hand-off.
+
+- The views have not been used in a timing run of the SoC, nor compared
+  with flat timing of the block inside it.
+- The abstract was checked against the final database (pins by side,
+  shapes of every pin, supply layers and rectangles), not against the
+  GDS.
+- The drop and power of the final layout. Section 3.3 gives those of the
+  previous layout.
+- The mode constraints take their port budgets from the sign-off's
+  at_mean_arrival procedure. Outside the block's own set-up the SoC's
+  timer needs the same reference, a register of mean clock arrival or the
+  mean insertion of section 4.2.
+- A flush of the chains through the final netlist, which sign-off's own
+  checks run and the hand-off does not. The polarities of section 7
+  follow from the chain lengths.
+- The skew between the three clock ports that the SoC's tester clock
+  may have in shift. Only the links through the lockup latches cross
+  domains.
+- Capture and any test mode other than shift.
