@@ -413,6 +413,40 @@ the sample side as one update. The command stays busy for at least 64
 core_clk cycles after the update is sent, so that the sample side has
 taken the update before a later command can change it.
 
+6.4 Update latency
+------------------
+
+The update of an APPLY is timed from the apb_clk edge that samples the
+first cycle of the access phase of its CMD write (edge A), at which the
+request is launched. The request crosses into core_clk through three
+synchronizer stages and the update crosses into smp_clk through two
+(design specification, section 5.1). A stage takes a change at the first
+edge of its clock after the change, so each step below ends at a fixed
+edge, and because the clocks are asynchronous its time after A is a range.
+Edges are counted from the first one after the event, which counts as the
+first.
+
+The steps are listed in the following table. Each time lies above its
+first figure and at or below its second.
+
+=================================  =====================================  ========================  ===============
+Step                               Path                                   Edge                      After A (ns)
+=================================  =====================================  ========================  ===============
+Request reaches the core           Three synchronizer stages and the      core_clk 4 after A        2.82 to 3.77
+                                   request register
+Update sent                        Decode and the quantization pass of    core_clk 41 after that    41.41 to 42.36
+                                   APPLY, of fixed length
+Update pending on the sample side  Two synchronizer stages and the        smp_clk 3 after the send  45.48 to 48.46
+                                   receiver's copy of the toggle
+=================================  =====================================  ========================  ===============
+
+A slot_sync sampled at an smp_clk edge up to 45.48 ns (22.35 smp_clk
+cycles) after A therefore leaves the update pending, and one sampled
+48.46 ns (23.82 cycles) or more after A applies it, with tap_strobe from
+the next edge as section 3.2 gives. Between the two, either can occur.
+The figures hold when no capture is in progress and the previous update
+has been applied.
+
 7 Resets
 ========
 
