@@ -89,3 +89,31 @@ R19    moderate   A sample-side reset between snapshots       The codes of every
                   mixed two channels in one measurement.      equal the first's, and any sample-domain
                                                               reset fails the measurement.
 =====  =========  ==========================================  ==========================================  ==========================================
+
+4 Layout findings
+=================
+
+The findings of the layout work that changed the floorplan, the clocking
+or the constraints are listed in the following table.
+
+=====  =========  ==========================================  ==========================================  ==========================================
+ID     Severity   Failing case                                Fix                                         Cover
+=====  =========  ==========================================  ==========================================  ==========================================
+R20    moderate   The 224.64 um by 112.32 um core gave 51.0%  The core is 412 rows high, 222.48 um by     Floorplan check, utilization rule (fails
+                  at the floorplan and a die of 26,706 um2,   111.24 um (51.97%), on a die of 26,209 um2  on the 51.0% layout and on the widened
+                  outside the 51.5% to 52.5% window and the   (design specification, section 8.1).        die of its bad case); sign-off goal
+                  die area limit.                                                                         die_area_um2
+R21    minor      The region table put the MAC lanes between  The specification gives the regions as      Region report and layout picture of the
+                  the response columns and the solver in the  placed. The logic is not fenced, and the    final layout
+                  east, but the placed lanes lie east of the  placed order meets timing.
+                  spectrum column and the solver between the
+                  response columns.
+R22    moderate   The macro clock offset was stated three     One window, 20 to 130 ps early at every     Clock report at SS, TT and FF in both
+                  ways (20 to 30 ps at FF, 10 to 60 ps in     corner, derived from write-path hold at FF  modes; its bad case with a late macro leaf
+                  the clock report, 28 to 49 ps measured).    and read-path hold at SS (design
+                                                              specification, section 9).
+R23    moderate   scan_in and scan_out had [0, 0] ns delays   Each scan port takes half the period of     Sign-off sdc check in the functional mode,
+                  in the functional mode, so a test pin       its chain's clock outside, input and        whole run and early run
+                  shared with the SoC had no budget.          output, against the mean clock arrival.
+=====  =========  ==========================================  ==========================================  ==========================================
+
