@@ -174,10 +174,11 @@ OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
         four-state four-state-bad
 signoff: signoff-run own-checks own-checks-bad
 
-# The cores are pinned, so that a run repeats exactly; RECORD=1 writes the
-# figures of a passing run to runs/signoff.csv.
+# The cores are pinned, so that a run repeats exactly. RECORD=1 writes the
+# figures of a passing run to runs/signoff.csv, and RELEASE=1 applies the
+# release bars, under which an open item fails.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record)
+SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
 signoff-run: $(FLOW_DIR)/$(FINAL).gds
 	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)
