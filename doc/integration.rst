@@ -25,10 +25,8 @@ Run             What it is
 ==============  =======================================================================
 hand-off run    ``make handoff`` at commit 9363b4d on the final layout (stage 7_eco,
                 core 222.48 um by 111.24 um), with the clock and hold reports it runs
-previous run    The whole sign-off of the previous layout (core 224.64 um by 112.32 um),
-                recorded in the run record Whole sign-off of the final layout,
-                section 2. Its figures stand until the sign-off of the final layout
-                replaces them.
+sign-off run    The whole sign-off of the same layout (``make signoff``) at commit
+                35e13e7, for the static drop and the power
 ==============  =======================================================================
 
 2 Outline and pins
@@ -113,24 +111,23 @@ side by side leaves a 23.2 um gap).
 3.3 Drop and power
 ------------------
 
-The block's own static drop and power are listed in the following table.
-These figures come from the previous run, on the previous layout, because
-the sign-off of the final layout had not been done when these notes were
-written. The previous layout has the same mesh and bump pitches on a die
-2.16 um wider and 1.08 um higher.
+The block's own static drop and power are listed in the following table
+(sign-off run). The power is that of the sign-off's workload in
+functional mode at TT.
 
-=======================  =============  =========================
-Figure                   Previous run   Limit or plan
-=======================  =============  =========================
-Static drop, VDD         1.04%          2% of 0.7 V (14 mV)
-Static drop, VSS         1.48%          2% of 0.7 V (14 mV)
-Power on the workload    114.4 mW       about 120 mW planned
-=======================  =============  =========================
+=======================  ======================================  ===================
+Figure                   Sign-off run                            Limit or plan
+=======================  ======================================  ===================
+Static drop, VDD         1.05% (7.33 mV at u_core.u_resp5)       2% of 0.7 V (14 mV)
+Static drop, VSS         1.44% (10.1 mV at u_core.u_resp0)       2% of 0.7 V (14 mV)
+Power on the workload    114.4 mW                                about 120 mW
+=======================  ======================================  ===================
 
 The drop is measured with the sources on the strap points under each
 16 um landing, so the drop of the SoC's grid above the bumps adds to it.
-The macro share of the power (4 mW each) is an estimate, because the
-SRAMs have a typical view only, and the drop rests on that power.
+The sign-off puts 96.1 mW of the power in the 13 macros. That share is an
+estimate, because the SRAMs have a typical view only, and the drop rests
+on it.
 
 4 Clocks
 ========
@@ -423,7 +420,7 @@ Timing views             Minimum periods, and any input check that ends at a mac
 Constraints              The 10% macro derates, which stand for the missing corners
 Hold report              The macro_pin row
 Clock report             The macro clock offsets, through the macros' pin loads
-Previous run             Power and static drop (section 3.3)
+Sign-off run             Power and static drop (section 3.3)
 =======================  ==========================================================
 
 The GDS, abstract, netlist and SPEF do not depend on them.
@@ -438,8 +435,6 @@ The following points were not checked for this hand-off.
 - The abstract was checked against the final database (pins by side,
   shapes of every pin, supply layers and rectangles), not against the
   GDS.
-- The drop and power of the final layout. Section 3.3 gives those of the
-  previous layout.
 - The mode constraints take their port budgets from the sign-off's
   at_mean_arrival procedure. Outside the block's own set-up the SoC's
   timer needs the same reference, a register of mean clock arrival or the
