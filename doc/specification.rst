@@ -544,10 +544,10 @@ column, facing the solver, on the row of VDD bumps, and the drop is 1.04%.
 
 The pins are placed by side as the interface specification's port table
 gives. The west edge holds 190 signal pins (the converter inputs, the tap
-codes and the sample clock and reset), spread over its middle on M4 and
-M6. The APB and scan pins are on the south edge near the registers, the
-canceller outputs on the east edge and core_clk and core_rst_n on the
-north edge.
+codes and the sample clock and reset). The APB and scan pins are on the
+south edge near the registers, the canceller outputs on the east edge and
+core_clk and core_rst_n on the north edge. The east and west pins are on
+M4 and the north and south pins on M5.
 
 9 Clock trees
 =============
