@@ -34,8 +34,11 @@ report_worst_slack -min -digits 1
 # The router's own repair re-estimates every wire from the placement, which
 # on a routed block misses what extraction sees, so the delay cells go in
 # by hand: the HB cell whose delay is nearest to what the end lacks, only
-# where the end's setup slack at SS can spare twice that.
-set hold_margin   5.0
+# where the end's setup slack at SS can spare twice that. The margin is
+# 13 ps because sign-off, timing one corner at a time, read the input ports'
+# hold at FF up to 2.1 ps below this session's three corners, and a margin
+# of 10 left 8.3 ps at sign-off.
+set hold_margin   13.0
 set setup_reserve 2.0
 set delay_cells   {HB1xp67_ASAP7_75t_R 12.0 HB2xp67_ASAP7_75t_R 20.0 HB3xp67_ASAP7_75t_R 28.0 HB4xp67_ASAP7_75t_R 36.0}
 
