@@ -40,10 +40,18 @@ layout_final       clock inverters out of repairs   +37.9     0.0    +10.8     0
 layout_final       feeds by their net's driver      +16.3     0.0    +10.1     0         0             8,962
 layout_final       partial sign-off of 7_eco        +23.2     0.0    +9.3      0         0, 0          8,962
 signoff_final      whole sign-off of 7_eco          +23.2     0.0    +9.3      0         0, 0          8,962
+outline_52         placement, 52% outline           +14.0     0.0    n/a       n/a       n/a           n/a
+outline_52         route, 52% outline               +14.0     0.0    +10.9     n/a       0             n/a
+outline_52         ECO, hold margin 5 ps            +21.9     0.0    +7.2      n/a       0             n/a
+signoff_52         whole sign-off of 7_eco          +28.1     0.0    +7.5      n/a       0, 0          8,951
+signoff_52         ECO, hold margin 10 ps           +21.9     0.0    +10.4     n/a       0             n/a
+signoff_52         sign-off slack, margin 10 ps     +28.1     0.0    +8.3      n/a       n/a           n/a
+signoff_52         ECO, hold margin 13 ps           +21.9     0.0    +13.0     n/a       0             n/a
 =================  ===============================  ========  =====  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
 hold figure of the first whole sign-off is the shift mode's, since the
 functional mode met hold at every corner. The layout_final rows are the
 ECO stage's own extraction, worst of SS, TT and FF; the second of them
-stopped at the scan stitch.
+stopped at the scan stitch. The router of the outline_52 and signoff_52
+runs prints no overflow figure, so that column is n/a there.
