@@ -176,7 +176,8 @@ signoff: signoff-run own-checks own-checks-bad
 
 # The cores are pinned, so that a run repeats exactly. RECORD=1 writes the
 # figures of a passing run to runs/signoff.csv, and RELEASE=1 applies the
-# release bars, under which an open item fails.
+# release bars, under which an open item fails. The two need runs of their
+# own, since a release run compares its figures with the record.
 SIGNOFF_JOBS ?= 8
 SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
 
