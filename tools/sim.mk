@@ -43,8 +43,10 @@ $(TB_DIR)/poppy/%.log: $(TB_FILES) tb/*.sv rtl/*.sv
 	mkdir -p $(dir $@)
 	$(POPPY_SIM) --seed 1 $(TB_ARGS_$*) $(TB_PERIOD) > $@.tmp 2>&1; $(TB_PASSED)
 
-# No control output unknown after reset
-sim-xcheck: $(TB_DIR)/poppy/xcheck.log
+# No control output unknown after reset; four_state_log names its log
+# under a bench folder
+four_state_log = $(1)/poppy/xcheck.log
+sim-xcheck: $(call four_state_log,$(TB_DIR))
 
 # ------------------------------------------------------------------
 # Reset runs from random start states of the design
