@@ -220,9 +220,9 @@ cell-checks: $(FINAL_DB) scripts/cell_report.tcl
 # The short four-state run of the top-level testbench, in which no output
 # may be unknown after reset; it runs afresh at each sign-off.
 four-state:
-	rm -f $(TB_DIR)/poppy/xcheck.log
+	rm -f $(call four_state_log,$(TB_DIR))
 	$(MAKE) --no-print-directory sim-xcheck
-	@grep "^BENCH" $(TB_DIR)/poppy/xcheck.log | tail -1
+	@grep "^BENCH" $(call four_state_log,$(TB_DIR)) | tail -1
 
 # The same run must fail on a copy of the RTL whose canceller output valid
 # comes out of reset unknown and keeps it.
@@ -235,8 +235,8 @@ four-state-bad:
 	sed -e 's|^rtl/sic_canceller.sv|$(XCHECK_BAD)/rtl/sic_canceller.sv|' $(TB_FILES) > $(XCHECK_BAD)/tb.f
 	$(MAKE) --no-print-directory TB_FILES=$(XCHECK_BAD)/tb.f TB_DIR=$(XCHECK_BAD) sim-xcheck > $(XCHECK_BAD)/make.log 2>&1 \
 	    && { echo "the four-state run passed an output without reset"; exit 1; } || true
-	@grep -q "canc_valid unknown" $(XCHECK_BAD)/poppy/xcheck.log.tmp \
-	    || { echo "the four-state run did not fail on canc_valid"; tail -5 $(XCHECK_BAD)/poppy/xcheck.log.tmp; exit 1; }
+	@grep -q "canc_valid unknown" $(call four_state_log,$(XCHECK_BAD)).tmp \
+	    || { echo "the four-state run did not fail on canc_valid"; tail -5 $(call four_state_log,$(XCHECK_BAD)).tmp; exit 1; }
 	@echo "the four-state run fails an output without reset"
 
 # Each own check against a block broken for it
