@@ -13,7 +13,7 @@ Thirsk-SIC integration notes
 Thirsk-SIC is delivered as one hard block, ``thirsk_sic``, in the ASAP7
 kit. The radio-unit SoC places four instances, one per antenna pair, each
 between the converter interface on its west side and the DFE on its east
-side. The final layout holds 56,360 standard cells and 13 SRAM macros.
+side. The final layout holds 56,424 standard cells and 13 SRAM macros.
 The ports and registers are specified in the Thirsk-SIC interface
 specification and the design in the Thirsk-SIC design specification.
 
@@ -23,8 +23,9 @@ Each table names its run.
 ==============  =======================================================================
 Run             What it is
 ==============  =======================================================================
-hand-off run    ``make handoff`` at commit 9363b4d on the final layout (stage 7_eco,
-                core 222.48 um by 111.24 um), with the clock and hold reports it runs
+hand-off run    ``make handoff`` in a clean checkout of commit c24f040, with the final
+                layout rebuilt there from committed files (stage 7_eco, core
+                222.48 um by 111.24 um), and the clock and hold reports it runs
 sign-off run    The whole sign-off of the same layout (``make signoff``) at commit
                 35e13e7, for the static drop and the power
 ==============  =======================================================================
@@ -286,8 +287,8 @@ canc_iq       32     552.9 to 815.8  385.5 to 548.4  290.0 to 395.9
 canc_valid    1      791.3 to 851.1  539.5 to 568.5  393.2 to 409.4
 apb_prdata    32     273.3 to 361.0  188.0 to 243.4  138.4 to 175.8
 apb_pready    1      284.7 to 396.1  195.1 to 268.1  142.8 to 195.8
-apb_pslverr   1      271.0 to 291.3  186.7 to 197.6  137.6 to 144.2
-scan_out      8      344.0 to 635.1  234.4 to 436.2  170.1 to 325.1
+apb_pslverr   1      271.0 to 291.3  186.7 to 197.6  137.6 to 144.1
+scan_out      8      343.7 to 635.1  234.2 to 436.2  170.0 to 325.1
 ============  =====  ==============  ==============  ==============
 
 The worst setup and hold at the inputs, at 20 ps clock and data
@@ -297,17 +298,17 @@ setup means that data may arrive after the clock edge at the port.
 =================  =====  ===============  ===============  ===============
 Inputs             Pins   SS setup, hold   TT setup, hold   FF setup, hold
 =================  =====  ===============  ===============  ===============
-rx_iq              32     -125.2, 273.8    -97.1, 194.9     -76.4, 149.1
-rx_valid           1      -101.7, 228.1    -85.7, 164.5     -72.2, 128.1
+rx_iq              32     -125.2, 267.5    -97.1, 191.3     -76.4, 146.6
+rx_valid           1      -101.7, 228.1    -85.7, 164.5     -72.2, 128.0
 txref_iq           32     -101.6, 268.6    -81.3, 191.3     -65.7, 146.5
 txref_valid        1      194.1, 259.0     123.9, 182.6     86.1, 138.9
 slot_sync          1      -83.0, 211.9     -73.6, 153.3     -63.7, 120.0
 apb_paddr          10     25.6, 57.6       13.0, 44.3       6.6, 34.2
 apb_psel           1      218.0, 58.1      140.5, 43.8      96.5, 32.3
-apb_penable        1      125.8, 43.2      79.5, 33.8       57.8, 24.7
+apb_penable        1      125.8, 43.2      79.5, 33.7       57.8, 24.7
 apb_pwrite         1      16.9, 59.5       7.5, 45.5        3.0, 34.9
-apb_pwdata         32     30.9, 75.2       16.3, 55.4       9.0, 41.8
-apb_pstrb          4      24.1, 78.2       12.1, 57.6       6.0, 43.4
+apb_pwdata         32     32.4, 73.0       17.1, 54.0       9.7, 40.8
+apb_pstrb          4      27.8, 60.2       14.3, 46.0       7.5, 35.2
 scan_in            8      -71.1, 274.0     -65.3, 188.6     -62.9, 144.6
 =================  =====  ===============  ===============  ===============
 
@@ -353,21 +354,21 @@ constrained mode of the block.
 
 The hold-fixing cells of the final layout, by cause and by the corner
 whose hold slack binds them, over both modes, are listed in the following
-table (hand-off run, 8,950.9 um2 of standard cells).
+table (hand-off run, 8,954.6 um2 of standard cells).
 
 ==========  =========  =======  ======  ==========
 Cause       FF (um2)   Total    Share   Plan
 ==========  =========  =======  ======  ==========
 macro_pin   0.0        0.0      0.00%   3.0%
-scan_link   67.1       67.1     0.75%   2.0%
+scan_link   70.4       70.4     0.79%   2.0%
 crossing    0.0        0.0      0.00%   1.0%
-port        6.9        6.9      0.08%   1.0%
+port        7.2        7.2      0.08%   1.0%
 other       8.2        8.2      0.09%   3.0%
-total       82.1       82.1     0.92%   10.0%
+total       85.9       85.9     0.96%   10.0%
 ==========  =========  =======  ======  ==========
 
-No hold cell is bound at SS or TT. Of the 1,393 cells, 1,334 are the
-kit's HB1 delay cell. SLVT cells are 3,588 of 56,360 (6.4%, against 25%).
+No hold cell is bound at SS or TT. Of the 1,457 cells, 1,398 are the
+kit's HB1 delay cell. SLVT cells are 3,588 of 56,424 (6.4%, against 25%).
 
 9 Hand-off views
 ================
@@ -382,22 +383,22 @@ following table, with the target that makes each.
 ========================  ===========  ===========  ======  ========  =======================================
 File                      Size (B)     Target       Stage   Corner    Contents
 ========================  ===========  ===========  ======  ========  =======================================
-thirsk_sic.gds            85,167,528   gds          7_eco   all       Layout with fill, macros as empty cells
-thirsk_sic.lef            1,787,184    handoff      7_eco   all       Abstract with pins, obstructions, mesh
-thirsk_sic_SS.lib         843,005      handoff      7_eco   SS        Timing view, functional mode
-thirsk_sic_TT.lib         915,543      handoff      7_eco   TT        Timing view, functional mode
-thirsk_sic_FF.lib         893,641      handoff      7_eco   FF        Timing view, functional mode
-thirsk_sic.v              7,699,454    handoff      7_eco   all       Netlist with scan, no fill, decap, taps
-thirsk_sic_SS.spef        69,682,872   handoff      7_eco   SS        Parasitics
-thirsk_sic_TT.spef        69,682,866   handoff      7_eco   TT        Parasitics
-thirsk_sic_FF.spef        69,682,908   handoff      7_eco   FF        Parasitics
+thirsk_sic.gds            85,195,222   gds          7_eco   all       Layout with fill, macros as empty cells
+thirsk_sic.lef            1,786,801    handoff      7_eco   all       Abstract with pins, obstructions, mesh
+thirsk_sic_SS.lib         842,830      handoff      7_eco   SS        Timing view, functional mode
+thirsk_sic_TT.lib         915,109      handoff      7_eco   TT        Timing view, functional mode
+thirsk_sic_FF.lib         893,305      handoff      7_eco   FF        Timing view, functional mode
+thirsk_sic.v              7,705,598    handoff      7_eco   all       Netlist with scan, no fill, decap, taps
+thirsk_sic_SS.spef        69,705,939   handoff      7_eco   SS        Parasitics
+thirsk_sic_TT.spef        69,705,933   handoff      7_eco   TT        Parasitics
+thirsk_sic_FF.spef        69,705,978   handoff      7_eco   FF        Parasitics
 thirsk_sic_func.sdc       8,141        (source)     none    all       Functional-mode constraints
 thirsk_sic_shift.sdc      6,434        (source)     none    all       Shift-mode constraints
 thirsk_sic_hold.rpt       763          handoff      7_eco   all       Hold cells by cause (section 8)
 thirsk_sic_clocks.rpt     7,098        handoff      7_eco   all       Clock trees (section 4.2)
 thirsk_sic_views.rpt      2,694        handoff      7_eco   all       Port timing of the views (section 6.3)
 thirsk_sic_lef.rpt        489          handoff      7_eco   all       Abstract against the database
-thirsk_sic_manifest.txt   1,664        handoff      7_eco   all       Sizes, stages and corners of the above
+thirsk_sic_manifest.txt   1,653        handoff      7_eco   all       Sizes, stages and corners of the above
 ========================  ===========  ===========  ======  ========  =======================================
 
 The GDS is merged by the layout's own ``gds`` target and copied as it is.
