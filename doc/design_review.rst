@@ -111,7 +111,9 @@ R21    minor      The region table put the MAC lanes between  The specification 
 R22    moderate   The macro clock offset was stated three     One window, 20 to 130 ps early at every     Clock report at SS, TT and FF in both
                   ways (20 to 30 ps at FF, 10 to 60 ps in     corner, derived from write-path hold at FF  modes; its bad case with a late macro leaf
                   the clock report, 28 to 49 ps measured).    and read-path hold at SS (design
-                                                              specification, section 9).
+                                                              specification, section 9). The early clock
+                                                              alone meets the write paths' hold, in
+                                                              place of the delay cells of R11.
 R23    moderate   scan_in and scan_out had [0, 0] ns delays   Each scan port takes half the period of     Sign-off sdc check in the functional mode,
                   in the functional mode, so a test pin       its chain's clock outside, input and        whole run and early run
                   shared with the SoC had no budget.          output, against the mean clock arrival.

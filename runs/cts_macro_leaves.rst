@@ -49,7 +49,7 @@ for insertion, skew and slew, and at FF for the macro offsets (negative is
 early).
 
 ==========================  ===========  ===========  ===========  ===========
-Figure                      Leaf net     BUFx4, 2 up  BUFx12f, 3  Feed + leaf
+Figure                      Leaf net     BUFx4, 2 up  BUFx12f, 3   Feed + leaf
 ==========================  ===========  ===========  ===========  ===========
 core_clk insertion (ps)     341.6        367.9        343.5        338.6
 smp_clk insertion (ps)      358.2        350.9        360.4        355.3
