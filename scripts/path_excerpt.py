@@ -3,8 +3,9 @@
 # ------------------------------------------------------------------
 # Usage: python3 path_excerpt.py REPORT [LINES]
 # Prints, for each path group of a report_checks report, the path with the
-# least slack: its start, end and slack, and the path's last LINES lines
-# of arrival and required time.
+# least slack: its start, end and slack and, with LINES given, the lines
+# that explain it (launch and capture clock pins, the end pin, the arrival
+# and the terms of the required time).
 
 import re
 import sys
@@ -32,6 +33,10 @@ for group, (value, block) in sorted(worst.items(), key=lambda item: item[1][0]):
     print(f"  start {start}")
     print(f"  end   {end}")
     if lines_kept:
-        body = [line for line in block.splitlines() if re.search(r"\^|v |time|uncertainty|pessimism|library", line)]
-        for line in body[-lines_kept:]:
+        lines = block.splitlines()
+        clock_pins = [line for line in lines if re.search(r"/(CLK|CLKB|clk)\b", line)]
+        arrival = next(index for index, line in enumerate(lines) if "data arrival time" in line)
+        picked = clock_pins[:1] + lines[arrival - 1:arrival + 1] + clock_pins[-1:]
+        picked += [line for line in lines if re.search(r"clock uncertainty|reconvergence|library (setup|hold)", line)]
+        for line in picked[:lines_kept]:
             print("  " + line.rstrip())
