@@ -26,8 +26,8 @@ Run             What it is
 hand-off run    ``make handoff`` in a clean checkout of commit c24f040, with the final
                 layout rebuilt there from committed files (stage 7_eco, core
                 222.48 um by 111.24 um), and the clock and hold reports it runs
-sign-off run    The whole sign-off of the same layout (``make signoff``) at commit
-                35e13e7, for the static drop and the power
+sign-off run    The whole sign-off of the same layout in the same checkout
+                (``make signoff``, SIGNOFF PASS), for the static drop and the power
 ==============  =======================================================================
 
 2 Outline and pins
