@@ -514,7 +514,8 @@ x (um)              Column            Orientation  Contents
 The logic is not fenced. The placer puts each unit where its macros and
 ports draw it, and the following table gives where each unit's registers
 lie in the final layout (10th to 90th percentile in x, and the median y),
-from the region report of stage 7_eco. The sample path fills the west
+from the region report of stage 7_eco as built at commit c24f040. The
+sample path fills the west
 edge by its ports. The solver lies between the two response columns, and
 the MAC lanes lie east of the spectrum column, which they write. This
 differs from the plan, which put the lanes between the response columns
@@ -619,7 +620,9 @@ Upper end of the window                                  SS      130
 Every measured number in this section comes from the 7_eco stage at
 commit 72abb9e, timed on its own extraction with the functional
 constraints. On that stage the offsets are 30.2 to 48.9 ps early at FF,
-43.1 to 63.0 ps at TT and 67.4 to 90.7 ps at SS.
+43.1 to 63.0 ps at TT and 67.4 to 90.7 ps at SS. The clock report of the
+released layout, rebuilt at commit c24f040 with the hold cells of a 13 ps
+ECO margin, gives the same offsets on sign-off's parasitics.
 
 10 Scan
 =======
