@@ -515,8 +515,7 @@ The logic is not fenced. The placer puts each unit where its macros and
 ports draw it, and the following table gives where each unit's registers
 lie in the final layout (10th to 90th percentile in x, and the median y),
 from the region report of stage 7_eco as built at commit c24f040. The
-sample path fills the west
-edge by its ports. The solver lies between the two response columns, and
+sample path fills the west edge by its ports. The solver lies between the two response columns, and
 the MAC lanes lie east of the spectrum column, which they write. This
 differs from the plan, which put the lanes between the response columns
 and the solver in the east. The placed order met timing at every stage,
