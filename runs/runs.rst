@@ -47,6 +47,8 @@ signoff_52         whole sign-off of 7_eco          +28.1     0.0    +7.5      n
 signoff_52         ECO, hold margin 10 ps           +21.9     0.0    +10.4     n/a       0             n/a
 signoff_52         sign-off slack, margin 10 ps     +28.1     0.0    +8.3      n/a       n/a           n/a
 signoff_52         ECO, hold margin 13 ps           +21.9     0.0    +13.0     n/a       0             n/a
+signoff_release    clean checkout, recorded run     +28.1     0.0    +9.8      n/a       0, 0          8,955
+signoff_release    clean checkout, release run      +28.1     0.0    +9.8      n/a       0, 0          8,955
 =================  ===============================  ========  =====  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
@@ -54,4 +56,5 @@ hold figure of the first whole sign-off is the shift mode's, since the
 functional mode met hold at every corner. The layout_final rows are the
 ECO stage's own extraction, worst of SS, TT and FF; the second of them
 stopped at the scan stitch. The router of the outline_52 and signoff_52
-runs prints no overflow figure, so that column is n/a there.
+and signoff_release runs prints no overflow figure, so that column is
+n/a there.
