@@ -234,6 +234,10 @@ differences are those of the ECO's 13 ps margin: 64 more hold cells
 and ports. The hand-off views of this checkout differ from those built
 in the working checkout by the same cells.
 
+The test command, ``make ci``, ran through ``.ci/run`` with an empty HOME
+in a fresh clone of the release commit dcbdc34 and gave 8 passed, 0
+failed, in 10 min.
+
 5 Survivors
 ===========
 
