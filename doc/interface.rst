@@ -19,7 +19,9 @@ digital FIR taps. The RF taps leave as attenuation and phase codes on the
 tap-code port, and the digital taps return to the FIR.
 
 This document gives everything that can be seen at the ports and in the
-registers. The algorithm and its arithmetic are defined in the Thirsk-SIC
+registers. It covers releases 1.0 and 1.1, which differ only in the write
+protection of section 4.3 and the ID value. A rule without a release
+applies to both. The algorithm and its arithmetic are defined in the Thirsk-SIC
 design specification, section 4, and are not repeated here.
 
 2 Ports
@@ -55,7 +57,7 @@ apb_penable        in     1      south  apb_clk   APB4 enable
 apb_pwrite         in     1      south  apb_clk   APB4 direction, 1 for a write
 apb_pwdata         in     32     south  apb_clk   APB4 write data
 apb_pstrb          in     4      south  apb_clk   APB4 byte strobes
-apb_pprot          in     3      south  apb_clk   APB4 protection, ignored
+apb_pprot          in     3      south  apb_clk   APB4 protection, bit 1 read in release 1.1
 apb_prdata         out    32     south  apb_clk   APB4 read data
 apb_pready         out    1      south  apb_clk   APB4 ready
 apb_pslverr        out    1      south  apb_clk   APB4 error
@@ -183,8 +185,9 @@ The APB4 slave inserts wait states until the core domain has executed the
 access. apb_pready is low in the first cycle of every access phase. A
 transfer completes in the cycle in which apb_pready is high, and
 apb_pslverr is valid in that cycle only. apb_prdata is valid in that
-cycle for a read and is zero for a write. apb_pprot is ignored. Address
-bits 1:0 are ignored. The block acts only on transfers with apb_psel high
+cycle for a read and is zero for a write. Address bits 1:0 are ignored.
+In release 1.0 apb_pprot is ignored. Release 1.1 reads apb_pprot[1] as
+section 4.3 gives and ignores apb_pprot[0] and apb_pprot[2]. The block acts only on transfers with apb_psel high
 in both phases, so a setup phase whose apb_psel falls before the access
 phase has no effect, whatever apb_penable does. apb_pstrb and apb_pwdata
 are ignored during a read.
@@ -212,8 +215,49 @@ the following cases.
   apb_pstrb is not 1111.
 - An access to the bank window with BANK_SEL above 12.
 - Any access while the core domain is in reset.
+- From release 1.1, any write with apb_pprot[1] high (section 4.3).
 
-Writes to read-only registers are ignored and complete without an error.
+Writes to read-only registers are ignored and complete without an error,
+unless section 4.3 refuses them.
+
+4.3 Write protection (release 1.1)
+----------------------------------
+
+Only secure masters can change the block's state. A write with
+apb_pprot[1] high (a non-secure write) completes with apb_pslverr high and
+has no effect, at every address, including the bank window and the W1C
+bits of ERROR. Reads are not affected by apb_pprot, so a non-secure read
+returns the data of section 5. apb_pprot[1] is sampled in the access
+phase, as apb_psel and apb_penable are, and must be held from the setup
+phase to the end of the transfer, as APB4 requires. The response to a
+transfer that changes apb_pprot or apb_pwrite within it is undefined.
+
+A non-secure write is refused in the APB domain and never reaches the
+core. It has the timing of the other refused accesses: apb_pready is low
+in the first cycle of the access phase and high with apb_pslverr in the
+second. The cases in which the rule meets the other rules are listed in
+the following table.
+
+===========================================  =====================================================
+Case                                         Outcome of the non-secure write
+===========================================  =====================================================
+Write to CMD while the engine is busy        apb_pslverr, the running command continues
+Write to the low half of a bank word         apb_pslverr, the staging register keeps its data, so
+                                             a following secure write to the high half writes
+                                             the earlier staged data as the low half
+Write to WEIGHT or the bank window while     apb_pslverr, the engine is not disturbed
+busy
+Write to ERROR                               apb_pslverr, no flag is cleared
+Write to a read-only register or an          apb_pslverr, as for every non-secure write
+unmapped address
+Write while the core domain is in reset      apb_pslverr, as for every access in a core reset
+Write whose setup phase is in the first      apb_pslverr and no effect, with exactly one
+cycle after any reset ends                   completion; the next secure access completes
+                                             normally
+===========================================  =====================================================
+
+A non-secure read in any of these cases behaves as the same read with
+apb_pprot[1] low.
 
 5 Registers
 ===========
@@ -227,7 +271,7 @@ offsets. Reserved bits read as zero.
 =============  ========================  ====  ===========  ==============================================
 Offset         Name                      Type  Reset        Function
 =============  ========================  ====  ===========  ==============================================
-0x000          ID                        RO    0x53494301   Block identifier and version
+0x000          ID                        RO    see below    Block identifier and version
 0x004          STATUS                    RO    see 5.2      Engine and capture state
 0x008          ERROR                     W1C   0            Sticky error flags
 0x00C          CMD                       WO    --           Engine commands
@@ -247,6 +291,8 @@ Offset         Name                      Type  Reset        Function
 0x160..0x174   REC_COEF(j)               RO    0            Recorded coefficient j at 0x160+4j
 0x400..0x7FC   BANK                      RW    --           Bank window, word w at 0x400+8w
 =============  ========================  ====  ===========  ==============================================
+
+ID reads 0x53494301 in release 1.0 and 0x53494302 in release 1.1.
 
 ITER_CYCLES counts the core_clk cycles from the start of one iteration to
 the start of the next, or to the start of the result stage for the last
@@ -274,7 +320,8 @@ Bits   Field         Function
 ---------
 
 ERROR holds sticky flags. Writing 1 to a bit clears it. A flag that is set
-in the same cycle as it is cleared stays set.
+in the same cycle as it is cleared stays set. From release 1.1 only a
+secure write clears a flag.
 
 =====  ============  ===========================================================
 Bits   Field         Set when

@@ -701,3 +701,75 @@ area (4,374 um2 by their LEF). With the scan flip-flops, the cells take
 8,488 um2, which sets the 222.48 um by 111.24 um core and the 226.80 um by
 115.56 um die of section 8.1. From the freeze on, a change to the RTL
 needs a reason from a report, a review or a failing test.
+
+15 Release 1.1
+==============
+
+Release 1.1 adds the write protection of the interface specification,
+section 4.3, and changes the ID to 0x53494302. It is made as an ECO on the
+signed-off 1.0 layout, so that the 1.0 block, its timing and its
+hand-off stay as they are.
+
+15.1 APB bridge
+---------------
+
+In 1.0 the bridge launches an access in its staged state when the core
+domain is out of reset, and refuses it otherwise. Release 1.1 widens the
+refusal condition from the synchronized core reset status to that status
+or a non-secure write (apb_pwrite and apb_pprot[1] high). The condition is
+used wherever the reset status was, in the launch, refusal and
+acknowledge terms, so that a non-secure write can never be both refused
+and launched. A refused write flips no request toggle. The request word
+is staged in the setup phase of every transfer except a non-secure write,
+so that no request word of a non-secure write is ever formed.
+
+apb_pprot[1] is read in the access phase like apb_psel and apb_penable,
+and is not registered. APB4 holds it stable through the transfer, so the
+widened condition cannot change while an access waits for its
+acknowledge. No flip-flop, clock-tree sink or scan cell is added.
+
+15.2 Registers
+--------------
+
+The ID is a constant of the core's read-data mux. Only bits 0 and 1
+change. The next state of read-data bit 0 is ANDed with the inverse of the
+ID read term, and the ID read term is ANDed with bit 0's old next state
+and ORed into bit 1. The ID read term is the mux's own select of ID: a
+valid, error-free read at word 0 with no bank read and no weight read
+pending. Both bits keep their reset and hold terms, so their next states
+equal those of the changed RTL from any state.
+
+15.3 ECO
+--------
+
+The frozen 1.0 RTL and the 1.0 layout scripts stay unchanged, so the
+build still makes the 1.0 database and signs it off. The RTL and
+testbench changes are patches that the build applies to a copy. The copy
+is synthesized with the 1.0 synthesis script, and that netlist is the
+reference of the ECO's equivalence checks.
+
+The ECO is a hand patch on the routed 1.0 database (stage 7_eco), written
+as a script that finds each object by name and connection. It adds the
+gates of sections 15.1 and 15.2 and a buffer at the apb_pprot[1] pin,
+locks every cell of the 1.0 layout, legalizes the new cells in free sites
+near their logic, repairs hold on the new paths, and routes again only the
+nets it touched. Fill and the GDS follow. The result is stage 8_eco1.
+
+The ECO is signed off with its own configuration. It holds the same
+limits, names the patched copy as the design and its netlist as the
+reference, and freezes ports, pins, pin order, outline, clock tree and
+placement against 7_eco. The ECO's own targets are listed in the
+following table.
+
+=============================  =========================================================
+Target                         Bound
+=============================  =========================================================
+Cells added                    150 at most
+Start cells moved or removed   none
+Timing                         every 1.0 setup and hold target, both modes, SS, TT, FF
+Unread inputs                  apb_pprot[0] and apb_pprot[2] only
+=============================  =========================================================
+
+The new input path from apb_pprot[1] meets the APB input hold at FF,
+where 1.0's worst hold lies (apb_pwdata[19]), and it must meet it with at
+least the same slack.
