@@ -1,0 +1,40 @@
+# ------------------------------------------------------------------
+# write_sdc.tcl  One mode's constraints as the final block resolves them
+# ------------------------------------------------------------------
+# Loads the final stage at one corner in the router, with the hand-off's
+# parasitics read ahead of the mode's SDC, so that the sign-off helper's
+# at_mean_arrival picks its reference pins on the built and extracted tree
+# as the SDC is read. The timer then writes back what it holds: plain SDC,
+# with every query, variable and reference pin resolved (RAW_SDC).
+# scripts/sdc_tidy.py makes the hand-off file of it.
+#
+# It also lists, for the tidy step, the clock gates whose SE pin the mode
+# holds at 1 (CLOCK_GATES): the kit's ICG view then passes only a falling
+# edge, where sign-off mends the view.
+
+set flow_corners [list $::env(CORNER)]
+source [file join [file dirname [info script]] .. flow setup.tcl]
+set mode $::env(MODE)
+set ::clock_tree_built 1
+
+load_libraries
+read_db $out_dir/$::env(STAGE).odb
+read_spef $::env(SPEF)
+read_constraints $project_dir/constraints/thirsk_sic_$mode.sdc
+write_sdc -no_timestamp -digits 6 $::env(RAW_SDC)
+
+# ------------------------------------------------------------------
+# Clock gates held open
+# ------------------------------------------------------------------
+# The clock gates whose SE pin the mode's constants hold at 1
+set held {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    if {[sta::pin_sim_logic_value [get_pins [$inst getName]/SE]] eq "1"} {
+        lappend held [string map {\\ {}} [$inst getName]]
+    }
+}
+set out [open $::env(CLOCK_GATES) w]
+foreach name [lsort $held] { puts $out $name }
+close $out
+puts "write_sdc: $mode at $::env(CORNER), [llength $held] clock gates held open"
