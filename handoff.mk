@@ -1,65 +1,163 @@
 # ------------------------------------------------------------------
 # handoff.mk  Views and reports for chip integration
 # ------------------------------------------------------------------
-# Everything chip integration receives, from the final stage in FLOW_DIR,
-# which the hand-off only reads. Each corner's timing view is written in a
-# session of its own, from constraints without driving cells. The SPEF and
-# the hold and clock reports use the hand-off's own extraction, so they do
-# not wait for a sign-off run. Any missing or empty view fails the target.
-HANDOFF_DIR ?= $(BUILD)/handoff
+# Everything chip integration receives, from a final stage in FLOW_DIR,
+# which the hand-off only reads. `make handoff` hands off the stage FINAL;
+# handoff-1.0 and handoff-1.1 hand off each release's stage into a folder of
+# its own, and handoff-1.1 compares its abstract and timing views with
+# those of 1.0.
+#
+# The SPEF are the sign-off run's parasitics of the same layout: the
+# hand-off's own extraction leaves the slack up to 5.5 ps from sign-off's
+# (setup at SS), the sign-off's gives it within 0.7 ps. So the hand-off
+# needs a finished sign-off run of its stage (SIGNOFF_OUT), and stops at
+# once without one. Each corner's timing view, and the clock and hold
+# reports, are written on those parasitics too.
+#
+# The SDC are written from the final block, one file a mode and corner:
+# the port budgets count from a register clock pin that the sign-off helper
+# picks per corner, and no one pin serves all three (the SS pins leave hold
+# at TT 4.8 ps from sign-off). scripts/check_sdc.py then times each in a
+# plain OpenSTA session and fails beyond 1 ps from sign-off's slack.
+# Any missing or empty view fails the target.
+
+# Releases: the stage that each ships and its sign-off run
+RELEASES          := 1.0 1.1
+RELEASE_STAGE_1.0 := 7_eco
+RELEASE_STAGE_1.1 := $(or $(ECO_FINAL),8_eco1)
+SIGNOFF_NAME_1.0  := $(DESIGN)
+SIGNOFF_NAME_1.1  := $(DESIGN)_eco1
+
+RELEASE_STAGE  ?= $(FINAL)
+RELEASE        ?= $(or $(strip $(foreach release,$(RELEASES),$(if $(filter $(RELEASE_STAGE),$(RELEASE_STAGE_$(release))),$(release)))),$(RELEASE_STAGE))
+HANDOFF_ROOT   ?= $(BUILD)/handoff
+HANDOFF_DIR    ?= $(HANDOFF_ROOT)/$(RELEASE)
+SIGNOFF_OUT    ?= $(BUILD)/signoff/$(or $(SIGNOFF_NAME_$(RELEASE)),$(DESIGN))
+SIGNOFF_REPORT ?= $(SIGNOFF_OUT)/report.json
+
+HANDOFF_DB   = $(FLOW_DIR)/$(RELEASE_STAGE).odb
 HANDOFF_LOG  = $(HANDOFF_DIR)/logs
 HANDOFF_LEF  = $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef
+HANDOFF_SDC  = $(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.sdc
+
+# The 1.1 views against the 1.0 views
+COMPARE_OLD ?= $(HANDOFF_ROOT)/1.0
+COMPARE_NEW ?= $(HANDOFF_ROOT)/1.1
+
+# Global-route overflow of a saved stage, in a session of its own
+STAGE        ?= $(FINAL)
+OVERFLOW_DIR ?= $(BUILD)/overflow
 
 # Layout runs keep cores 0 to 7.
-handoff: THREADS := 4
-handoff: CORES   := 8-11
+handoff handoff-sdc-bad overflow: THREADS := 4
+handoff handoff-sdc-bad overflow: CORES   := 8-11
 
-.PHONY: handoff
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-compare handoff-sdc-bad overflow
 handoff:
-	@for file in $(FINAL_DB) $(FLOW_DIR)/$(FINAL).def $(FLOW_DIR)/$(FINAL).gds; do \
+	@for file in $(HANDOFF_DB) $(FLOW_DIR)/$(RELEASE_STAGE).def $(FLOW_DIR)/$(RELEASE_STAGE).gds; do \
 	    test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
-	@test $(FLOW_DIR)/$(FINAL).gds -nt $(FLOW_DIR)/$(FINAL).def \
-	    || { echo "handoff: $(FLOW_DIR)/$(FINAL).gds is older than its DEF"; exit 1; }
+	@test $(FLOW_DIR)/$(RELEASE_STAGE).gds -nt $(FLOW_DIR)/$(RELEASE_STAGE).def \
+	    || { echo "handoff: $(FLOW_DIR)/$(RELEASE_STAGE).gds is older than its DEF"; exit 1; }
+	@python3 scripts/check_signoff_run.py --run $(SIGNOFF_OUT) --report $(SIGNOFF_REPORT) \
+	    --def $(FLOW_DIR)/$(RELEASE_STAGE).def --corners "$(CORNERS)"
+	@echo "handoff: release $(RELEASE), stage $(RELEASE_STAGE), into $(HANDOFF_DIR)"
 	rm -rf $(HANDOFF_DIR) && mkdir -p $(HANDOFF_LOG)
-	cp $(FLOW_DIR)/$(FINAL).gds $(HANDOFF_DIR)/$(DESIGN).gds
-	cp $(MODE_SDC) $(HANDOFF_DIR)/
+	cp $(FLOW_DIR)/$(RELEASE_STAGE).gds $(HANDOFF_DIR)/$(DESIGN).gds
 
-# Timing views and parasitics, with the abstract and netlist at TT
+# Parasitics of the sign-off run, and on them the timing views, with the
+# abstract and netlist at TT
 	for corner in $(CORNERS); do \
+	    cp $(SIGNOFF_OUT)/parasitics/$$corner.spef $(HANDOFF_SPEF) || exit 1; \
 	    abstract=$$(test $$corner = TT && echo $(HANDOFF_LOG)/abstract.lef); \
-	    FLOW_OUT=$(FLOW_DIR) STAGE=$(FINAL) CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) ABSTRACT_LEF=$$abstract \
-	    $(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_LOG)/views_$$corner.log 2>&1 \
+	    FLOW_OUT=$(FLOW_DIR) STAGE=$(RELEASE_STAGE) CORNER=$$corner VIEW_DIR=$(HANDOFF_DIR) SPEF_IN=$(HANDOFF_SPEF) \
+	    ABSTRACT_LEF=$$abstract $(LAYOUT_RUN) flow/views.tcl > $(HANDOFF_LOG)/views_$$corner.log 2>&1 \
 	        || { grep -i error $(HANDOFF_LOG)/views_$$corner.log; exit 1; }; \
 	done
 	python3 scripts/check_views.py $(foreach corner,$(CORNERS),--view $(corner)=$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib) \
 	    > $(HANDOFF_DIR)/$(DESIGN)_views.rpt || { cat $(HANDOFF_DIR)/$(DESIGN)_views.rpt; exit 1; }
 
+# Stand-alone constraints of each mode at each corner, from the final block
+	for mode in $(MODES); do for corner in $(CORNERS); do \
+	    FLOW_OUT=$(FLOW_DIR) STAGE=$(RELEASE_STAGE) CORNER=$$corner MODE=$$mode SPEF=$(HANDOFF_SPEF) \
+	    RAW_SDC=$(HANDOFF_LOG)/raw_$${mode}_$$corner.sdc CLOCK_GATES=$(HANDOFF_LOG)/gates_$${mode}_$$corner.txt \
+	    $(LAYOUT_RUN) scripts/write_sdc.tcl > $(HANDOFF_LOG)/sdc_$${mode}_$$corner.log 2>&1 \
+	        || { grep -i error $(HANDOFF_LOG)/sdc_$${mode}_$$corner.log; exit 1; }; \
+	    python3 scripts/sdc_tidy.py --raw $(HANDOFF_LOG)/raw_$${mode}_$$corner.sdc \
+	        --gates $(HANDOFF_LOG)/gates_$${mode}_$$corner.txt --mode $$mode --corner $$corner \
+	        --stage $(RELEASE_STAGE) --source $(HANDOFF_DB) --spef "the sign-off run's $$corner.spef" \
+	        --out $(HANDOFF_SDC) || exit 1; \
+	done; done
+
 # Abstract with the supply mesh, checked against the database
-	CHECK_DB=$(FINAL_DB) LEF_IN=$(HANDOFF_LOG)/abstract.lef LEF_OUT=$(HANDOFF_LEF) \
+	CHECK_DB=$(HANDOFF_DB) LEF_IN=$(HANDOFF_LOG)/abstract.lef LEF_OUT=$(HANDOFF_LEF) \
 	    $(LAYOUT_RUN) scripts/lef_supply.tcl > $(HANDOFF_LOG)/lef_supply.log 2>&1 \
 	    || { grep -i "error\|lef_supply" $(HANDOFF_LOG)/lef_supply.log; exit 1; }
-	CHECK_DB=$(FINAL_DB) LEF=$(HANDOFF_LEF) REPORT=$(HANDOFF_DIR)/$(DESIGN)_lef.rpt \
+	CHECK_DB=$(HANDOFF_DB) LEF=$(HANDOFF_LEF) REPORT=$(HANDOFF_DIR)/$(DESIGN)_lef.rpt \
 	    $(LAYOUT_RUN) scripts/check_lef.tcl > $(HANDOFF_LOG)/check_lef.log 2>&1 \
 	    || { grep -i error $(HANDOFF_LOG)/check_lef.log; cat $(HANDOFF_DIR)/$(DESIGN)_lef.rpt; exit 1; }
 
 # Clock trees and hold cells by cause. A missed target is reported, not
 # fatal; a report that is not written fails.
 	for corner in $(CORNERS); do \
-	    CHECK_DB=$(FINAL_DB) CORNER=$$corner MODE=func SPEF=$(HANDOFF_SPEF) REPORT=$(HANDOFF_LOG)/clock_$$corner.rpt \
+	    CHECK_DB=$(HANDOFF_DB) CORNER=$$corner MODE=func SPEF=$(HANDOFF_SPEF) REPORT=$(HANDOFF_LOG)/clock_$$corner.rpt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(HANDOFF_LOG)/clock_$$corner.log 2>&1; \
 	    test -s $(HANDOFF_LOG)/clock_$$corner.rpt || { grep -i error $(HANDOFF_LOG)/clock_$$corner.log; exit 1; }; \
 	done
 	cat $(foreach corner,$(CORNERS),$(HANDOFF_LOG)/clock_$(corner).rpt) > $(HANDOFF_DIR)/$(DESIGN)_clocks.rpt
 	for corner in $(CORNERS); do for mode in $(MODES); do \
-	    CHECK_DB=$(FINAL_DB) CORNER=$$corner MODE=$$mode SPEF=$(HANDOFF_SPEF) OUT_DIR=$(HANDOFF_LOG) \
+	    CHECK_DB=$(HANDOFF_DB) CORNER=$$corner MODE=$$mode SPEF=$(HANDOFF_SPEF) OUT_DIR=$(HANDOFF_LOG) \
 	    $(LAYOUT_RUN) scripts/cell_report.tcl > $(HANDOFF_LOG)/cells_$${corner}_$$mode.log 2>&1 \
 	        || { grep -i error $(HANDOFF_LOG)/cells_$${corner}_$$mode.log; exit 1; }; \
 	done; done
-	SUMMARY=1 CHECK_DB=$(FINAL_DB) OUT_DIR=$(HANDOFF_LOG) tclsh scripts/cell_report.tcl > /dev/null \
+	SUMMARY=1 CHECK_DB=$(HANDOFF_DB) OUT_DIR=$(HANDOFF_LOG) tclsh scripts/cell_report.tcl > /dev/null \
 	    || grep -q "limits missed" $(HANDOFF_LOG)/hold.rpt
 	cp $(HANDOFF_LOG)/hold.rpt $(HANDOFF_DIR)/$(DESIGN)_hold.rpt
 
-	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --design $(DESIGN) --db $(FINAL_DB) --stage $(FINAL) \
-	    --corners "$(CORNERS)" --out $(HANDOFF_DIR)/$(DESIGN)_manifest.txt
-	@grep "faults\|targets missed\|limits missed" $(HANDOFF_DIR)/*.rpt
+# The SDC in a plain timing session, against the sign-off run's slack
+	taskset -c $(CORES) python3 scripts/check_sdc.py --dir $(HANDOFF_DIR) --report $(SIGNOFF_REPORT) \
+	    --modes "$(MODES)" --corners "$(CORNERS)" --jobs $(THREADS) --log-dir $(HANDOFF_LOG)/check_sdc \
+	    --out $(HANDOFF_DIR)/$(DESIGN)_sdc.rpt
+
+	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --design $(DESIGN) --db $(HANDOFF_DB) --stage $(RELEASE_STAGE) \
+	    --corners "$(CORNERS)" --modes "$(MODES)" --out $(HANDOFF_DIR)/$(DESIGN)_manifest.txt
+	@grep "faults\|targets missed\|limits missed\|check_sdc:" $(HANDOFF_DIR)/*.rpt
+
+# Each release from its own stage and sign-off run, into a folder of its own
+handoff-1.0:
+	$(MAKE) --no-print-directory handoff RELEASE=1.0 RELEASE_STAGE=$(RELEASE_STAGE_1.0)
+
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff RELEASE=1.1 RELEASE_STAGE=$(RELEASE_STAGE_1.1)
+	$(MAKE) --no-print-directory handoff-compare
+
+# The 1.1 abstract must equal the 1.0 abstract; what differs in the timing
+# views is listed. Both reports go into the 1.1 folder.
+handoff-compare:
+	python3 scripts/compare_lef.py --old $(COMPARE_OLD)/$(DESIGN).lef --new $(COMPARE_NEW)/$(DESIGN).lef \
+	    --out $(COMPARE_NEW)/$(DESIGN)_lef_compare.rpt
+	python3 scripts/compare_lib.py --old-dir $(COMPARE_OLD) --new-dir $(COMPARE_NEW) --design $(DESIGN) \
+	    --corners "$(CORNERS)" --out $(COMPARE_NEW)/$(DESIGN)_lib_compare.rpt
+
+# The check must fail an SDC whose apb_clk reference pin is another
+# corner's: the functional SDC at TT with the SS file's pin.
+SDC_BAD = $(HANDOFF_LOG)/sdc_bad
+handoff-sdc-bad:
+	@test -s $(HANDOFF_DIR)/$(DESIGN)_func_TT.sdc || { echo "handoff-sdc-bad: no hand-off in $(HANDOFF_DIR)"; exit 1; }
+	rm -rf $(SDC_BAD) && mkdir -p $(SDC_BAD)
+	python3 tests/cases/sdc_other_reference.py --clock apb_clk --from $(HANDOFF_DIR)/$(DESIGN)_func_SS.sdc \
+	    $(HANDOFF_DIR)/$(DESIGN)_func_TT.sdc $(SDC_BAD)/$(DESIGN)_func_TT.sdc
+	! taskset -c $(CORES) python3 scripts/check_sdc.py --dir $(HANDOFF_DIR) --sdc-dir $(SDC_BAD) \
+	    --report $(SIGNOFF_REPORT) --modes func --corners TT --jobs 1 --log-dir $(SDC_BAD) --out $(SDC_BAD)/check.rpt
+	@grep -E "^func +TT +hold .* FAIL" $(SDC_BAD)/check.rpt \
+	    || { echo "handoff-sdc-bad: the check did not fail the hold of the wrong reference pin"; exit 1; }
+	@echo "check_sdc fails the SDC with another corner's reference pin"
+
+overflow:
+	@test -s $(FLOW_DIR)/$(STAGE).odb || { echo "overflow: no $(FLOW_DIR)/$(STAGE).odb"; exit 1; }
+	@mkdir -p $(OVERFLOW_DIR)
+	FLOW_OUT=$(FLOW_DIR) STAGE=$(STAGE) CONGESTION=$(OVERFLOW_DIR)/$(STAGE).congestion.rpt \
+	    REPORT=$(OVERFLOW_DIR)/$(STAGE).overflow.rpt $(LAYOUT_RUN) scripts/overflow.tcl \
+	    > $(OVERFLOW_DIR)/$(STAGE).overflow.log 2>&1 \
+	    || { grep -i "error" $(OVERFLOW_DIR)/$(STAGE).overflow.log; exit 1; }
+	@grep "^overflow: $(STAGE)" $(OVERFLOW_DIR)/$(STAGE).overflow.rpt

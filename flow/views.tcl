@@ -3,17 +3,31 @@
 # ------------------------------------------------------------------
 # Each corner runs in a session of its own. With several corners loaded
 # the fast view gets the slow clock-to-output, which hides hold at the top.
+#
+# The parasitics are the sign-off run's where SPEF_IN names them (the
+# hand-off copies them as its SPEF), else the hand-off's own extraction.
+# They are read ahead of the constraints, whose port budgets take the
+# built tree's arrivals as the SDC is read.
 
 set flow_corners [list $::env(CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
 set corner   $::env(CORNER)
 set view_dir $::env(VIEW_DIR)
 set ::clock_tree_built 1
-load_stage $::env(STAGE) $project_dir/constraints/thirsk_sic_views.sdc
 file mkdir $view_dir
 
-# Parasitics and timing view
-extract_routed $view_dir/thirsk_sic_$corner.spef
+load_libraries
+read_db $out_dir/$::env(STAGE).odb
+if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
+    read_spef $::env(SPEF_IN)
+} else {
+    extract_routed $view_dir/thirsk_sic_$corner.spef
+}
+read_constraints $project_dir/constraints/thirsk_sic_views.sdc
+load_wire_values
+bar_cells
+
+# Timing view
 write_timing_model -library_name thirsk_sic_$corner $view_dir/thirsk_sic_$corner.lib
 
 # The kit has one set of wire rules, so one abstract and one netlist serve

@@ -10,7 +10,7 @@ import subprocess
 import sys
 
 
-def views(design, stage, corners):
+def views(design, stage, corners, modes=()):
     every = ' '.join(corners)
     rows = [
         (f'{design}.gds', stage, 'all', 'Layout with fill; the SRAM macros are empty cells'),
@@ -18,10 +18,20 @@ def views(design, stage, corners):
     ]
     rows += [(f'{design}_{corner}.lib', stage, corner, 'Timing view, functional mode') for corner in corners]
     rows.append((f'{design}.v', stage, 'all', 'Netlist with scan, without fill, decap and tap cells'))
-    rows += [(f'{design}_{corner}.spef', stage, corner, 'Parasitics') for corner in corners]
+    if modes:
+        # Stand-alone constraints, one file a mode and corner, and the sign-off
+        # run's parasitics, which they are proved on
+        rows += [(f'{design}_{corner}.spef', stage, corner, "Parasitics, the sign-off run's") for corner in corners]
+        rows += [(f'{design}_{mode}_{corner}.sdc', stage, corner, f'{mode.capitalize()} mode, stand-alone')
+                 for mode in modes for corner in corners]
+        rows.append((f'{design}_sdc.rpt', stage, every, 'The SDC in a plain session against sign-off'))
+    else:
+        rows += [(f'{design}_{corner}.spef', stage, corner, 'Parasitics') for corner in corners]
+        rows += [
+            (f'{design}_func.sdc', 'constraints', 'all', 'Functional mode'),
+            (f'{design}_shift.sdc', 'constraints', 'all', 'Scan shift mode'),
+        ]
     rows += [
-        (f'{design}_func.sdc', 'constraints', 'all', 'Functional mode'),
-        (f'{design}_shift.sdc', 'constraints', 'all', 'Scan shift mode'),
         (f'{design}_hold.rpt', stage, every, 'Hold-cell area by cause and corner, both modes'),
         (f'{design}_clocks.rpt', stage, every, 'Clock insertion, skew and macro offsets, functional mode'),
         (f'{design}_views.rpt', stage, every, 'Port timing of the timing views'),
@@ -55,10 +65,11 @@ def main():
     parser.add_argument('--db', required=True)
     parser.add_argument('--stage', required=True)
     parser.add_argument('--corners', required=True)
+    parser.add_argument('--modes', default='', help='stand-alone SDC of each mode and corner')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
-    rows = views(options.design, options.stage, options.corners.split())
+    rows = views(options.design, options.stage, options.corners.split(), options.modes.split())
     faults = []
     lines = []
     for name, stage, corner, contents in rows:
@@ -66,7 +77,7 @@ def main():
         size = os.path.getsize(path) if os.path.isfile(path) else 0
         if not size:
             faults.append(f'{name} is missing or empty')
-        lines.append(f'{name:<24} {size:>12,} {stage:<12} {corner:<9} {contents}')
+        lines.append(f'{name:<26} {size:>12,} {stage:<12} {corner:<9} {contents}')
 
     netlist = os.path.join(options.dir, f'{options.design}.v')
     if os.path.isfile(netlist):
@@ -89,7 +100,7 @@ def main():
         f'checkout   {commit()}',
         f'netlist    {scan:,} scan flip-flops, {lockups} lockup latches, no fill, decap or tap cells',
         '',
-        f'{"file":<24} {"bytes":>12} {"stage":<12} {"corner":<9} contents',
+        f'{"file":<26} {"bytes":>12} {"stage":<12} {"corner":<9} contents',
     ]
     with open(options.out, 'w') as output:
         output.write('\n'.join(header + lines) + '\n')
