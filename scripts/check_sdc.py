@@ -80,7 +80,7 @@ def session(options, mode, corner, sdc_dir, log_dir):
     with open(result['log'], 'w') as log:
         done = subprocess.run([options.sta, '-no_init', '-exit', script], stdout=log, stderr=subprocess.STDOUT)
     text = open(result['log']).read()
-    gates = set(re.findall(r'(\S+/SE)\b', open(files['SDC']).read().split('set_case_analysis 0', 1)[1].split('\n\n')[0])) \
+    gates = set(re.findall(r'([^\s{}]+/SE)\b', open(files['SDC']).read().split('set_case_analysis 0', 1)[1].split('\n\n')[0])) \
         if 'Clock gates held open' in open(files['SDC']).read() else set()
     for line in text.splitlines():
         if re.match(r'\s*(Error|\[ERROR)', line):
