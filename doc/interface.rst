@@ -230,12 +230,14 @@ bits of ERROR. Reads are not affected by apb_pprot, so a non-secure read
 returns the data of section 5. apb_pprot[1] is sampled in the access
 phase, as apb_psel and apb_penable are, and must be held from the setup
 phase to the end of the transfer, as APB4 requires. The response to a
-transfer that changes apb_pprot or apb_pwrite within it is undefined.
+transfer that changes apb_pprot or apb_pwrite within it is undefined, and
+may repeat the previous transfer's request, so the protection relies on
+an interconnect that keeps to APB4.
 
 A non-secure write is refused in the APB domain and never reaches the
 core. It has the timing of the other refused accesses: apb_pready is low
 in the first cycle of the access phase and high with apb_pslverr in the
-second. The cases in which the rule meets the other rules are listed in
+second, once the APB domain is out of reset (section 7.2). The cases in which the rule meets the other rules are listed in
 the following table.
 
 ===========================================  =====================================================
