@@ -139,10 +139,10 @@ scan-flush: $(FLOW_DIR)/4_stitch.odb scripts/scan_flush.tcl tb/scan/scan_flush_t
 # The final netlist, with its tree and repair cells, flushed the same way.
 # Fill, decap and tap cells have no pins and, but for RVT, no model.
 scan-flush-final: $(FINAL_DB) scripts/scan_flush.tcl tb/scan/scan_flush_tb.sv
-	mkdir -p $(SCAN_DIR)/flush_final
+	mkdir -p $(SCAN_DIR)/flush_$(FINAL)
 	grep -v -E '^ *(FILLER|DECAP|TAPCELL)[A-Za-z0-9]*_ASAP7_75t_[A-Z]+ [^ ]+ \(\);$$' $(FLOW_DIR)/$(FINAL).v \
-	    > $(SCAN_DIR)/flush_final/$(FINAL).v
-	$(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(SCAN_DIR)/flush_final/$(FINAL).v $(SCAN_DIR)/flush_final $(SCAN_FLUSH_SIM)
+	    > $(SCAN_DIR)/flush_$(FINAL)/$(FINAL).v
+	$(SCAN_FLUSH) $(SCAN_DIR)/chains.tsv $(SCAN_DIR)/flush_$(FINAL)/$(FINAL).v $(SCAN_DIR)/flush_$(FINAL) $(SCAN_FLUSH_SIM)
 
 SCAN_BAD := $(SCAN_DIR)/flush_bad
 scan-flush-bad: $(FLOW_DIR)/4_stitch.odb scripts/scan_flush.tcl tests/cases/scan/swap_si.tcl
@@ -170,9 +170,10 @@ CORNERS     := SS TT FF
 MODES       := func shift
 OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
 
-.PHONY: signoff signoff-run signoff-quick own-checks own-checks-bad floorplan-final clock-checks cell-checks \
+.PHONY: signoff signoff-run signoff-run-eco1 signoff-quick own-checks own-checks-eco1 own-checks-bad \
+        floorplan-final clock-checks cell-checks \
         four-state four-state-bad
-signoff: signoff-run own-checks own-checks-bad
+signoff: signoff-run signoff-run-eco1 own-checks own-checks-eco1 own-checks-bad
 
 # The cores are pinned, so that a run repeats exactly. RECORD=1 writes the
 # figures of a passing run to runs/signoff.csv, and RELEASE=1 applies the
@@ -188,6 +189,17 @@ signoff-quick: $(FINAL_DB)
 	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) --only slack,electrical --out $(BUILD)/signoff_quick
 
 own-checks: floorplan-final clock-checks cell-checks scan-flush-final four-state
+
+# Release 1.1: its own configuration on the ECO layout, and the same own
+# checks on that layout, with the four-state run on the patched RTL
+ECO_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)_eco1
+
+signoff-run-eco1: $(FLOW_DIR)/$(ECO_FINAL).gds $(ECO_NETLIST)
+	signoff run signoff/$(DESIGN)_eco1.toml -D stage=$(ECO_FINAL) $(SIGNOFF_ARGS) --out $(ECO_SIGNOFF_DIR)
+
+own-checks-eco1: $(ECO_DESIGN) $(ECO_DIR)/tb.f
+	$(MAKE) --no-print-directory own-checks FINAL=$(ECO_FINAL) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
+	    OWN_DIR=$(BUILD)/signoff_own_eco1 TB_FILES=$(ECO_DIR)/tb.f TB_DIR=$(ECO_DIR)/tb_run
 
 # Outline, utilization, macros, pins, layers and chains of the final block
 floorplan-final: $(FINAL_DB)
@@ -259,6 +271,50 @@ own-checks-bad: $(FLOW_DIR)/5_cts.odb
 	$(MAKE) --no-print-directory four-state-bad
 	@echo "each own check fails its bad case"
 
+# ------------------------------------------------------------------
+# Release 1.1 ECO
+# ------------------------------------------------------------------
+# The frozen RTL and the 1.0 scripts stay as they are. The RTL and bench
+# changes are patches, applied to a copy that the 1.0 synthesis script
+# turns into the reference netlist of the ECO. The ECO itself is a hand
+# patch on the routed 1.0 database.
+ECO_DIR      := $(BUILD)/eco1
+ECO_PATCHES  := eco/rtl.patch eco/tb.patch
+ECO_RUNS     := +test=protect
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_FINAL    := 8_eco1
+ECO_FINAL_DB := $(FLOW_DIR)/$(ECO_FINAL).odb
+TB_SOURCES   := $(shell find tb -type f)
+
+.PHONY: eco1-copy eco1-synth eco1
+eco1-copy: $(ECO_DESIGN)
+eco1-synth: $(ECO_NETLIST)
+eco1: $(FLOW_DIR)/$(ECO_FINAL).gds
+
+$(ECO_DESIGN): design.json $(RTL_FILES) $(TB_SOURCES) $(ECO_PATCHES) scripts/eco_design.py
+	rm -rf $(ECO_DIR)/rtl $(ECO_DIR)/tb && mkdir -p $(ECO_DIR)
+	cp -r rtl tb $(ECO_DIR)/
+	for patch in $(ECO_PATCHES); do patch -p1 --no-backup-if-mismatch -d $(ECO_DIR) < $$patch || exit 1; done
+	python3 scripts/eco_design.py design.json --copy $(ECO_DIR) $(addprefix --run ,$(ECO_RUNS)) > $@.tmp
+	mv $@.tmp $@
+
+# The bench's file list, on the copy
+$(ECO_DIR)/tb.f: $(ECO_DESIGN) $(TB_FILES)
+	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' -e 's|^tb/|$(ECO_DIR)/tb/|' $(TB_FILES) > $@
+
+$(ECO_NETLIST): SYNTH_DIR := $(ECO_DIR)/synth
+$(ECO_NETLIST): $(ECO_DESIGN) $(FLOW_SDC) $(MODE_SDC) tools/synth.tcl
+	@mkdir -p $(SYNTH_DIR)
+	$(SYNTH_RUN) $(SYNTH_DIR) $(FLOW_SDC) $(subst rtl/,$(ECO_DIR)/rtl/,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/results.rpt
+
+$(ECO_FINAL_DB): $(FLOW_DIR)/7_eco.odb flow/eco1.tcl
+	$(LAYOUT_RUN) flow/eco1.tcl > $(FLOW_DIR)/$(ECO_FINAL).log 2>&1 \
+	    || { grep -i "error\|^eco1:" $(FLOW_DIR)/$(ECO_FINAL).log | tail -8; exit 1; }
+	@grep "^eco1:" $(FLOW_DIR)/$(ECO_FINAL).log
+
 include handoff.mk
 
 # ------------------------------------------------------------------
@@ -267,7 +323,7 @@ include handoff.mk
 .PHONY: ci-flow ci-eq ci-early ci-floorplan
 # Every step runs, so that one failure does not hide the others; the last
 # line counts them.
-CI_STEPS := ci-model ci-units ci-function ci-flow ci-eq ci-early ci-floorplan ci-scan
+CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-flow ci-eq ci-early ci-floorplan ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -298,6 +354,10 @@ ci-units:
 # items in signoff/pending leave it OPEN, which passes
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+
+# The same on the patched copy of release 1.1
+ci-function-eco1: $(ECO_DESIGN)
+	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco1
 
 # Scan flush through every chain of the stitched block, and the broken case
 ci-scan: scan-flush scan-flush-bad
