@@ -26,6 +26,15 @@ FLOW_SETUP := flow/setup.tcl flow/checks.tcl
 FINAL    := 7_eco
 FINAL_DB := $(FLOW_DIR)/$(FINAL).odb
 
+# Release 1.1: the patched copy of the RTL and bench, and its ECO stage
+ECO_DIR      := $(BUILD)/eco1
+ECO_PATCHES  := eco/rtl.patch eco/tb.patch
+ECO_RUNS     := +test=protect
+ECO_DESIGN   := $(ECO_DIR)/design.json
+ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v
+ECO_FINAL    := 8_eco1
+ECO_FINAL_DB := $(FLOW_DIR)/$(ECO_FINAL).odb
+
 .PHONY: all ci synth floorplan place cts route gds eco report picture
 all: place report picture
 
@@ -178,9 +187,10 @@ signoff: signoff-run signoff-run-eco1 own-checks own-checks-eco1 own-checks-bad
 # The cores are pinned, so that a run repeats exactly. RECORD=1 writes the
 # figures of a passing run to runs/signoff.csv, and RELEASE=1 applies the
 # release bars, under which an open item fails. The two need runs of their
-# own, since a release run compares its figures with the record.
+# own, since a release run compares its figures with the record. The
+# hand-off gives RELEASE a release number, which does not count here.
 SIGNOFF_JOBS ?= 8
-SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(RELEASE),--release)
+SIGNOFF_ARGS  = -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) $(if $(filter 1,$(RELEASE)),--release)
 
 signoff-run: $(FLOW_DIR)/$(FINAL).gds
 	signoff run signoff/$(DESIGN).toml -D stage=$(FINAL) $(SIGNOFF_ARGS) --out $(SIGNOFF_DIR)
@@ -269,7 +279,22 @@ own-checks-bad: $(FLOW_DIR)/5_cts.odb
 	@for fault in "hold cells are" "SLVT cells are"; do \
 	    grep -q "$$fault" $(OWN_BAD)/cells.rpt || { echo "the cell report passed: $$fault"; exit 1; }; done
 	$(MAKE) --no-print-directory four-state-bad
+	$(MAKE) --no-print-directory protect-bad
 	@echo "each own check fails its bad case"
+
+# The 1.1 bench's protect run must fail on the 1.0 RTL.
+PROTECT_BAD := $(BUILD)/tests/protect_bad
+.PHONY: protect-bad
+protect-bad:
+	rm -rf $(PROTECT_BAD) && mkdir -p $(PROTECT_BAD)
+	cp -r rtl tb $(PROTECT_BAD)/
+	patch -p1 --no-backup-if-mismatch -d $(PROTECT_BAD) < eco/tb.patch
+	sed -e 's|^rtl/|$(PROTECT_BAD)/rtl/|' -e 's|^tb/|$(PROTECT_BAD)/tb/|' $(TB_FILES) > $(PROTECT_BAD)/tb.f
+	! $(MAKE) --no-print-directory TB_FILES=$(PROTECT_BAD)/tb.f TB_DIR=$(PROTECT_BAD) TB_ARGS_protect=+test=protect \
+	    $(PROTECT_BAD)/poppy/protect.log > $(PROTECT_BAD)/make.log 2>&1
+	@grep -q "no apb_pslverr on a non-secure write" $(PROTECT_BAD)/poppy/protect.log.tmp \
+	    || { echo "the protect run did not fail on a non-secure write"; tail -5 $(PROTECT_BAD)/poppy/protect.log.tmp; exit 1; }
+	@grep -m1 "no apb_pslverr on a non-secure write" $(PROTECT_BAD)/poppy/protect.log.tmp | cut -c1-120
 
 # ------------------------------------------------------------------
 # Release 1.1 ECO
@@ -278,13 +303,6 @@ own-checks-bad: $(FLOW_DIR)/5_cts.odb
 # changes are patches, applied to a copy that the 1.0 synthesis script
 # turns into the reference netlist of the ECO. The ECO itself is a hand
 # patch on the routed 1.0 database.
-ECO_DIR      := $(BUILD)/eco1
-ECO_PATCHES  := eco/rtl.patch eco/tb.patch
-ECO_RUNS     := +test=protect
-ECO_DESIGN   := $(ECO_DIR)/design.json
-ECO_NETLIST  := $(ECO_DIR)/synth/$(DESIGN).v
-ECO_FINAL    := 8_eco1
-ECO_FINAL_DB := $(FLOW_DIR)/$(ECO_FINAL).odb
 TB_SOURCES   := $(shell find tb -type f)
 
 .PHONY: eco1-copy eco1-synth eco1
