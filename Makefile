@@ -289,7 +289,7 @@ protect-bad:
 	rm -rf $(PROTECT_BAD) && mkdir -p $(PROTECT_BAD)
 	cp -r rtl tb $(PROTECT_BAD)/
 	patch -p1 --no-backup-if-mismatch -d $(PROTECT_BAD) < eco/tb.patch
-	sed -e 's|^rtl/|$(PROTECT_BAD)/rtl/|' -e 's|^tb/|$(PROTECT_BAD)/tb/|' $(TB_FILES) > $(PROTECT_BAD)/tb.f
+	sed -e 's|^rtl/|$(PROTECT_BAD)/rtl/|' -e 's|^tb/|$(PROTECT_BAD)/tb/|' tb/thirsk_sic_tb.f > $(PROTECT_BAD)/tb.f
 	! $(MAKE) --no-print-directory TB_FILES=$(PROTECT_BAD)/tb.f TB_DIR=$(PROTECT_BAD) TB_ARGS_protect=+test=protect \
 	    $(PROTECT_BAD)/poppy/protect.log > $(PROTECT_BAD)/make.log 2>&1
 	@grep -q "no apb_pslverr on a non-secure write" $(PROTECT_BAD)/poppy/protect.log.tmp \
@@ -318,8 +318,8 @@ $(ECO_DESIGN): design.json $(RTL_FILES) $(TB_SOURCES) $(ECO_PATCHES) scripts/eco
 	mv $@.tmp $@
 
 # The bench's file list, on the copy
-$(ECO_DIR)/tb.f: $(ECO_DESIGN) $(TB_FILES)
-	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' -e 's|^tb/|$(ECO_DIR)/tb/|' $(TB_FILES) > $@
+$(ECO_DIR)/tb.f: $(ECO_DESIGN) tb/thirsk_sic_tb.f
+	sed -e 's|^rtl/|$(ECO_DIR)/rtl/|' -e 's|^tb/|$(ECO_DIR)/tb/|' tb/thirsk_sic_tb.f > $@
 
 $(ECO_NETLIST): SYNTH_DIR := $(ECO_DIR)/synth
 $(ECO_NETLIST): $(ECO_DESIGN) $(FLOW_SDC) $(MODE_SDC) tools/synth.tcl

@@ -119,3 +119,32 @@ R23    moderate   scan_in and scan_out had [0, 0] ns delays   Each scan port tak
                   shared with the SoC had no budget.          output, against the mean clock arrival.
 =====  =========  ==========================================  ==========================================  ==========================================
 
+
+5 Release 1.1 review
+====================
+
+The plan of the release 1.1 ECO (design specification, section 15) was
+reviewed against the interface specification and the 1.0 bridge and
+register RTL before the patch was written. The findings are listed in the
+following table. The 1.1 runs are those of its own sign-off
+configuration on the patched copy and on stage 8_eco1.
+
+=====  =========  ==========================================  ==========================================  ==========================================
+ID     Severity   Failing case                                Fix                                         Cover
+=====  =========  ==========================================  ==========================================  ==========================================
+E1     serious    A non-secure term added to the refusal      The refusal condition (core reset status    Run ``protect`` of the 1.1 bench, with a
+                  alone completed the transfer with           or non-secure write) replaces the status    refused write to a register, CMD, a
+                  apb_pslverr, but launch still flipped the   in the launch, refusal and acknowledge      weight, ERROR and a bank low half, each
+                  request toggle, so the write reached the    terms, so a non-secure write never          followed by a read-back and a
+                  core, and a late weight acknowledge could   launches, and no request word is staged     back-to-back read; it fails on the 1.0
+                  be taken by a back-to-back secure read.     for it.                                     RTL (``protect-bad``)
+E2     moderate   Sampling apb_pprot into the request word    apb_pprot[1] is read in the access phase    Sign-off ``frozen`` (clock_tree) of the
+                  added a flip-flop on the gated request      like apb_psel and apb_penable. No           1.1 configuration, the scan rules of the
+                  clock, a new tree sink and an unstitched    flip-flop is added.                         floorplan check and the scan flush on
+                  plain flip-flop.                                                                        8_eco1
+E3     moderate   Copying the resynthesized cones of the      A hand patch of 13 gates: one ID term out   Sign-off ``equiv`` and ``rtl`` of the 1.1
+                  two changed ID bits brought over 100        of bit 0 and into bit 1 with the bits'      configuration, ``frozen`` (placement), and
+                  cells and left about 60 start cells dead.   reset and hold terms kept, the refusal      the goal cells_added of at most 150
+                                                              term, the staging mask and the port
+                                                              buffer.
+=====  =========  ==========================================  ==========================================  ==========================================
