@@ -373,40 +373,155 @@ kit's HB1 delay cell. SLVT cells are 3,588 of 56,424 (6.4%, against 25%).
 9 Hand-off views
 ================
 
-Every view is built by ``make handoff`` into ``build/handoff`` from the
-final stage, 7_eco, and none is kept under version control. The target
-fails when any view is missing or empty, when the abstract's pins differ
-from the database, or when the clock-to-output of the views is not
-ordered FF, TT, SS. The views of the hand-off run are listed in the
-following table, with the target that makes each.
+9.1 Building them
+-----------------
 
-========================  ===========  ===========  ======  ========  =======================================
-File                      Size (B)     Target       Stage   Corner    Contents
-========================  ===========  ===========  ======  ========  =======================================
-thirsk_sic.gds            85,195,222   gds          7_eco   all       Layout with fill, macros as empty cells
-thirsk_sic.lef            1,786,801    handoff      7_eco   all       Abstract with pins, obstructions, mesh
-thirsk_sic_SS.lib         842,830      handoff      7_eco   SS        Timing view, functional mode
-thirsk_sic_TT.lib         915,109      handoff      7_eco   TT        Timing view, functional mode
-thirsk_sic_FF.lib         893,305      handoff      7_eco   FF        Timing view, functional mode
-thirsk_sic.v              7,705,598    handoff      7_eco   all       Netlist with scan, no fill, decap, taps
-thirsk_sic_SS.spef        69,705,939   handoff      7_eco   SS        Parasitics
-thirsk_sic_TT.spef        69,705,933   handoff      7_eco   TT        Parasitics
-thirsk_sic_FF.spef        69,705,978   handoff      7_eco   FF        Parasitics
-thirsk_sic_func.sdc       8,141        (source)     none    all       Functional-mode constraints
-thirsk_sic_shift.sdc      6,434        (source)     none    all       Shift-mode constraints
-thirsk_sic_hold.rpt       763          handoff      7_eco   all       Hold cells by cause (section 8)
-thirsk_sic_clocks.rpt     7,098        handoff      7_eco   all       Clock trees (section 4.2)
-thirsk_sic_views.rpt      2,694        handoff      7_eco   all       Port timing of the views (section 6.3)
-thirsk_sic_lef.rpt        489          handoff      7_eco   all       Abstract against the database
-thirsk_sic_manifest.txt   1,653        handoff      7_eco   all       Sizes, stages and corners of the above
-========================  ===========  ===========  ======  ========  =======================================
+Every view is built by ``make handoff`` from a final stage into a folder
+of its release, and none is kept under version control.
+``make handoff-1.0`` builds release 1.0 from 7_eco into
+``build/handoff/1.0``, ``make handoff-1.1`` release 1.1 from 8_eco1 into
+``build/handoff/1.1``, and ``make handoff`` the release of the stage
+FINAL. The SPEF of each corner is the sign-off run's own parasitics of
+the same layout (``build/signoff/thirsk_sic`` for 1.0,
+``build/signoff/thirsk_sic_eco1`` for 1.1), so the hand-off needs a
+finished sign-off run of its stage. It stops at once, naming what is
+missing, when the run's ``report.json`` or a corner's SPEF is missing or
+when the run read another DEF than the stage's. The timing views, the
+clock report and the hold report are written on the same parasitics.
+The hand-off's own extraction is not used: it left the worst slack up to
+5.5 ps from sign-off's (setup at SS), because it counts no via
+resistance.
+
+The target fails when any view is missing or empty, when the abstract's
+pins differ from the database, when the clock-to-output of the views is
+not ordered FF, TT, SS, or when the constraints fail the check of
+section 9.3. ``make handoff-1.1`` then compares the 1.1 abstract and
+timing views with those of 1.0 (section 9.4).
+
+The views of release 1.0 are listed in the following table, with the
+target that makes each. The sizes are those of ``make handoff-1.0`` on
+the layout and sign-off run of the clean checkout of the release.
+
+============================  ============  ========  =======  ==============  ==================================================
+File                          Size (B)      Target    Stage    Corner          Contents
+============================  ============  ========  =======  ==============  ==================================================
+thirsk_sic.gds                85,195,222    gds       7_eco    all             Layout with fill; the SRAM macros are empty cells
+thirsk_sic.lef                1,786,801     handoff   7_eco    all             Abstract: pins by side, obstructions, M8 and M9 supply pins
+thirsk_sic_SS.lib             843,866       handoff   7_eco    SS              Timing view, functional mode
+thirsk_sic_TT.lib             921,926       handoff   7_eco    TT              Timing view, functional mode
+thirsk_sic_FF.lib             892,656       handoff   7_eco    FF              Timing view, functional mode
+thirsk_sic.v                  7,705,598     handoff   7_eco    all             Netlist with scan, without fill, decap and tap cells
+thirsk_sic_SS.spef            98,803,115    handoff   7_eco    SS              Parasitics, the sign-off run's
+thirsk_sic_TT.spef            98,803,115    handoff   7_eco    TT              Parasitics, the sign-off run's
+thirsk_sic_FF.spef            98,803,115    handoff   7_eco    FF              Parasitics, the sign-off run's
+thirsk_sic_func_SS.sdc        8,858         handoff   7_eco    SS              Func mode, stand-alone
+thirsk_sic_func_TT.sdc        8,819         handoff   7_eco    TT              Func mode, stand-alone
+thirsk_sic_func_FF.sdc        8,767         handoff   7_eco    FF              Func mode, stand-alone
+thirsk_sic_shift_SS.sdc       1,669,463     handoff   7_eco    SS              Shift mode, stand-alone
+thirsk_sic_shift_TT.sdc       1,669,424     handoff   7_eco    TT              Shift mode, stand-alone
+thirsk_sic_shift_FF.sdc       1,669,372     handoff   7_eco    FF              Shift mode, stand-alone
+thirsk_sic_sdc.rpt            967           handoff   7_eco    SS TT FF        The SDC in a plain session against sign-off
+thirsk_sic_hold.rpt           763           handoff   7_eco    SS TT FF        Hold-cell area by cause and corner, both modes
+thirsk_sic_clocks.rpt         7,098         handoff   7_eco    SS TT FF        Clock insertion, skew and macro offsets, functional mode
+thirsk_sic_views.rpt          2,694         handoff   7_eco    SS TT FF        Port timing of the timing views
+thirsk_sic_lef.rpt            489           handoff   7_eco    all             Abstract against the database
+thirsk_sic_manifest.txt       --            handoff   7_eco    all             Sizes, stages and corners of the above
+============================  ============  ========  =======  ==============  ==================================================
 
 The GDS is merged by the layout's own ``gds`` target and copied as it is.
-The timing views and SPEF are written by the router, one corner per
-session, from the functional constraints without driving cells. The kit
-has one set of wire rules, so the three SPEF files hold the same
-extraction, apart from rounding in the last digit of a few hundred
-values. The views carry timing only, with no power.
+The timing views are written by the router, one corner per session, from
+the functional constraints without driving cells. The views carry timing
+only, with no power. The figures of sections 4.2, 6.3 and 8 were measured
+by the hand-off run of commit c24f040, on the hand-off's own extraction.
+On the sign-off run's parasitics the views' clock-to-output is up to
+32 ps faster at SS (canc_valid) and the tree ranges up to 1.7 ps shorter;
+``thirsk_sic_views.rpt`` and ``thirsk_sic_clocks.rpt`` give the figures of
+each release.
+
+9.2 Constraints
+---------------
+
+The constraints are delivered as one SDC file for each mode and corner,
+``thirsk_sic_MODE_CORNER.sdc``. Each file stands alone: plain SDC
+commands only, with no ``source``, no procedures and no variables, in the
+kit's units (ps and fF). It is written by the router from the final
+database with the corner's Liberty and SPEF loaded and the mode's SDC
+read (``scripts/write_sdc.tcl``), and then arranged by
+``scripts/sdc_tidy.py``: a banner, the clocks, the mode, drivers and
+loads, derates, the port budgets by clock and interface, the resets and
+the crossings.
+
+The project's mode SDC count each port budget from the mean clock
+arrival at the block's registers, through the sign-off helper
+``at_mean_arrival``, which names the register clock pin nearest that
+mean as ``-reference_pin``. The helper picks a different pin at each
+corner for every clock, and the pins are not alike in latency: the SS
+file's pins at TT leave the worst hold 4.8 ps from sign-off's, and the TT
+file's pins at FF 2.1 ps. Hence one file per corner, each to be used
+with that corner's Liberty and SPEF only. The banner of each file names
+its three reference pins. The router's helper and sign-off's agree on
+the apb_clk pin at every corner, and pick other pins, near the same
+mean, for core_clk and smp_clk; the difference shows as up to 0.7 ps on
+the worst setup, an output of scan_out at TT.
+
+In shift mode scan_en holds every clock gate's SE pin at 1. The kit's
+ICG Liberty then passes only the falling edge of the clock, because the
+condition of its falling arc turns off its default arc, and the
+registers behind the 54 gates would lose their rising clock. Sign-off
+mends the Liberty; the shift files hold the gates' SE pins at 0 instead,
+which leaves each gate passing the clock as an open gate does. OpenSTA
+notes the clash with scan_en with one warning (1521) a gate.
+
+9.3 Check in a plain timing session
+-----------------------------------
+
+``scripts/check_sdc.py``, run by the hand-off, times each mode at each
+corner in an OpenSTA session of its own that reads only the kit's
+Liberty of the corner (macros included), the views' netlist, the views'
+SPEF of the corner and the hand-off SDC. Like sign-off, the session
+checks recovery, removal and gated clocks. The worst setup and hold
+slack must lie within 1 ps of the sign-off run's figures in its
+``report.json`` (``setup_slack_MODE_CORNER_ns`` and
+``hold_slack_MODE_CORNER_ns``). The check fails on any error, on any
+warning but the kit's Liberty warning 1212 and the clock gates' 1521, on
+a missing file or figure, and on a larger difference. Its report,
+``thirsk_sic_sdc.rpt``, gives one line per mode, corner and check. The
+figures of release 1.0 are listed in the following table, in ps.
+
+======  ======  ======  ==========  ==========  ========
+Mode    Corner  Check   Sign-off    Plain       Diff
+======  ======  ======  ==========  ==========  ========
+func    SS      setup   28.116      28.116      +0.000
+func    SS      hold    27.776      27.776      +0.000
+func    TT      setup   252.791     253.475     +0.684
+func    TT      hold    12.053      12.053      +0.000
+func    FF      setup   306.127     305.801     -0.326
+func    FF      hold    9.782       9.782       +0.000
+shift   SS      setup   4430.836    4430.836    -0.000
+shift   SS      hold    27.776      27.776      +0.000
+shift   TT      setup   4536.157    4536.157    +0.000
+shift   TT      hold    12.053      12.053      +0.000
+shift   FF      setup   4592.891    4592.892    +0.001
+shift   FF      hold    9.782       9.782       +0.000
+======  ======  ======  ==========  ==========  ========
+
+``make handoff-sdc-bad`` gives the functional file at TT the apb_clk
+reference pin of the SS file, and the check must fail it.
+
+9.4 Release 1.1 against 1.0
+---------------------------
+
+``make handoff-1.1`` compares the two releases' views and writes both
+reports into the 1.1 folder. ``scripts/compare_lef.py`` fails unless the
+abstracts have the same outline, the same pins with the same direction,
+use and shapes (layer and rectangle), supply pins included, and the same
+obstructions (``thirsk_sic_lef_compare.rpt``). ``scripts/compare_lib.py``
+lists, per corner, the pins and timing arcs added or removed, such as
+the setup and hold arcs of apb_pprot[1], and the pin capacitances that
+changed (``thirsk_sic_lib_compare.rpt``).
+
+9.5 Typical macro views
+-----------------------
 
 The SRAM macros have a typical view only, which the constraints derate by
 10% at every corner. Every output is driven by a flip-flop, apb_pready
@@ -436,10 +551,10 @@ The following points were not checked for this hand-off.
 - The abstract was checked against the final database (pins by side,
   shapes of every pin, supply layers and rectangles), not against the
   GDS.
-- The mode constraints take their port budgets from the sign-off's
-  at_mean_arrival procedure. Outside the block's own set-up the SoC's
-  timer needs the same reference, a register of mean clock arrival or the
-  mean insertion of section 4.2.
+- The hand-off SDC name their reference pins, so they load without the
+  sign-off's helper, but each holds for its own corner only. The SoC's
+  own registers at the ports must still be clocked at the block's mean
+  insertion of section 4.2 for the budgets to hold.
 - A flush of the chains through the final netlist, which sign-off's own
   checks run and the hand-off does not. The polarities of section 7
   follow from the chain lengths.
