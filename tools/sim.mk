@@ -46,6 +46,8 @@ $(TB_DIR)/poppy/%.log: $(TB_FILES) tb/*.sv rtl/*.sv
 # No control output unknown after reset; four_state_log names its log
 # under a bench folder
 four_state_log = $(1)/poppy/xcheck.log
+# run_log names any run's log under a bench folder
+run_log = $(1)/poppy/$(2).log
 sim-xcheck: $(call four_state_log,$(TB_DIR))
 
 # ------------------------------------------------------------------
