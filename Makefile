@@ -291,10 +291,10 @@ protect-bad:
 	patch -p1 --no-backup-if-mismatch -d $(PROTECT_BAD) < eco/tb.patch
 	sed -e 's|^rtl/|$(PROTECT_BAD)/rtl/|' -e 's|^tb/|$(PROTECT_BAD)/tb/|' tb/thirsk_sic_tb.f > $(PROTECT_BAD)/tb.f
 	! $(MAKE) --no-print-directory TB_FILES=$(PROTECT_BAD)/tb.f TB_DIR=$(PROTECT_BAD) TB_ARGS_protect=+test=protect \
-	    $(PROTECT_BAD)/poppy/protect.log > $(PROTECT_BAD)/make.log 2>&1
-	@grep -q "no apb_pslverr on a non-secure write" $(PROTECT_BAD)/poppy/protect.log.tmp \
-	    || { echo "the protect run did not fail on a non-secure write"; tail -5 $(PROTECT_BAD)/poppy/protect.log.tmp; exit 1; }
-	@grep -m1 "no apb_pslverr on a non-secure write" $(PROTECT_BAD)/poppy/protect.log.tmp | cut -c1-120
+	    $(call run_log,$(PROTECT_BAD),protect) > $(PROTECT_BAD)/make.log 2>&1
+	@grep -q "no apb_pslverr on a non-secure write" $(call run_log,$(PROTECT_BAD),protect).tmp \
+	    || { echo "the protect run did not fail on a non-secure write"; tail -5 $(call run_log,$(PROTECT_BAD),protect).tmp; exit 1; }
+	@grep -m1 "no apb_pslverr on a non-secure write" $(call run_log,$(PROTECT_BAD),protect).tmp | cut -c1-120
 
 # ------------------------------------------------------------------
 # Release 1.1 ECO
