@@ -127,6 +127,10 @@ PICTURE_LEFS := $(foreach vt,R L SL,$(PDK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_
 doc/layout.png: $(FINAL_DB) scripts/layout_picture.py
 	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(FLOW_DIR)/$(FINAL).def $@ $(PICTURE_LEFS)
 
+# The 1.1 ECO's cells marked on its layout
+doc/eco1_layout.png: $(ECO_FINAL_DB) scripts/eco_picture.py
+	$${PYTHON_EXE:-python3} scripts/eco_picture.py $(FLOW_DIR)/$(ECO_FINAL).def $@ eco1_ $(PICTURE_LEFS)
+
 # Timing of any saved stage, in either mode
 $(FLOW_DIR)/%_func.timing.rpt: $(FLOW_DIR)/%.odb flow/report.tcl constraints/$(DESIGN)_func.sdc
 	REPORT_STAGE=$* REPORT_MODE=func $(LAYOUT_RUN) flow/report.tcl > $(FLOW_DIR)/$*_func.report.log 2>&1 \
