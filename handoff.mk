@@ -53,6 +53,10 @@ OVERFLOW_DIR ?= $(BUILD)/overflow
 handoff handoff-sdc-bad overflow: THREADS := 4
 handoff handoff-sdc-bad overflow: CORES   := 8-11
 
+# The SDC are written in OpenROAD, whose timer picks the reference pins as
+# sign-off's does (scripts/write_sdc.tcl).
+OPENROAD_RUN = taskset -c $(CORES) openroad -no_splash -threads $(THREADS) -exit
+
 .PHONY: handoff handoff-1.0 handoff-1.1 handoff-compare handoff-sdc-bad overflow
 handoff:
 	@for file in $(HANDOFF_DB) $(FLOW_DIR)/$(RELEASE_STAGE).def $(FLOW_DIR)/$(RELEASE_STAGE).gds; do \
@@ -79,9 +83,9 @@ handoff:
 
 # Stand-alone constraints of each mode at each corner, from the final block
 	for mode in $(MODES); do for corner in $(CORNERS); do \
-	    FLOW_OUT=$(FLOW_DIR) STAGE=$(RELEASE_STAGE) CORNER=$$corner MODE=$$mode SPEF=$(HANDOFF_SPEF) \
+	    DEF=$(FLOW_DIR)/$(RELEASE_STAGE).def CORNER=$$corner MODE=$$mode SPEF=$(HANDOFF_SPEF) \
 	    RAW_SDC=$(HANDOFF_LOG)/raw_$${mode}_$$corner.sdc CLOCK_GATES=$(HANDOFF_LOG)/gates_$${mode}_$$corner.txt \
-	    $(LAYOUT_RUN) scripts/write_sdc.tcl > $(HANDOFF_LOG)/sdc_$${mode}_$$corner.log 2>&1 \
+	    $(OPENROAD_RUN) scripts/write_sdc.tcl > $(HANDOFF_LOG)/sdc_$${mode}_$$corner.log 2>&1 \
 	        || { grep -i error $(HANDOFF_LOG)/sdc_$${mode}_$$corner.log; exit 1; }; \
 	    python3 scripts/sdc_tidy.py --raw $(HANDOFF_LOG)/raw_$${mode}_$$corner.sdc \
 	        --gates $(HANDOFF_LOG)/gates_$${mode}_$$corner.txt --mode $$mode --corner $$corner \

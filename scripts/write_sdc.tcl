@@ -1,12 +1,16 @@
 # ------------------------------------------------------------------
 # write_sdc.tcl  One mode's constraints as the final block resolves them
 # ------------------------------------------------------------------
-# Loads the final stage at one corner in the router, with the hand-off's
+# Loads the final stage's DEF at one corner in OpenROAD, with the hand-off's
 # parasitics read ahead of the mode's SDC, so that the sign-off helper's
 # at_mean_arrival picks its reference pins on the built and extracted tree
 # as the SDC is read. The timer then writes back what it holds: plain SDC,
 # with every query, variable and reference pin resolved (RAW_SDC).
 # scripts/sdc_tidy.py makes the hand-off file of it.
+#
+# OpenROAD, not the router, reads it: the helper's own branch for the
+# router leaves the macros among the tree's sinks, and at FF on 8_eco1 it
+# picked a core_clk pin that put the worst setup 1.3 ps from sign-off's.
 #
 # It also lists, for the tidy step, the clock gates whose SE pin the mode
 # holds at 1 (CLOCK_GATES): the kit's ICG view then passes only a falling
@@ -18,9 +22,10 @@ set mode $::env(MODE)
 set ::clock_tree_built 1
 
 load_libraries
-read_db $out_dir/$::env(STAGE).odb
+load_lefs
+read_def $::env(DEF)
 read_spef $::env(SPEF)
-read_constraints $project_dir/constraints/thirsk_sic_$mode.sdc
+read_sdc $project_dir/constraints/thirsk_sic_$mode.sdc
 write_sdc -no_timestamp -digits 6 $::env(RAW_SDC)
 
 # ------------------------------------------------------------------
