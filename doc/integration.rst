@@ -13,22 +13,35 @@ Thirsk-SIC integration notes
 Thirsk-SIC is delivered as one hard block, ``thirsk_sic``, in the ASAP7
 kit. The radio-unit SoC places four instances, one per antenna pair, each
 between the converter interface on its west side and the DFE on its east
-side. The final layout holds 56,424 standard cells and 13 SRAM macros.
-The ports and registers are specified in the Thirsk-SIC interface
-specification and the design in the Thirsk-SIC design specification.
+side. The final layout holds 56,424 standard cells (56,437 in release
+1.1) and 13 SRAM macros. The ports and registers are specified in the
+Thirsk-SIC interface specification and the design in the Thirsk-SIC
+design specification.
+
+Release 1.1 (stage 8_eco1) is the 1.0 layout (stage 7_eco) with 13 cells
+added by an ECO. It refuses non-secure APB writes, reads apb_pprot[1] for
+that, and reads ID 0x53494302 (interface specification, section 4.3).
+Outline, pins, supply, clock trees, scan chains and every 1.0 cell are
+unchanged, so the figures below hold for both releases unless a table
+says otherwise. apb_pprot[1] is timed with the other APB inputs (section
+6.1), and the 1.1 timing views add its arcs (section 9.4).
 
 The figures in these notes come from the runs in the following table.
 Each table names its run.
 
-==============  =======================================================================
-Run             What it is
-==============  =======================================================================
-hand-off run    ``make handoff`` in a clean checkout of commit c24f040, with the final
-                layout rebuilt there from committed files (stage 7_eco, core
-                222.48 um by 111.24 um), and the clock and hold reports it runs
-sign-off run    The whole sign-off of the same layout in the same checkout
-                (``make signoff``, SIGNOFF PASS), for the static drop and the power
-==============  =======================================================================
+==================  ====================================================================
+Run                 What it is
+==================  ====================================================================
+hand-off run        ``make handoff`` in a clean checkout of commit c24f040, with the
+                    final layout rebuilt there from committed files (stage 7_eco, core
+                    222.48 um by 111.24 um), and the clock and hold reports it runs
+sign-off run        The whole sign-off of the same layout in the same checkout
+                    (``make signoff``, SIGNOFF PASS), for the static drop and the power
+1.1 hand-off run    ``make handoff-1.0 handoff-1.1`` in a clean checkout of commit
+                    0b7ffa8, where both layouts were rebuilt (7_eco byte for byte as in
+                    the hand-off run) and signed off, each release on the SPEF of its
+                    own sign-off run
+==================  ====================================================================
 
 2 Outline and pins
 ==================
@@ -444,9 +457,9 @@ each release.
 The constraints are delivered as one SDC file for each mode and corner,
 ``thirsk_sic_MODE_CORNER.sdc``. Each file stands alone: plain SDC
 commands only, with no ``source``, no procedures and no variables, in the
-kit's units (ps and fF). It is written by the router from the final
-database with the corner's Liberty and SPEF loaded and the mode's SDC
-read (``scripts/write_sdc.tcl``), and then arranged by
+kit's units (ps and fF). It is written in OpenROAD from the final DEF
+with the corner's Liberty and SPEF loaded and the mode's SDC read
+(``scripts/write_sdc.tcl``), and then arranged by
 ``scripts/sdc_tidy.py``: a banner, the clocks, the mode, drivers and
 loads, derates, the port budgets by clock and interface, the resets and
 the crossings.
@@ -459,10 +472,10 @@ corner for every clock, and the pins are not alike in latency: the SS
 file's pins at TT leave the worst hold 4.8 ps from sign-off's, and the TT
 file's pins at FF 2.1 ps. Hence one file per corner, each to be used
 with that corner's Liberty and SPEF only. The banner of each file names
-its three reference pins. The router's helper and sign-off's agree on
-the apb_clk pin at every corner, and pick other pins, near the same
-mean, for core_clk and smp_clk; the difference shows as up to 0.7 ps on
-the worst setup, an output of scan_out at TT.
+its three reference pins. OpenROAD's timer picks the same pins as
+sign-off's. The helper's branch for the router leaves the macros among
+the tree's sinks, and its pins left the worst setup of 1.1 at FF 1.3 ps
+from sign-off's, so the router does not write these files.
 
 In shift mode scan_en holds every clock gate's SE pin at 1. The kit's
 ICG Liberty then passes only the falling edge of the clock, because the

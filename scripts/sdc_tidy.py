@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # sdc_tidy.py  Hand-off SDC of one mode and corner from write_sdc output
 # ------------------------------------------------------------------
-# scripts/write_sdc.tcl writes what the router holds once the mode's SDC is
+# scripts/write_sdc.tcl writes what the timer holds once the mode's SDC is
 # read on the final block: plain commands, one port to a line. This script
 # keeps every command and value and only arranges them: a banner, then the
 # clocks, the mode, drivers and loads, derates, the port budgets by clock
