@@ -25,7 +25,20 @@ load_libraries
 load_lefs
 read_def $::env(DEF)
 read_spef $::env(SPEF)
+
+# The clock gates' SE pins are held at 0 while the SDC is read, so that the
+# registers behind them stay sinks of the tree where shift holds scan_en at
+# 1, as in sign-off's mended view. The hold is taken off before writing,
+# and the tidy step adds it back with its reason.
+set gate_pins {}
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+        lappend gate_pins [get_pins [$inst getName]/SE]
+    }
+}
+set_case_analysis 0 $gate_pins
 read_sdc $project_dir/constraints/thirsk_sic_$mode.sdc
+unset_case_analysis $gate_pins
 write_sdc -no_timestamp -digits 6 $::env(RAW_SDC)
 
 # ------------------------------------------------------------------
