@@ -482,8 +482,9 @@ ICG Liberty then passes only the falling edge of the clock, because the
 condition of its falling arc turns off its default arc, and the
 registers behind the 54 gates would lose their rising clock. Sign-off
 mends the Liberty; the shift files hold the gates' SE pins at 0 instead,
-which leaves each gate passing the clock as an open gate does. OpenSTA
-notes the clash with scan_en with one warning (1521) a gate.
+which leaves each gate passing the clock as an open gate does. The pins
+are held so while the reference pins are picked too, as in sign-off.
+OpenSTA notes the clash with scan_en with one warning (1521) a gate.
 
 9.3 Check in a plain timing session
 -----------------------------------
