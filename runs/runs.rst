@@ -49,6 +49,12 @@ signoff_52         sign-off slack, margin 10 ps     +28.1     0.0    +8.3      n
 signoff_52         ECO, hold margin 13 ps           +21.9     0.0    +13.0     n/a       0             n/a
 signoff_release    clean checkout, recorded run     +28.1     0.0    +9.8      n/a       0, 0          8,955
 signoff_release    clean checkout, release run      +28.1     0.0    +9.8      n/a       0, 0          8,955
+eco1               1.1 ECO, gates at logic's mean   -83.9     n/a    n/a       n/a       0             n/a
+eco1               1.1 ECO, ID gates at flip-flops  +21.9     0.0    +13.0     n/a       0             n/a
+eco1               1.1 ECO, mask with APB reset     +21.9     0.0    +13.0     n/a       0             n/a
+release_1_1        clean checkout, 7_eco recorded   +28.1     0.0    +9.8      0         0, 0          8,955
+release_1_1        clean checkout, 8_eco1 recorded  +28.1     0.0    +9.8      0         0, 0          8,956
+release_1_1        clean checkout, 8_eco1 release   +28.1     0.0    +9.8      0         0, 0          8,956
 =================  ===============================  ========  =====  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
@@ -57,4 +63,9 @@ functional mode met hold at every corner. The layout_final rows are the
 ECO stage's own extraction, worst of SS, TT and FF; the second of them
 stopped at the scan stitch. The router of the outline_52 and signoff_52
 and signoff_release runs prints no overflow figure, so that column is
-n/a there.
+n/a there. The release_1_1 rows take it from a global route of each final
+layout by ``make overflow``, 0 on every layer of both. The eco1 rows are
+the 1.1 ECO stage's own extraction, worst of SS, TT and FF, and the first
+of them gives the worst setup through the new cells only. Their record
+is ``runs/eco1.rst``, and that of the release_1_1 rows
+``runs/signoff_release_1_1.rst``.

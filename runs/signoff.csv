@@ -13,3 +13,17 @@ thirsk_sic,setup_slack_ns,0.028116
 thirsk_sic,synth_cells,50892
 thirsk_sic,timed_endpoints,46313
 thirsk_sic,wire_length_um,414686
+thirsk_sic_eco1,bench_iteration_cycles,1342
+thirsk_sic_eco1,cell_area_um2,8955.9
+thirsk_sic_eco1,core_area_um2,24748.7
+thirsk_sic_eco1,die_area_um2,26209
+thirsk_sic_eco1,excepted_endpoints,2876
+thirsk_sic_eco1,exceptions,25
+thirsk_sic_eco1,hold_slack_ns,0.009773
+thirsk_sic_eco1,max_delays_ns,20.9757
+thirsk_sic_eco1,period_ns,0.941176
+thirsk_sic_eco1,power_mw,114.388
+thirsk_sic_eco1,setup_slack_ns,0.028107
+thirsk_sic_eco1,synth_cells,51993
+thirsk_sic_eco1,timed_endpoints,46313
+thirsk_sic_eco1,wire_length_um,414963
