@@ -32,7 +32,9 @@ write_timing_model -library_name thirsk_sic_$corner $view_dir/thirsk_sic_$corner
 
 # The kit has one set of wire rules, so one abstract and one netlist serve
 # every corner. The abstract still lacks the mesh, which lef_supply.tcl adds.
+# Every layer in use is blocked over the whole block, so that the abstract
+# does not follow the block's own wires: an ECO that routes again keeps it.
 if {[info exists ::env(ABSTRACT_LEF)] && $::env(ABSTRACT_LEF) ne ""} {
-    write_abstract_lef $::env(ABSTRACT_LEF)
+    write_abstract_lef -bloat_occupied_layers $::env(ABSTRACT_LEF)
     write_verilog -remove_cells {FILLER* DECAP* TAPCELL*} $view_dir/thirsk_sic.v
 }
