@@ -39,8 +39,8 @@ sign-off run        The whole sign-off of the same layout in the same checkout
                     (``make signoff``, SIGNOFF PASS), for the static drop and the power
 1.1 hand-off run    ``make handoff-1.0 handoff-1.1`` in a clean checkout of commit
                     0b7ffa8, where both layouts were rebuilt (7_eco byte for byte as in
-                    the hand-off run) and signed off, each release on the SPEF of its
-                    own sign-off run
+                    the hand-off run) and signed off, with the hand-off scripts of
+                    commit bfd88b9, each release on the SPEF of its own sign-off run
 ==================  ====================================================================
 
 2 Outline and pins
@@ -94,9 +94,11 @@ M9     vertical    1.5    5.0    2.5          44          43
 M8     horizontal  1.5    5.0    2.5          22          21
 =====  ==========  =====  =====  ===========  ==========  ==========
 
-Widths, pitches and offsets are in microns. The straps are cut out of the
-abstract's M8 and M9 obstructions, so that the SoC's grid can join them,
-and the 1 um gaps between them stay obstructed.
+Widths, pitches and offsets are in microns. The abstract blocks every
+layer that the block uses (M1 to M9) over the whole die, and the signal
+pins are reached at the die edge. The straps are cut out of the M8 and M9
+obstructions, so that the SoC's grid can join them, and the 1 um gaps
+between them stay obstructed.
 
 3.2 Bumps
 ---------
@@ -412,14 +414,14 @@ section 9.3. ``make handoff-1.1`` then compares the 1.1 abstract and
 timing views with those of 1.0 (section 9.4).
 
 The views of release 1.0 are listed in the following table, with the
-target that makes each. The sizes are those of ``make handoff-1.0`` on
-the layout and sign-off run of the clean checkout of the release.
+target that makes each. The sizes are those of ``make handoff-1.0`` in
+the 1.1 hand-off run.
 
 ============================  ============  ========  =======  ==============  ==================================================
 File                          Size (B)      Target    Stage    Corner          Contents
 ============================  ============  ========  =======  ==============  ==================================================
 thirsk_sic.gds                85,195,222    gds       7_eco    all             Layout with fill; the SRAM macros are empty cells
-thirsk_sic.lef                1,786,801     handoff   7_eco    all             Abstract: pins by side, obstructions, M8 and M9 supply pins
+thirsk_sic.lef                71,312        handoff   7_eco    all             Abstract: pins by side, used layers blocked, M8, M9 supply
 thirsk_sic_SS.lib             843,866       handoff   7_eco    SS              Timing view, functional mode
 thirsk_sic_TT.lib             921,926       handoff   7_eco    TT              Timing view, functional mode
 thirsk_sic_FF.lib             892,656       handoff   7_eco    FF              Timing view, functional mode
@@ -427,13 +429,13 @@ thirsk_sic.v                  7,705,598     handoff   7_eco    all             N
 thirsk_sic_SS.spef            98,803,115    handoff   7_eco    SS              Parasitics, the sign-off run's
 thirsk_sic_TT.spef            98,803,115    handoff   7_eco    TT              Parasitics, the sign-off run's
 thirsk_sic_FF.spef            98,803,115    handoff   7_eco    FF              Parasitics, the sign-off run's
-thirsk_sic_func_SS.sdc        8,858         handoff   7_eco    SS              Func mode, stand-alone
-thirsk_sic_func_TT.sdc        8,819         handoff   7_eco    TT              Func mode, stand-alone
-thirsk_sic_func_FF.sdc        8,767         handoff   7_eco    FF              Func mode, stand-alone
-thirsk_sic_shift_SS.sdc       1,669,463     handoff   7_eco    SS              Shift mode, stand-alone
-thirsk_sic_shift_TT.sdc       1,669,424     handoff   7_eco    TT              Shift mode, stand-alone
-thirsk_sic_shift_FF.sdc       1,669,372     handoff   7_eco    FF              Shift mode, stand-alone
-thirsk_sic_sdc.rpt            967           handoff   7_eco    SS TT FF        The SDC in a plain session against sign-off
+thirsk_sic_func_SS.sdc        8,892         handoff   7_eco    SS              Func mode, stand-alone
+thirsk_sic_func_TT.sdc        8,903         handoff   7_eco    TT              Func mode, stand-alone
+thirsk_sic_func_FF.sdc        8,821         handoff   7_eco    FF              Func mode, stand-alone
+thirsk_sic_shift_SS.sdc       1,669,439     handoff   7_eco    SS              Shift mode, stand-alone
+thirsk_sic_shift_TT.sdc       1,669,450     handoff   7_eco    TT              Shift mode, stand-alone
+thirsk_sic_shift_FF.sdc       1,669,368     handoff   7_eco    FF              Shift mode, stand-alone
+thirsk_sic_sdc.rpt            957           handoff   7_eco    SS TT FF        The SDC in a plain session against sign-off
 thirsk_sic_hold.rpt           763           handoff   7_eco    SS TT FF        Hold-cell area by cause and corner, both modes
 thirsk_sic_clocks.rpt         7,098         handoff   7_eco    SS TT FF        Clock insertion, skew and macro offsets, functional mode
 thirsk_sic_views.rpt          2,694         handoff   7_eco    SS TT FF        Port timing of the timing views
@@ -500,24 +502,25 @@ slack must lie within 1 ps of the sign-off run's figures in its
 warning but the kit's Liberty warning 1212 and the clock gates' 1521, on
 a missing file or figure, and on a larger difference. Its report,
 ``thirsk_sic_sdc.rpt``, gives one line per mode, corner and check. The
-figures of release 1.0 are listed in the following table, in ps.
+figures of both releases (1.1 hand-off run) are listed in the following
+table, in ps, with the plain session's difference from sign-off.
 
-======  ======  ======  ==========  ==========  ========
-Mode    Corner  Check   Sign-off    Plain       Diff
-======  ======  ======  ==========  ==========  ========
-func    SS      setup   28.116      28.116      +0.000
-func    SS      hold    27.776      27.776      +0.000
-func    TT      setup   252.791     253.475     +0.684
-func    TT      hold    12.053      12.053      +0.000
-func    FF      setup   306.127     305.801     -0.326
-func    FF      hold    9.782       9.782       +0.000
-shift   SS      setup   4430.836    4430.836    -0.000
-shift   SS      hold    27.776      27.776      +0.000
-shift   TT      setup   4536.157    4536.157    +0.000
-shift   TT      hold    12.053      12.053      +0.000
-shift   FF      setup   4592.891    4592.892    +0.001
-shift   FF      hold    9.782       9.782       +0.000
-======  ======  ======  ==========  ==========  ========
+======  ======  ======  =========  =========  =========  =========
+Mode    Corner  Check   1.0        1.0 diff   1.1        1.1 diff
+======  ======  ======  =========  =========  =========  =========
+func    SS      setup   28.116     +0.000     28.107     +0.000
+func    SS      hold    27.776     +0.000     27.776     +0.000
+func    TT      setup   252.791    +0.000     253.894    +0.000
+func    TT      hold    12.053     +0.000     12.062     -0.000
+func    FF      setup   306.127    +0.000     306.718    -0.001
+func    FF      hold    9.782      +0.000     9.773      +0.000
+shift   SS      setup   4430.836   -0.000     4430.725   -0.000
+shift   SS      hold    27.776     +0.000     27.776     +0.000
+shift   TT      setup   4536.157   +0.000     4536.068   -0.000
+shift   TT      hold    12.053     +0.000     12.062     -0.000
+shift   FF      setup   4592.891   +0.001     4592.825   +0.000
+shift   FF      hold    9.782      +0.000     9.773      +0.000
+======  ======  ======  =========  =========  =========  =========
 
 ``make handoff-sdc-bad`` gives the functional file at TT the apb_clk
 reference pin of the SS file, and the check must fail it.
@@ -532,7 +535,13 @@ use and shapes (layer and rectangle), supply pins included, and the same
 obstructions (``thirsk_sic_lef_compare.rpt``). ``scripts/compare_lib.py``
 lists, per corner, the pins and timing arcs added or removed, such as
 the setup and hold arcs of apb_pprot[1], and the pin capacitances that
-changed (``thirsk_sic_lib_compare.rpt``).
+changed (``thirsk_sic_lib_compare.rpt``). In the 1.1 hand-off run the
+abstracts are alike (334 pins, 510 pin shapes, 363 obstruction shapes),
+and the timing views differ at every corner in the following only: the
+setup and hold arcs of apb_pprot[1] from apb_clk are added, apb_pprot[1]
+gains a pin capacitance (0.47, 0.48 and 0.50 fF at SS, TT and FF), and
+those of apb_clk and scan_en grow by 0.006 fF and 0.011 fF. The other
+215 arcs (216 at FF) keep their type and change only in their tables.
 
 9.5 Typical macro views
 -----------------------

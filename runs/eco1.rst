@@ -91,7 +91,18 @@ Ports, pins, pin order, outline, clock tree and placement are unchanged.
 No cell was added for hold: the new paths' worst hold in the ECO's own
 three-corner session is +36.5 ps (bus_read_data[1] at FF) and +65.7 ps
 on the APB side (request_toggle, from apb_pprot[1]), above the 15 ps
-margin of the script.
+margin of the script. In the 1.1 hand-off views, timed in a plain OpenSTA
+session with the stand-alone functional SDC (``scripts/port_slack.tcl``),
+the apb_pprot[1] input has the following slack, against the block's worst
+hold of +9.773 ps on apb_pwdata[19].
+
+======  ===========  =========  ===========================
+Corner  Setup (ps)   Hold (ps)  Hold end
+======  ===========  =========  ===========================
+SS      +4,057.6     +216.8     u_bridge.apb_pslverr
+TT      +4,219.9     +137.5     u_bridge.apb_pslverr
+FF      +4,310.3     +98.2      u_bridge.state[2]
+======  ===========  =========  ===========================
 
 4 Timing
 ========

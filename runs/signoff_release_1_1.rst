@@ -186,3 +186,73 @@ the following.
    N/A   faults       no [[fault]] is listed for this run
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS thirsk_sic_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+5 Hand-off
+==========
+
+``make handoff-1.0 handoff-1.1`` ran in the same checkout and build,
+brought to commit bfd88b9 for three hand-off script changes that touch no
+layout or sign-off input: the SDC are written in OpenROAD, which picks
+sign-off's own reference pins where the router's branch of the helper
+missed the 1 ps bar at FF (-1.331 ps on the 1.1 functional setup), the
+clock gates' SE pins are held at 0 while shift's pins are picked (the
+shift file at TT was 3.976 ps off in hold without it), and the abstract
+blocks every used layer over the block, since the abstract that traced
+the wires differed between the releases by the ECO's 41 rerouted nets (37
+obstruction shapes removed, 50 added). Each release took 15 min on 4
+cores, with every check passing:
+
+.. code-block:: text
+
+   build/handoff/1.1/thirsk_sic_clocks.rpt:0 targets missed
+   build/handoff/1.1/thirsk_sic_hold.rpt:0 limits missed
+   build/handoff/1.1/thirsk_sic_lef.rpt:0 faults
+   build/handoff/1.1/thirsk_sic_sdc.rpt:check_sdc: every mode and corner within 1.0 ps of sign-off
+   build/handoff/1.1/thirsk_sic_views.rpt:0 faults
+   compare_lef: the same pins, directions, uses, shapes and obstructions
+
+The plain-session figures of both releases are given in the integration
+notes, section 9.3; the largest difference from sign-off is 0.001 ps. The
+Liberty comparison of 1.1 with 1.0 lists at every corner the two added
+arcs of apb_pprot[1] and three pin capacitances, for example at FF:
+
+.. code-block:: text
+
+   FF: 0 pins added, removed or turned, 2 arcs added or removed, 3 pin capacitances changed; 216 arcs kept with other tables
+     apb_clk: capacitance 5.1047 fF, was 5.0991 (+0.0056)
+     apb_pprot[1]: arc added, hold_rising from apb_clk
+     apb_pprot[1]: arc added, setup_rising from apb_clk
+     apb_pprot[1]: capacitance 0.5046 fF, was 0.0 (+0.5046)
+     scan_en: capacitance 9.985 fF, was 9.9739 (+0.0111)
+
+``make handoff-sdc-bad`` then gave the 1.0 functional file at TT the SS
+file's apb_clk reference pin, and the check failed it:
+
+.. code-block:: text
+
+   func   TT     hold           12.053      16.829     +4.777  FAIL
+   check_sdc fails the SDC with another corner's reference pin
+
+``make overflow`` routed each final layout globally in a session of its
+own: total overflow 0 on every layer from M1 to M7, for 7_eco and for
+8_eco1.
+
+6 Continuous integration
+========================
+
+``.ci/run`` with an empty HOME in a fresh clone of commit 975d3be (the
+layout and sign-off inputs of 0b7ffa8 and the records) passed all nine
+steps, the new ``ci-function-eco1`` among them, in 12 min 59 s:
+
+.. code-block:: text
+
+   ci: ci-model passed
+   ci: ci-units passed
+   ci: ci-function passed
+   ci: ci-function-eco1 passed
+   ci: ci-flow passed
+   ci: ci-eq passed
+   ci: ci-early passed
+   ci: ci-floorplan passed
+   ci: ci-scan passed
+   9 passed, 0 failed
