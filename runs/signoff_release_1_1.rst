@@ -256,3 +256,6 @@ steps, the new ``ci-function-eco1`` among them, in 12 min 59 s:
    ci: ci-floorplan passed
    ci: ci-scan passed
    9 passed, 0 failed
+
+The same command in a fresh clone of commit c5ac496, which declares
+release 1.1 in the README, passed the nine steps again in 14 min 33 s.

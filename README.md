@@ -67,7 +67,7 @@ measured results of the clean run above.
 | Four-state run | no output unknown after reset | passes on the patched RTL | `make own-checks-eco1` |
 | Hand-off SDC | stand-alone, plain session within 1 ps of sign-off | every mode and corner within 0.001 ps, both releases | `make handoff-1.0 handoff-1.1` |
 | Hand-off abstract | same pins and obstructions as 1.0 | the same (334 pins, 363 obstruction shapes) | `make handoff-1.1` (LEF comparison) |
-| CI | `make ci` passes, about 20 min | 9 passed, 0 failed, 13 min, empty HOME | `.ci/run`, `runs/signoff_release_1_1.rst` |
+| CI | `make ci` passes, about 20 min | 9 passed, 0 failed, 13 to 15 min, empty HOME (commits 975d3be and c5ac496) | `.ci/run`, `runs/signoff_release_1_1.rst` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS on both configurations; 1.1 release run SIGNOFF PASS | `runs/signoff_release_1_1.rst` |
 
 ## Signed off and open
