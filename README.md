@@ -54,7 +54,7 @@ measured results of the clean run above.
 | Setup, func | slack >= 0 at SS, TT, FF | +28.1 / +253.9 / +306.7 ps (1.0: +28.1 / +252.8 / +306.1) | sign-off slack |
 | Hold, func and shift | slack >= 0 at SS, TT, FF | +27.8 / +12.1 / +9.8 ps in both modes, as 1.0 | sign-off slack |
 | Insertion delay, SS | 350 ps +-10% | 361.0 ps, 357.8 ps (unchanged tree) | clock report |
-| Skew per domain | <= 80 ps at every corner | <= 37.9 ps | clock report |
+| Skew per domain | <= 80 ps at every corner | <= 38.0 ps (core_clk at SS; 37.9 in 1.0) | clock report |
 | Macro clock offset | 20 to 130 ps early at every corner | FF 30.2 to 48.9 ps early, as 1.0 (estimate) | clock report |
 | Hold-fixing cells | <= 10% of cell area | 0.96%, none added by the ECO | hold report by cause |
 | SLVT share | <= 25% of cells | 6.4% | cell report |
