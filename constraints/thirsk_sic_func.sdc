@@ -6,7 +6,10 @@
 # ------------------------------------------------------------------
 # Clocks
 # ------------------------------------------------------------------
-set core_period 941.176
+# A grade's file sets core_period before it reads this one.
+if {![info exists core_period]} {
+    set core_period 941.176
+}
 set smp_period  2034.505
 set apb_period  8000.0
 

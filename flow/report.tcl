@@ -9,7 +9,7 @@ set stage $::env(REPORT_STAGE)
 set mode  $::env(REPORT_MODE)
 # From the tree on, clocks are propagated; routed stages are extracted.
 set ::clock_tree_built [expr {[string index $stage 0] >= 5}]
-load_stage $stage $project_dir/constraints/thirsk_sic_$mode.sdc
+load_stage $stage [mode_sdc $mode]
 set prefix $out_dir/${stage}_$mode
 if {[string index $stage 0] >= 6} {
     extract_routed $prefix.spef

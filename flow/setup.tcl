@@ -11,7 +11,13 @@ set design       thirsk_sic
 
 set out_dir [expr {[info exists ::env(FLOW_OUT)] ? $::env(FLOW_OUT) : "$project_dir/build/flow"}]
 set netlist [expr {[info exists ::env(FLOW_NETLIST)] ? $::env(FLOW_NETLIST) : "$project_dir/build/synth/$design.v"}]
-set flow_sdc $project_dir/constraints/thirsk_sic_flow.sdc
+# The constraints of a grade stand beside the 1.0 ones under a prefix of
+# their own (FLOW_CONSTRAINTS, thirsk_sic_g12 for the 1.2 GHz grade).
+set constraint_prefix [expr {[info exists ::env(FLOW_CONSTRAINTS)] ? $::env(FLOW_CONSTRAINTS) : "thirsk_sic"}]
+set flow_sdc $project_dir/constraints/${constraint_prefix}_flow.sdc
+proc mode_sdc {mode} {
+    return $::project_dir/constraints/${::constraint_prefix}_$mode.sdc
+}
 file mkdir $out_dir
 source $flow_dir/checks.tcl
 

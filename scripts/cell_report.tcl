@@ -117,7 +117,7 @@ set ::clock_tree_built 1
 
 load_libraries
 read_db $::env(CHECK_DB)
-read_constraints $project_dir/constraints/thirsk_sic_$mode.sdc
+read_constraints [mode_sdc $mode]
 load_wire_values
 # Parasitics: sign-off's SPEF where given, else an extraction of a routed
 # block, else estimates from the placement.

@@ -9,7 +9,7 @@ set flow_corners [list $::env(CORNER)]
 source [file join [file dirname [info script]] .. flow setup.tcl]
 set corner $::env(CORNER)
 set mode   $::env(MODE)
-set sdc    $project_dir/constraints/thirsk_sic_$mode.sdc
+set sdc    [mode_sdc $mode]
 set ::clock_tree_built 1
 
 load_libraries
@@ -49,8 +49,12 @@ set macro_early_min  20.0
 set macro_early_max  130.0
 
 # The clock-path slew limit as the mode's constraints set it
+# (a grade's file sources the 1.0 one, whose text then counts).
 set slew_limit ""
 set text [read [open $sdc]]
+foreach sourced [regexp -all -inline {thirsk_sic_[a-z0-9_]+\.sdc} $text] {
+    append text [read [open [file join [file dirname $sdc] $sourced]]]
+}
 regexp {set_max_transition\s+-clock_path\s+([0-9.]+)} $text all slew_limit
 
 # ------------------------------------------------------------------
