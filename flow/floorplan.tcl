@@ -311,16 +311,45 @@ set east_high     [expr {$spectrum_y - 2.0}]
 set south_low     [expr {$core_x0 + 0.30 * $core_width}]
 set south_high    [expr {$core_x0 + 0.80 * $core_width}]
 
-set_io_pin_constraint -region top:* -pin_names {core_clk core_rst_n}
-set_io_pin_constraint -region left:$west_mid_low-$west_mid_high \
-    -pin_names {smp_clk smp_rst_n rx_iq[*] rx_valid txref_iq[*] txref_valid slot_sync}
-set_io_pin_constraint -region left:* -pin_names {tap_code[*] tap_strobe}
-set_io_pin_constraint -region right:$core_y0-$east_high -pin_names {canc_iq[*] canc_valid}
-set_io_pin_constraint -region bottom:$south_low-$south_high \
-    -pin_names {apb_clk apb_rst_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
-                apb_pstrb[*] apb_pprot[*] apb_prdata[*] apb_pready apb_pslverr}
-set_io_pin_constraint -region bottom:* -pin_names {scan_en scan_in[*] scan_out[*]}
-place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+if {![info exists ::env(FLOOR_SLOT_DEF)]} {
+    set_io_pin_constraint -region top:* -pin_names {core_clk core_rst_n}
+    set_io_pin_constraint -region left:$west_mid_low-$west_mid_high \
+        -pin_names {smp_clk smp_rst_n rx_iq[*] rx_valid txref_iq[*] txref_valid slot_sync}
+    set_io_pin_constraint -region left:* -pin_names {tap_code[*] tap_strobe}
+    set_io_pin_constraint -region right:$core_y0-$east_high -pin_names {canc_iq[*] canc_valid}
+    set_io_pin_constraint -region bottom:$south_low-$south_high \
+        -pin_names {apb_clk apb_rst_n apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]
+                    apb_pstrb[*] apb_pprot[*] apb_prdata[*] apb_pready apb_pslverr}
+    set_io_pin_constraint -region bottom:* -pin_names {scan_en scan_in[*] scan_out[*]}
+    place_pins -hor_layers M4 -ver_layers M5 -corner_avoidance 2.0
+} else {
+    # A layout for an existing slot (FLOOR_SLOT_DEF, a grade) takes that
+    # layout's die and every signal pin, in place and shape, from its DEF.
+    set slot_file [open $::env(FLOOR_SLOT_DEF)]
+    set slot_text [read $slot_file]
+    close $slot_file
+    regexp {DIEAREA \( 0 0 \) \( (\d+) (\d+) \)} $slot_text all slot_x slot_y
+    set die [$block getDieArea]
+    if {[$die xMax] != $slot_x || [$die yMax] != $slot_y} {
+        error "floorplan: die [$die xMax] x [$die yMax] differs from the slot's $slot_x x $slot_y"
+    }
+    set pins_text [lindex [regexp -inline {\nPINS \d+ ;(.*?)\nEND PINS} $slot_text] 1]
+    set copied 0
+    foreach pin [regexp -all -inline {\n    - [^;]*;} $pins_text] {
+        if {![regexp {\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ PLACED \( (-?\d+) (-?\d+) \) N} \
+                  $pin all layer x0 y0 x1 y1 px py]} continue
+        regexp {^\s*- (\S+)} $pin all name
+        place_pin -pin_name $name -layer $layer \
+            -location [list [to_um [expr {$px + ($x0 + $x1) / 2}]] [to_um [expr {$py + ($y0 + $y1) / 2}]]] \
+            -pin_size [list [to_um [expr {$x1 - $x0}]] [to_um [expr {$y1 - $y0}]]]
+        incr copied
+    }
+    set signal_pins [llength [lmap bterm [$block getBTerms] {expr {[[$bterm getNet] getSigType] in {POWER GROUND} ? [continue] : 1}}]]
+    if {$copied != $signal_pins} {
+        error "floorplan: $copied pins copied from the slot, against $signal_pins signal ports"
+    }
+    puts "floorplan: $copied pins from [file tail $::env(FLOOR_SLOT_DEF)]"
+}
 
 run_hook floorplan_post
 save_stage 1_floorplan
