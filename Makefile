@@ -338,6 +338,7 @@ $(ECO_FINAL_DB): $(FLOW_DIR)/7_eco.odb flow/eco1.tcl
 	@grep "^eco1:" $(FLOW_DIR)/$(ECO_FINAL).log
 
 include handoff.mk
+include g12.mk
 
 # ------------------------------------------------------------------
 # Continuous integration
@@ -345,7 +346,7 @@ include handoff.mk
 .PHONY: ci-flow ci-eq ci-early ci-floorplan
 # Every step runs, so that one failure does not hide the others; the last
 # line counts them.
-CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-flow ci-eq ci-early ci-floorplan ci-scan
+CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-flow ci-eq ci-early ci-floorplan ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
@@ -380,6 +381,10 @@ ci-function:
 # The same on the patched copy of release 1.1
 ci-function-eco1: $(ECO_DESIGN)
 	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco1
+
+# The same on that copy at the G12 grade's core clock
+ci-function-g12: $(G12_DESIGN)
+	signoff run signoff/$(DESIGN)_g12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_g12
 
 # Scan flush through every chain of the stitched block, and the broken case
 ci-scan: scan-flush scan-flush-bad

@@ -1,0 +1,96 @@
+# ------------------------------------------------------------------
+# g12.mk  The G12 grade: release 1.1 at a 1.2 GHz core clock
+# ------------------------------------------------------------------
+# The grade keeps the function of release 1.1 and its slot: the patched
+# copy of the RTL and bench, the die, core, pins and pin order of 8_eco1.
+# It has its own design description, synthesis, layout and sign-off.
+
+G12_DIR     := $(BUILD)/g12
+G12_DESIGN  := $(G12_DIR)/design.json
+G12_PERIOD  := 0.833333
+G12_FLOW_SDC := constraints/$(DESIGN)_g12_flow.sdc
+G12_SDC     := $(G12_FLOW_SDC) constraints/$(DESIGN)_g12_func.sdc constraints/$(DESIGN)_g12_shift.sdc
+
+.PHONY: g12-design
+g12-design: $(G12_DESIGN)
+
+# The design description, from the patched copy's, at the grade's period
+$(G12_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
+	@mkdir -p $(G12_DIR)
+	python3 scripts/grade_design.py $(ECO_DESIGN) --clock core_clk=$(G12_PERIOD) --flow-sdc $(G12_FLOW_SDC) > $@.tmp
+	mv $@.tmp $@
+
+# ------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------
+G12_SYNTH   := $(G12_DIR)/synth
+G12_NETLIST ?= $(G12_SYNTH)/$(DESIGN).v
+
+.PHONY: g12-synth
+g12-synth: $(G12_NETLIST)
+
+$(G12_SYNTH)/$(DESIGN).v: SYNTH_DIR := $(G12_SYNTH)
+$(G12_SYNTH)/$(DESIGN).v: $(G12_DESIGN) $(G12_SDC) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_flow.sdc $(G12_SYNTH_SCRIPT)
+	@mkdir -p $(SYNTH_DIR)
+	$(G12_SYNTH_RUN) $(SYNTH_DIR) $(G12_FLOW_SDC) $(subst rtl/,$(ECO_DIR)/rtl/,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
+	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
+	@cat $(SYNTH_DIR)/results.rpt $(SYNTH_DIR)/vt.rpt
+
+# ------------------------------------------------------------------
+# Layout
+# ------------------------------------------------------------------
+# The 1.0 stage scripts, run on the grade's netlist and constraints into a
+# folder of the grade's own. The floorplan takes the die and every pin from
+# the 1.1 layout, whose slot the grade fills.
+G12_FLOW  ?= $(G12_DIR)/flow
+G12_SLOT  := $(FLOW_DIR)/$(ECO_FINAL).def
+G12_ENV    = FLOW_OUT=$(abspath $(G12_FLOW)) FLOW_NETLIST=$(abspath $(G12_NETLIST)) \
+             FLOW_CONSTRAINTS=$(DESIGN)_g12 SCAN_OUT=$(abspath $(G12_FLOW))/scan
+G12_FINAL := 7_eco
+
+.PHONY: g12-place g12-cts g12-route g12
+g12-place: $(G12_FLOW)/4_place.odb
+g12-cts: $(G12_FLOW)/5_cts.odb
+g12-route: $(G12_FLOW)/6_final.odb
+g12: $(G12_FLOW)/$(G12_FINAL).gds
+
+$(G12_FLOW)/1_floorplan.odb: $(G12_NETLIST) $(G12_SLOT) flow/floorplan.tcl $(FLOW_SETUP) $(G12_SDC)
+	@mkdir -p $(G12_FLOW)
+	FLOOR_SLOT_DEF=$(abspath $(G12_SLOT)) $(G12_ENV) $(LAYOUT_RUN) flow/floorplan.tcl > $(G12_FLOW)/1_floorplan.log 2>&1 \
+	    || { grep -i error $(G12_FLOW)/1_floorplan.log | tail -5; exit 1; }
+	@grep "^floorplan:" $(G12_FLOW)/1_floorplan.log
+
+$(G12_FLOW)/2_scan.odb: $(G12_FLOW)/1_floorplan.odb flow/scan.tcl
+$(G12_FLOW)/3_pdn.odb: $(G12_FLOW)/2_scan.odb flow/pdn.tcl
+$(G12_FLOW)/4_global_place.odb: $(G12_FLOW)/3_pdn.odb flow/global_place.tcl
+$(G12_FLOW)/4_stitch.odb: $(G12_FLOW)/4_global_place.odb flow/scan_stitch.tcl
+$(G12_FLOW)/4_place.odb: $(G12_FLOW)/4_stitch.odb flow/place.tcl
+$(G12_FLOW)/5_cts.odb: $(G12_FLOW)/4_place.odb flow/cts.tcl
+$(G12_FLOW)/6_final.odb: $(G12_FLOW)/5_cts.odb flow/route.tcl
+$(G12_FLOW)/7_eco.odb: $(G12_FLOW)/6_final.odb flow/eco.tcl
+
+# Stage to script: 4_global_place runs global_place.tcl, 4_stitch
+# scan_stitch.tcl and 6_final route.tcl; the others their second word.
+g12_script = flow/$(or $(G12_SCRIPT_$(1)),$(word 2,$(subst _, ,$(1)))).tcl
+G12_SCRIPT_4_global_place := global_place
+G12_SCRIPT_4_stitch       := scan_stitch
+G12_SCRIPT_6_final        := route
+
+$(G12_FLOW)/%.odb:
+	$(G12_ENV) $(LAYOUT_RUN) $(call g12_script,$*) > $(G12_FLOW)/$*.log 2>&1 \
+	    || { grep -i error $(G12_FLOW)/$*.log | tail -5; exit 1; }
+
+$(G12_FLOW)/%.gds: $(G12_FLOW)/%.odb flow/gds.py
+	klayout -zz -rd def=$(G12_FLOW)/$*.def -rd out=$@ -rd top=$(DESIGN) \
+	    -rd tech=$(PDK_PLATFORM)/KLayout/asap7.lyt -rd lefs="$(KIT_LEFS)" -rd cells="$(KIT_GDS)" \
+	    -rd empty="^fake" -r flow/gds.py > $(G12_FLOW)/$*.gds.log 2>&1 \
+	    && grep -q "^gds: .* written" $(G12_FLOW)/$*.gds.log \
+	    || { rm -f $@; grep -v "DEF UNITS" $(G12_FLOW)/$*.gds.log | tail -5; exit 1; }
+	@grep "^gds:" $(G12_FLOW)/$*.gds.log
+
+# Timing of any saved stage of the grade, in either mode
+$(G12_FLOW)/%_func.timing.rpt $(G12_FLOW)/%_shift.timing.rpt: $(G12_FLOW)/%.odb flow/report.tcl
+	REPORT_STAGE=$* REPORT_MODE=$(lastword $(subst _, ,$(basename $(basename $(notdir $@))))) $(G12_ENV) \
+	    $(LAYOUT_RUN) flow/report.tcl > $(G12_FLOW)/$*_report.log 2>&1 \
+	    || { grep -i error $(G12_FLOW)/$*_report.log | tail -5; exit 1; }
+	@cat $@
