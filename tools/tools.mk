@@ -46,3 +46,8 @@ EQ_RUN = eqcheck --config job.yaml
 
 space := $(subst ,, )
 comma := ,
+
+# The G12 grade: the 1.0 script on the grade's flow constraints, so that
+# mapping and sizing aim at its core clock
+G12_SYNTH_SCRIPT := tools/synth.tcl
+G12_SYNTH_RUN     = SYNTH_THREADS=$(THREADS) gatesyn --run-record $(SYNTH_DIR)/run.json $(G12_SYNTH_SCRIPT)
