@@ -148,3 +148,43 @@ E3     moderate   Copying the resynthesized cones of the      A hand patch of 13
                                                               term, the staging mask and the port
                                                               buffer.
 =====  =========  ==========================================  ==========================================  ==========================================
+
+6 G12 grade review
+==================
+
+The plan of the G12 grade (design specification, section 16) was reviewed
+before its synthesis and layout. The findings are listed in the following
+table. The grade's runs are those of its own sign-off configuration,
+thirsk_sic_g12.
+
+=====  =========  ==========================================  ==========================================  ==========================================
+ID     Severity   Failing case                                Fix                                         Cover
+=====  =========  ==========================================  ==========================================  ==========================================
+G1     serious    The grade took the patched copy's design    The grade has its own design description,   Sign-off ``bench``, ``coverage``,
+                  description, which carries the 1.0 clocks,  with core_clk's period and target at        ``mutants``, ``power`` and ``ir`` of
+                  so it was simulated and its power computed  0.833333 ns, and its own flow               thirsk_sic_g12 at 0.833333 ns; CI step
+                  at the 1.0 clock. Power needs the           constraints. Each macro stays at 4 mW.      ``ci-function-g12``
+                  constraints' period within 1%, and the
+                  crossings were never exercised at the 2.44
+                  ratio.
+G2     serious    The frozen outline leaves 131 um2 (1.5%)    The 51.5% to 52.5% window applies to the    Floorplan check on the grade's
+                  for faster cells, and the locked die-area   grade and is measured by the floorplan      synthesized netlist, among the grade's
+                  goal cannot catch a utilization miss,       check. Threshold-voltage swaps are the      own checks
+                  because the outline does not change.        main lever, and synthesis restructures
+                                                              only the limiting cones.
+G3     serious    Spare cells broke the rule that every cell  No spare cells. A later change is made as   None needed, as the spare cells are
+                  serves the function and used up the         a placed ECO, as release 1.1 was.           removed from the plan
+                  headroom, and a spare scan flip-flop
+                  outside the chains was an unclocked
+                  register.
+G4     moderate   Three whole sign-offs side by side          The three run one after another, each       ``make signoff`` from a clean checkout,
+                  oversubscribed the machine, and their       from a make target of its own, the grade    with its duration recorded
+                  recording runs wrote the same file.         last because its frozen table reads
+                                                              release 1.1's layout.
+G5     disproved  The testbench's pending list is locked,     None needed. With the locked row ``*`` and  Sign-off ``lock``
+                  so it was thought to refuse rows for the    a project row for the grade's slack, the
+                  grade's misses.                             lock check passed, so that fallback stays
+                                                              open. The check also showed that two
+                                                              pending lists cannot both exist, and the
+                                                              sign-off folder's list was removed.
+=====  =========  ==========================================  ==========================================  ==========================================

@@ -21,8 +21,11 @@ tap-code port, and the digital taps return to the FIR.
 This document gives everything that can be seen at the ports and in the
 registers. It covers releases 1.0 and 1.1, which differ only in the write
 protection of section 4.3 and the ID value. A rule without a release
-applies to both. The algorithm and its arithmetic are defined in the Thirsk-SIC
-design specification, section 4, and are not repeated here.
+applies to both. The G12 grade is the function of release 1.1 at a
+1.2 GHz core_clk, and every rule of 1.1 applies to it, with the times of
+section 9 where they depend on core_clk. The algorithm and its arithmetic
+are defined in the Thirsk-SIC design specification, section 4, and are
+not repeated here.
 
 2 Ports
 =======
@@ -36,7 +39,7 @@ group, the scan group and the clock and reset pins is timed on smp_clk.
 =================  =====  =====  =====  ========  ==================================================
 Port               Dir    Width  Side   Clock     Function
 =================  =====  =====  =====  ========  ==================================================
-core_clk           in     1      north  --        Core clock, 1.0625 GHz
+core_clk           in     1      north  --        Core clock, 1.0625 GHz, 1.2 GHz in the G12 grade
 core_rst_n         in     1      north  --        Core domain reset, active low
 smp_clk            in     1      west   --        Sample clock, 491.52 MHz
 smp_rst_n          in     1      west   --        Sample domain reset, active low
@@ -494,7 +497,8 @@ cycles) after A therefore leaves the update pending, and one sampled
 48.46 ns (23.82 cycles) or more after A applies it, with tap_strobe from
 the next edge as section 3.2 gives. Between the two, either can occur.
 The figures hold when no capture is in progress and the previous update
-has been applied.
+has been applied. They are those of a 1.0625 GHz core_clk, and section 9
+gives them for the G12 grade.
 
 7 Resets
 ========
@@ -565,3 +569,42 @@ Core-domain reset during a capture         Capture aborted on the sample side, n
 Resets in any phase of a handshake         No transfer is taken twice and none is taken from a
                                            reset-flipped toggle (design specification, 5.4)
 =========================================  ====================================================
+
+9 Core clock of the G12 grade
+=============================
+
+core_clk runs at 1.0625 GHz (0.941176 ns) in releases 1.0 and 1.1 and at
+1.2 GHz (0.833333 ns) in the G12 grade. smp_clk and apb_clk are the same in
+both. The RTL is the same, so every count of core_clk cycles holds in
+both, and only the times that follow from the counts change.
+
+The figures of this document that depend on core_clk are listed in the
+following table. Times are given where this document states them. They
+are worked as section 6.4 gives, with each lower bound rounded down and
+each upper bound rounded up to 10 ps, and a time after A is also given in
+smp_clk cycles where section 6.4 gives it so.
+
+======================================  =======  ==================================  ====================  ====================
+Figure                                  Section  Count                               1.0 and 1.1 (ns)      G12 (ns)
+======================================  =======  ==================================  ====================  ====================
+Request reaches the core                6.4      core_clk 4 after A                  2.82 to 3.77          2.49 to 3.34
+Update sent                             6.4      core_clk 41 after that              41.41 to 42.36        36.66 to 37.50
+Update pending on the sample side       6.4      smp_clk 3 after the send            45.48 to 48.46        40.73 to 43.61
+Latest slot_sync that leaves the        6.4      --                                  45.48 (22.35 cycles)  40.73 (20.01 cycles)
+update pending
+Earliest slot_sync that applies it      6.4      --                                  48.46 (23.82 cycles)  43.61 (21.44 cycles)
+APPLY busy after the update is sent     6.3      at least 64 core_clk cycles         --                    --
+ITER_CYCLES                             5.1      core_clk cycles of an iteration     --                    --
+Core reset acting in the core domain    7.1      core_clk 3 after core_rst_n falls   --                    --
+                                                 to core_clk 4 after it rises
+Core reset as seen from the APB domain  7.2      from 2 core_clk and 3 apb_clk       --                    --
+                                                 cycles after core_rst_n falls
+Minimum reset length                    7.1      --                                  64                    64
+======================================  =======  ==================================  ====================  ====================
+
+The update reaches the sample side well within APPLY's 64 busy cycles at
+either clock, so section 8 holds for the grade. The need behind the
+minimum reset length (design specification, section 3.3) falls with the
+period, and the minimum is the same for both. The wait states of an APB
+access and the length of each command also depend on core_clk, but this
+document bounds neither in time.

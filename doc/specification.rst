@@ -17,9 +17,10 @@ sample stream and computes the eight tap settings of the RF canceller that
 sits between the PA and the LNA.
 
 The block is one flat level, ``thirsk_sic``, in the ASAP7 kit. It holds
-about 50,000 standard cells and 13 SRAM macros and is signed off at a
-1.0625 GHz core clock at the SS corner. A single level was chosen because
-the fixed-latency sample path and the two-clock capture memories would both
+about 50,000 standard cells and 13 SRAM macros. Releases 1.0 and 1.1 are
+signed off at a 1.0625 GHz core clock at the SS corner, and the G12 grade
+of section 16 at 1.2 GHz. A single level was chosen because the
+fixed-latency sample path and the two-clock capture memories would both
 cross any partition boundary. Flat timing is therefore the sign-off timing.
 
 The ports, registers and everything visible at them are specified in the
@@ -90,6 +91,8 @@ core_clk   0.941176 ns     north        SoC core PLL
 smp_clk    2.034505 ns     west         Converter PLL, asynchronous to core_clk
 apb_clk    8.0 ns          south        Peripheral clock, asynchronous to both
 =========  ==============  ===========  ===================================
+
+The G12 grade runs core_clk at 1.2 GHz (section 16).
 
 3.2 Modes
 ---------
@@ -773,3 +776,128 @@ Unread inputs                  apb_pprot[0] and apb_pprot[2] only
 The new input path from apb_pprot[1] meets the APB input hold at FF,
 where 1.0's worst hold lies (apb_pwdata[19]), and it must meet it with at
 least the same slack.
+
+16 G12 grade
+============
+
+The radio unit's faster SoC bin runs its core PLL at 1.2 GHz. The G12
+grade serves it with the function of release 1.1 unchanged (the frozen RTL
+with the 1.1 patch, write protection by apb_pprot[1] and ID 0x53494302),
+closed at a core_clk of 1.2 GHz and dropped into the same slot. The
+grade is a new layout of that function, not an ECO, and is signed off as
+thirsk_sic_g12.
+
+16.1 Kept and new
+-----------------
+
+What the grade keeps and what is laid out anew are listed in the following
+table.
+
+==================  ===========================================================
+Item                G12 grade
+==================  ===========================================================
+Function            release 1.1, ID 0x53494302, with the 1.1 testbench
+core_clk            0.833333 ns, uncertainty 28 ps for setup and 8 ps for hold
+smp_clk, apb_clk    as 1.0 (section 3.1)
+Shift mode          as 1.0, one 100 MHz tester clock on all three clock ports
+Port budgets        as 1.0 (interface specification, section 2.2)
+Die and core        equal to release 1.1's layout
+Pins, pin order     equal to release 1.1's layout
+Cells               new, from a new synthesis
+Macro places        new, within the rules of section 8.2
+Clock trees         new
+==================  ===========================================================
+
+The die, pins and pin order are kept so that the grade drops into the slot
+of release 1.1 and its routing. Every other target is that of 1.0, in both
+modes and at SS, TT and FF: setup and hold, the insertion delay, skew and
+macro clock offset window of section 9, the hold-cell share by cause and
+corner and the SLVT share of section 12, the static drop of section 11,
+signals on M1 to M7, and the iteration goal of section 4.8. The drop and
+power are computed at the grade's clock, with 4 mW for each macro.
+
+16.2 Utilization
+----------------
+
+The outline is frozen, so the synthesized cells must fit the utilization
+window of section 8.1 in the core of release 1.1. The core is 222.48 um by
+111.24 um and the 13 macros take 4,374 um2 by their LEF outlines. The
+release 1.1 layout rests on the cells of the RTL freeze (section 14). The
+window's figures, with cells counted as scan flip-flops, are listed in the
+following table.
+
+================================  ==========  ======================
+Figure                            um2         Utilization
+================================  ==========  ======================
+Core                              24,748.7
+Macros                            4,374.0
+Cells at the lower end            8,371.6     51.5%
+Cells at the upper end            8,619.1     52.5%
+Cells at the RTL freeze           8,488.0     51.97%
+Headroom above the freeze         131.1       1.5% of the cells
+================================  ==========  ======================
+
+The die-area goal of sign-off cannot catch a miss, because the die does
+not change. The utilization of the grade is therefore measured by the
+project's floorplan check on its synthesized netlist.
+
+No spare cells are placed. Every cell serves the function, and the window
+has no room for them. A later change is made as a placed ECO, as release
+1.1 was.
+
+16.3 Timing closure
+-------------------
+
+In release 1.0 the worst core_clk path at SS is a CORDIC step, about
+830 ps of logic for a 20-bit add and the sign of the next step. It had
+28.1 ps of setup slack in the release sign-off run of commit c24f040. The
+period is 107.8 ps shorter, so that path must gain about 80 ps, and every
+core_clk path with less than 107.8 ps of slack at 1.0 must gain too. The
+gradient accumulator's one-cycle add (section 4.8) is the other likely
+limit. The RTL is locked and neither can be pipelined further, so the
+gain must come from cells and placement.
+
+The kit's RVT, LVT and SLVT cells of one function share a footprint, so a
+threshold-voltage swap costs no area and is the main lever. Paths are
+closed with LVT and RVT first, and SLVT is used only where a path needs
+it. Its share is reported for every run and kept well below the 25% of
+section 12, because that limit is set by leakage in the radio unit's
+sealed enclosure. Synthesis restructures only the limiting cones for
+depth and recovers area elsewhere. Flip-flops keep their names, so that
+equivalence stays register to register.
+
+16.4 Clock ratio and iteration time
+-----------------------------------
+
+The iteration goal of section 4.8 stays in cycles. The 1,342 cycles
+recorded by the sign-off of release 1.1 take 1,118 ns at 1.2 GHz, against
+1,263 ns at 1.0625 GHz. The ratio of core_clk to smp_clk rises from 2.16
+to 2.44. The crossings, the update latency bounds (interface
+specification, section 9) and the workload are therefore simulated again
+at the grade's period. The reset need of section 3.3 falls with the
+period, and the minimum reset length is kept.
+
+16.5 Hold and drop
+------------------
+
+Hold does not depend on the period, but the new clock trees and placement
+make the hold at FF and the scan links new again, and both are closed
+afresh. Upsizing for setup raises the placed area, the hold-cell area, the
+SLVT share and the dynamic power together. The static drop grows with the
+clock, so it is measured on the grade's layout at 1.2 GHz and not scaled
+from release 1.1.
+
+16.6 Sign-off
+-------------
+
+The grade has its own sign-off configuration. Its locked limits are those
+of 1.0 with core_clk at 0.833333 ns in the functional mode. Its design
+description is release 1.1's with core_clk's period and target at
+0.833333 ns and with the grade's own flow constraints. It has its own
+netlist and layout stages, and its frozen table keeps the ports, pins, pin
+order and outline of release 1.1's final layout. Open items of every
+configuration are kept in the testbench folder's pending list.
+
+Releases 1.0 and 1.1 keep passing with their own configurations. ``make
+signoff`` runs the three sign-offs one after another, the grade last,
+because its frozen table reads release 1.1's layout.
