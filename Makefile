@@ -183,10 +183,15 @@ CORNERS     := SS TT FF
 MODES       := func shift
 OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
 
-.PHONY: signoff signoff-run signoff-run-eco1 signoff-quick own-checks own-checks-eco1 own-checks-bad \
-        floorplan-final clock-checks cell-checks \
+.PHONY: signoff signoff-1.0 signoff-1.1 signoff-run signoff-run-eco1 signoff-quick own-checks own-checks-eco1 \
+        own-checks-bad floorplan-final clock-checks cell-checks \
         four-state four-state-bad
-signoff: signoff-run signoff-run-eco1 own-checks own-checks-eco1 own-checks-bad
+# The three layouts one after another, each whole run alone on the
+# machine: 1.0, then 1.1 on it, then the G12 grade, whose frozen slot is
+# the 1.1 layout (g12.mk).
+signoff: signoff-1.0 signoff-1.1 signoff-g12
+signoff-1.0: signoff-run own-checks own-checks-bad
+signoff-1.1: signoff-run-eco1 own-checks-eco1
 
 # The cores are pinned, so that a run repeats exactly. RECORD=1 writes the
 # figures of a passing run to runs/signoff.csv, and RELEASE=1 applies the
@@ -258,7 +263,8 @@ four-state-bad:
 	sed -e "s/canc_valid <= 1'b0;/canc_valid <= 1'bx;/" -e 's/canc_valid <= valid_s6;/canc_valid <= canc_valid | valid_s6;/' \
 	    rtl/sic_canceller.sv > $(XCHECK_BAD)/rtl/sic_canceller.sv
 	! cmp -s rtl/sic_canceller.sv $(XCHECK_BAD)/rtl/sic_canceller.sv
-	sed -e 's|^rtl/sic_canceller.sv|$(XCHECK_BAD)/rtl/sic_canceller.sv|' $(TB_FILES) > $(XCHECK_BAD)/tb.f
+	sed -e 's|^\(.*/\)\?rtl/sic_canceller.sv$$|$(XCHECK_BAD)/rtl/sic_canceller.sv|' $(TB_FILES) > $(XCHECK_BAD)/tb.f
+	grep -q '^$(XCHECK_BAD)/rtl/sic_canceller.sv$$' $(XCHECK_BAD)/tb.f
 	$(MAKE) --no-print-directory TB_FILES=$(XCHECK_BAD)/tb.f TB_DIR=$(XCHECK_BAD) sim-xcheck > $(XCHECK_BAD)/make.log 2>&1 \
 	    && { echo "the four-state run passed an output without reset"; exit 1; } || true
 	@grep -q "canc_valid unknown" $(call four_state_log,$(XCHECK_BAD)).tmp \
@@ -267,7 +273,13 @@ four-state-bad:
 
 # Each own check against a block broken for it
 OWN_BAD := $(BUILD)/tests/own_bad
-own-checks-bad: $(FLOW_DIR)/5_cts.odb
+.PHONY: own-layout-bad
+own-checks-bad: own-layout-bad
+	$(MAKE) --no-print-directory four-state-bad
+	$(MAKE) --no-print-directory protect-bad
+	@echo "each own check fails its bad case"
+
+own-layout-bad: $(FLOW_DIR)/5_cts.odb
 	rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD)
 	CHECK_DB=$(FLOW_DIR)/5_cts.odb BAD_DB=$(OWN_BAD)/clock.odb $(LAYOUT_RUN) tests/cases/clock_bad.tcl > $(OWN_BAD)/clock_make.log 2>&1
 	! CHECK_DB=$(OWN_BAD)/clock.odb CORNER=FF MODE=func REPORT=$(OWN_BAD)/clock.rpt \
@@ -282,9 +294,6 @@ own-checks-bad: $(FLOW_DIR)/5_cts.odb
 	! SUMMARY=1 CHECK_DB=$(OWN_BAD)/cells.odb OUT_DIR=$(OWN_BAD) tclsh scripts/cell_report.tcl > $(OWN_BAD)/cells.rpt
 	@for fault in "hold cells are" "SLVT cells are"; do \
 	    grep -q "$$fault" $(OWN_BAD)/cells.rpt || { echo "the cell report passed: $$fault"; exit 1; }; done
-	$(MAKE) --no-print-directory four-state-bad
-	$(MAKE) --no-print-directory protect-bad
-	@echo "each own check fails its bad case"
 
 # The 1.1 bench's protect run must fail on the 1.0 RTL.
 PROTECT_BAD := $(BUILD)/tests/protect_bad

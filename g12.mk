@@ -94,3 +94,60 @@ $(G12_FLOW)/%_func.timing.rpt $(G12_FLOW)/%_shift.timing.rpt: $(G12_FLOW)/%.odb 
 	    $(LAYOUT_RUN) flow/report.tcl > $(G12_FLOW)/$*_report.log 2>&1 \
 	    || { grep -i error $(G12_FLOW)/$*_report.log | tail -5; exit 1; }
 	@cat $@
+
+# ------------------------------------------------------------------
+# Sign-off
+# ------------------------------------------------------------------
+# The grade's configuration on its final stage, then the project's own
+# checks on its layout: the 1.0 targets run with the grade's folders,
+# constraints, chains, netlist and bench period, and each bad case on the
+# grade's tree stage. The environment of the sub-make names the grade's
+# folders, so that no stage of 1.0 can be written in their place.
+G12_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)_g12
+G12_OWN_DIR     := $(BUILD)/signoff_own_g12
+G12_OWN_ARGS     = FLOW_DIR=$(G12_FLOW) FINAL=$(G12_FINAL) SCAN_DIR=$(G12_FLOW)/scan \
+                   SIGNOFF_DIR=$(G12_SIGNOFF_DIR) OWN_DIR=$(G12_OWN_DIR) OWN_BAD=$(BUILD)/tests/own_bad_g12 \
+                   TB_FILES=$(ECO_DIR)/tb.f TB_DIR=$(G12_DIR)/tb_run TB_PERIOD=+period_ns=$(G12_PERIOD)
+
+.PHONY: signoff-g12 signoff-run-g12 own-checks-g12 own-checks-bad-g12 g12-floorplan-bad
+signoff-g12: signoff-run-g12 own-checks-g12 own-checks-bad-g12
+
+signoff-run-g12: $(G12_FLOW)/$(G12_FINAL).gds $(G12_NETLIST) $(G12_DESIGN)
+	signoff run signoff/$(DESIGN)_g12.toml -D stage=$(G12_FINAL) $(SIGNOFF_ARGS) --out $(G12_SIGNOFF_DIR)
+
+own-checks-g12: $(G12_FLOW)/$(G12_FINAL).odb $(ECO_DIR)/tb.f
+	$(G12_ENV) $(MAKE) --no-print-directory own-checks $(G12_OWN_ARGS)
+
+own-checks-bad-g12: $(G12_FLOW)/5_cts.odb $(ECO_DIR)/tb.f
+	$(G12_ENV) $(MAKE) --no-print-directory own-layout-bad four-state-bad $(G12_OWN_ARGS) \
+	    XCHECK_BAD=$(BUILD)/tests/xcheck_bad_g12
+	$(MAKE) --no-print-directory g12-floorplan-bad
+	@echo "each own check of the grade fails its bad case"
+
+# The utilization window must fail a netlist whose cells, as scan
+# flip-flops, take 40 um2 more than the window's upper end.
+G12_FLOORPLAN_BAD := $(BUILD)/tests/floorplan_bad_g12
+g12-floorplan-bad: $(G12_FLOW)/4_place.odb
+	rm -rf $(G12_FLOORPLAN_BAD) && mkdir -p $(G12_FLOORPLAN_BAD)
+	cp $(G12_FLOW)/4_place.odb $(G12_FLOORPLAN_BAD)/
+	python3 tests/cases/outline_over.py --over 40 $(G12_FLOW)/outline.rpt > $(G12_FLOORPLAN_BAD)/outline.rpt
+	! CHECK_DB=$(G12_FLOORPLAN_BAD)/4_place.odb $(G12_ENV) $(LAYOUT_RUN) scripts/check_floorplan.tcl \
+	    > $(G12_FLOORPLAN_BAD)/check.log 2>&1
+	@grep "^FAIL utilization.*floorplan utilization" $(G12_FLOORPLAN_BAD)/check.log | cut -c1-120 \
+	    || { echo "the utilization window passed a netlist over it"; exit 1; }
+
+# ------------------------------------------------------------------
+# Pictures and reports
+# ------------------------------------------------------------------
+# The grade's final layout, drawn as the 1.0 picture is
+doc/g12_layout.png: $(G12_FLOW)/$(G12_FINAL).odb scripts/layout_picture.py
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(G12_FLOW)/$(G12_FINAL).def $@ $(PICTURE_LEFS)
+
+# Setup gap by unit at SS of any saved stage of a grade flow folder
+# (make g12-gap GAP_STAGE=4_place G12_FLOW=build/g12/baseline)
+GAP_STAGE ?= 4_place
+.PHONY: g12-gap
+g12-gap: $(G12_FLOW)/$(GAP_STAGE).odb scripts/unit_gap.tcl
+	STAGE=$(GAP_STAGE) REPORT=$(G12_FLOW)/$(GAP_STAGE)_gap.rpt $(G12_ENV) $(LAYOUT_RUN) scripts/unit_gap.tcl \
+	    > $(G12_FLOW)/$(GAP_STAGE)_gap.log 2>&1 || { grep -i error $(G12_FLOW)/$(GAP_STAGE)_gap.log | tail -5; exit 1; }
+	@cat $(G12_FLOW)/$(GAP_STAGE)_gap.rpt

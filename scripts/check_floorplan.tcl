@@ -305,7 +305,7 @@ verdict layers $problems "signals on $signal_layers"
 # The sign-off configuration feeds each rail at points that must lie on
 # that rail's supply pins, the M9 strap under each bump.
 set problems {}
-set config [open [file join $project_dir signoff thirsk_sic.toml]]
+set config [open [file join $project_dir signoff ${constraint_prefix}.toml]]
 set text [read $config]
 close $config
 set points 0
