@@ -383,7 +383,7 @@ ci-units:
 	done
 
 # Design, testbench, coverage and mutants by the sign-off command; open
-# items in signoff/pending leave it OPEN, which passes
+# items in tb/pending leave it OPEN, which passes
 ci-function:
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
 

@@ -43,7 +43,7 @@ $(G12_SYNTH)/$(DESIGN).v: $(G12_DESIGN) $(G12_SDC) constraints/$(DESIGN)_func.sd
 # folder of the grade's own. The floorplan takes the die and every pin from
 # the 1.1 layout, whose slot the grade fills.
 G12_FLOW  ?= $(G12_DIR)/flow
-G12_SLOT  := $(FLOW_DIR)/$(ECO_FINAL).def
+G12_SLOT  := $(BUILD)/flow/$(ECO_FINAL).def
 G12_ENV    = FLOW_OUT=$(abspath $(G12_FLOW)) FLOW_NETLIST=$(abspath $(G12_NETLIST)) \
              FLOW_CONSTRAINTS=$(DESIGN)_g12 SCAN_OUT=$(abspath $(G12_FLOW))/scan
 G12_FINAL := 7_eco
@@ -116,10 +116,10 @@ signoff-run-g12: $(G12_FLOW)/$(G12_FINAL).gds $(G12_NETLIST) $(G12_DESIGN)
 	signoff run signoff/$(DESIGN)_g12.toml -D stage=$(G12_FINAL) $(SIGNOFF_ARGS) --out $(G12_SIGNOFF_DIR)
 
 own-checks-g12: $(G12_FLOW)/$(G12_FINAL).odb $(ECO_DIR)/tb.f
-	$(G12_ENV) $(MAKE) --no-print-directory own-checks $(G12_OWN_ARGS)
+	FLOOR_SLOT_DEF=$(abspath $(G12_SLOT)) $(G12_ENV) $(MAKE) --no-print-directory own-checks $(G12_OWN_ARGS)
 
 own-checks-bad-g12: $(G12_FLOW)/5_cts.odb $(ECO_DIR)/tb.f
-	$(G12_ENV) $(MAKE) --no-print-directory own-layout-bad four-state-bad $(G12_OWN_ARGS) \
+	FLOOR_SLOT_DEF=$(abspath $(G12_SLOT)) $(G12_ENV) $(MAKE) --no-print-directory own-layout-bad four-state-bad $(G12_OWN_ARGS) \
 	    XCHECK_BAD=$(BUILD)/tests/xcheck_bad_g12
 	$(MAKE) --no-print-directory g12-floorplan-bad
 	@echo "each own check of the grade fails its bad case"
