@@ -18,44 +18,54 @@ hold slack the run saw. Markers are the router's at the end of detailed
 routing; n/a marks a figure that the run did not reach or that was not
 kept.
 
-=================  ===============================  ========  =====  ========  ========  ============  ===========
-Record             Stage                            WNS (ps)  TNS    Hold      Overflow  Markers, DRC  Cells (um2)
-=================  ===============================  ========  =====  ========  ========  ============  ===========
-placement_first    placement, design repair         -64.3     -77.4  n/a       n/a       n/a           not kept
-placement_first    placement, setup repair          +20.4     0.0    n/a       n/a       n/a           7,914
-cts_macro_leaves   tree, macros on leaf nets        +16.6     0.0    +10.0     n/a       n/a           n/a
-cts_macro_leaves   tree, BUFx4 leaves two up        +17.4     0.0    +10.0     n/a       n/a           n/a
-cts_macro_leaves   tree, BUFx12f leaves three up    +20.7     0.0    +10.0     n/a       n/a           n/a
-cts_macro_leaves   tree, feed and leaf buffers      +24.3     0.0    +10.0     n/a       n/a           n/a
-route_three_lanes  route, old outline, abutted      +12.9     0.0    +11.1     0         97, 9         n/a
-route_three_lanes  route, old outline, spaced       +11.1     0.0    +10.2     0         0             n/a
-route_three_lanes  route, new outline               +13.2     0.0    +10.3     0         313           n/a
-route_three_lanes  route, pin edges between straps  n/a       n/a    +10.5     0         432           n/a
-route_three_lanes  route, keep-out strips           n/a       n/a    n/a       0         424           n/a
-route_three_lanes  route, M5 tracks off the pins    +15.0     0.0    +10.1     0         49            n/a
-signoff_first      whole sign-off of 7_eco          +27.5     0.0    -42.0     0         41, 2         8,969
-layout_final       spectrum column on VDD row       +24.9     0.0    +5.7      0         0             n/a
-layout_final       gaps blocked along the macro     n/a       n/a    n/a       n/a       n/a           n/a
-layout_final       clock inverters out of repairs   +37.9     0.0    +10.8     0         0             n/a
-layout_final       feeds by their net's driver      +16.3     0.0    +10.1     0         0             8,962
-layout_final       partial sign-off of 7_eco        +23.2     0.0    +9.3      0         0, 0          8,962
-signoff_final      whole sign-off of 7_eco          +23.2     0.0    +9.3      0         0, 0          8,962
-outline_52         placement, 52% outline           +14.0     0.0    n/a       n/a       n/a           n/a
-outline_52         route, 52% outline               +14.0     0.0    +10.9     n/a       0             n/a
-outline_52         ECO, hold margin 5 ps            +21.9     0.0    +7.2      n/a       0             n/a
-signoff_52         whole sign-off of 7_eco          +28.1     0.0    +7.5      n/a       0, 0          8,951
-signoff_52         ECO, hold margin 10 ps           +21.9     0.0    +10.4     n/a       0             n/a
-signoff_52         sign-off slack, margin 10 ps     +28.1     0.0    +8.3      n/a       n/a           n/a
-signoff_52         ECO, hold margin 13 ps           +21.9     0.0    +13.0     n/a       0             n/a
-signoff_release    clean checkout, recorded run     +28.1     0.0    +9.8      n/a       0, 0          8,955
-signoff_release    clean checkout, release run      +28.1     0.0    +9.8      n/a       0, 0          8,955
-eco1               1.1 ECO, gates at logic's mean   -83.9     n/a    n/a       n/a       0             n/a
-eco1               1.1 ECO, ID gates at flip-flops  +21.9     0.0    +13.0     n/a       0             n/a
-eco1               1.1 ECO, mask with APB reset     +21.9     0.0    +13.0     n/a       0             n/a
-release_1_1        clean checkout, 7_eco recorded   +28.1     0.0    +9.8      0         0, 0          8,955
-release_1_1        clean checkout, 8_eco1 recorded  +28.1     0.0    +9.8      0         0, 0          8,956
-release_1_1        clean checkout, 8_eco1 release   +28.1     0.0    +9.8      0         0, 0          8,956
-=================  ===============================  ========  =====  ========  ========  ============  ===========
+=================  ===============================  ========  =======  ========  ========  ============  ===========
+Record             Stage                            WNS (ps)  TNS      Hold      Overflow  Markers, DRC  Cells (um2)
+=================  ===============================  ========  =======  ========  ========  ============  ===========
+placement_first    placement, design repair         -64.3     -77.4    n/a       n/a       n/a           not kept
+placement_first    placement, setup repair          +20.4     0.0      n/a       n/a       n/a           7,914
+cts_macro_leaves   tree, macros on leaf nets        +16.6     0.0      +10.0     n/a       n/a           n/a
+cts_macro_leaves   tree, BUFx4 leaves two up        +17.4     0.0      +10.0     n/a       n/a           n/a
+cts_macro_leaves   tree, BUFx12f leaves three up    +20.7     0.0      +10.0     n/a       n/a           n/a
+cts_macro_leaves   tree, feed and leaf buffers      +24.3     0.0      +10.0     n/a       n/a           n/a
+route_three_lanes  route, old outline, abutted      +12.9     0.0      +11.1     0         97, 9         n/a
+route_three_lanes  route, old outline, spaced       +11.1     0.0      +10.2     0         0             n/a
+route_three_lanes  route, new outline               +13.2     0.0      +10.3     0         313           n/a
+route_three_lanes  route, pin edges between straps  n/a       n/a      +10.5     0         432           n/a
+route_three_lanes  route, keep-out strips           n/a       n/a      n/a       0         424           n/a
+route_three_lanes  route, M5 tracks off the pins    +15.0     0.0      +10.1     0         49            n/a
+signoff_first      whole sign-off of 7_eco          +27.5     0.0      -42.0     0         41, 2         8,969
+layout_final       spectrum column on VDD row       +24.9     0.0      +5.7      0         0             n/a
+layout_final       gaps blocked along the macro     n/a       n/a      n/a       n/a       n/a           n/a
+layout_final       clock inverters out of repairs   +37.9     0.0      +10.8     0         0             n/a
+layout_final       feeds by their net's driver      +16.3     0.0      +10.1     0         0             8,962
+layout_final       partial sign-off of 7_eco        +23.2     0.0      +9.3      0         0, 0          8,962
+signoff_final      whole sign-off of 7_eco          +23.2     0.0      +9.3      0         0, 0          8,962
+outline_52         placement, 52% outline           +14.0     0.0      n/a       n/a       n/a           n/a
+outline_52         route, 52% outline               +14.0     0.0      +10.9     n/a       0             n/a
+outline_52         ECO, hold margin 5 ps            +21.9     0.0      +7.2      n/a       0             n/a
+signoff_52         whole sign-off of 7_eco          +28.1     0.0      +7.5      n/a       0, 0          8,951
+signoff_52         ECO, hold margin 10 ps           +21.9     0.0      +10.4     n/a       0             n/a
+signoff_52         sign-off slack, margin 10 ps     +28.1     0.0      +8.3      n/a       n/a           n/a
+signoff_52         ECO, hold margin 13 ps           +21.9     0.0      +13.0     n/a       0             n/a
+signoff_release    clean checkout, recorded run     +28.1     0.0      +9.8      n/a       0, 0          8,955
+signoff_release    clean checkout, release run      +28.1     0.0      +9.8      n/a       0, 0          8,955
+eco1               1.1 ECO, gates at logic's mean   -83.9     n/a      n/a       n/a       0             n/a
+eco1               1.1 ECO, ID gates at flip-flops  +21.9     0.0      +13.0     n/a       0             n/a
+eco1               1.1 ECO, mask with APB reset     +21.9     0.0      +13.0     n/a       0             n/a
+release_1_1        clean checkout, 7_eco recorded   +28.1     0.0      +9.8      0         0, 0          8,955
+release_1_1        clean checkout, 8_eco1 recorded  +28.1     0.0      +9.8      0         0, 0          8,956
+release_1_1        clean checkout, 8_eco1 release   +28.1     0.0      +9.8      0         0, 0          8,956
+g12_baseline       global placement, 1.1 netlist    -43.0     -223     n/a       n/a       n/a           n/a
+g12_baseline       placement, 1.1 netlist           -5.3      -5.3     n/a       n/a       n/a           n/a
+g12_baseline       tree, before repair              -114.7    -23851   n/a       n/a       n/a           n/a
+g12_baseline       route, extracted at SS           +15.6     0.0      +10.3     n/a       0             n/a
+g12_layout         tree, higher effort, before      -121.8    -44296   n/a       n/a       n/a           n/a
+g12_layout         global placement, grade netlist  -50.8     -142     n/a       n/a       n/a           n/a
+g12_layout         placement, grade netlist         +10.6     0.0      n/a       n/a       n/a           n/a
+g12_layout         tree, before repair              -19.4     -263     n/a       n/a       n/a           n/a
+g12_layout         tree, after repair               +15.5     0.0      +10.0     n/a       n/a           n/a
+g12_layout         whole sign-off of 7_eco          +18.5     0.0      +11.3     0         0, 0          9,120
+=================  ===============================  ========  =======  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
 hold figure of the first whole sign-off is the shift mode's, since the
@@ -69,3 +79,11 @@ the 1.1 ECO stage's own extraction, worst of SS, TT and FF, and the first
 of them gives the worst setup through the new cells only. Their record
 is ``runs/eco1.rst``, and that of the release_1_1 rows
 ``runs/signoff_release_1_1.rst``.
+
+The g12 rows are the G12 grade at a core_clk of 0.833 ns, in the grade's
+own folder. Placement rows are setup at SS on the placement's estimates
+(``make g12-gap``), tree rows the tree stage's own figures (worst of SS,
+TT and FF), the baseline's route row its extraction at SS, and the hold of
+that row the global route's estimate. The overflow of the signed-off
+grade layout comes from ``make overflow`` on its final stage. Their
+records are ``runs/g12_baseline.rst`` and ``runs/g12_layout.rst``.
