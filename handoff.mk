@@ -5,7 +5,8 @@
 # which the hand-off only reads. `make handoff` hands off the stage FINAL;
 # handoff-1.0 and handoff-1.1 hand off each release's stage into a folder of
 # its own, and handoff-1.1 compares its abstract and timing views with
-# those of 1.0.
+# those of 1.0. handoff-g12 hands off the G12 grade from its own flow
+# folder and sign-off run, on its own constraints, and compares it with 1.1.
 #
 # The SPEF are the sign-off run's parasitics of the same layout: the
 # hand-off's own extraction leaves the slack up to 5.5 ps from sign-off's
@@ -27,6 +28,7 @@ RELEASE_STAGE_1.0 := 7_eco
 RELEASE_STAGE_1.1 := $(or $(ECO_FINAL),8_eco1)
 SIGNOFF_NAME_1.0  := $(DESIGN)
 SIGNOFF_NAME_1.1  := $(DESIGN)_eco1
+SIGNOFF_NAME_g12  := $(DESIGN)_g12
 
 RELEASE_STAGE  ?= $(FINAL)
 RELEASE        ?= $(or $(strip $(foreach release,$(RELEASES),$(if $(filter $(RELEASE_STAGE),$(RELEASE_STAGE_$(release))),$(release)))),$(RELEASE_STAGE))
@@ -41,23 +43,39 @@ HANDOFF_LEF  = $(HANDOFF_DIR)/$(DESIGN).lef
 HANDOFF_SPEF = $(HANDOFF_DIR)/$(DESIGN)_$$corner.spef
 HANDOFF_SDC  = $(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.sdc
 
-# The 1.1 views against the 1.0 views
-COMPARE_OLD ?= $(HANDOFF_ROOT)/1.0
-COMPARE_NEW ?= $(HANDOFF_ROOT)/1.1
+# The 1.1 views against the 1.0 views. A grade laid out anew may have other
+# obstructions than the release whose slot it takes, which are then listed.
+COMPARE_OLD          ?= $(HANDOFF_ROOT)/1.0
+COMPARE_NEW          ?= $(HANDOFF_ROOT)/1.1
+COMPARE_OBSTRUCTIONS ?= same
+
+# The G12 grade: release 1.1's function at a 1.2 GHz core_clk, laid out anew
+# in the slot of 1.1. The layout's names are those of g12.mk.
+G12_FLOW        ?= $(BUILD)/g12/flow
+G12_FINAL       ?= 7_eco
+G12_SIGNOFF_DIR ?= $(BUILD)/signoff/$(SIGNOFF_NAME_g12)
+G12_CONSTRAINTS ?= $(DESIGN)_g12
+G12_HANDOFF_DIR ?= $(HANDOFF_ROOT)/g12
+G12_COMPARE_DIR ?= $(HANDOFF_ROOT)/1.1
 
 # Global-route overflow of a saved stage, in a session of its own
 STAGE        ?= $(FINAL)
 OVERFLOW_DIR ?= $(BUILD)/overflow
 
 # Layout runs keep cores 0 to 7.
-handoff handoff-sdc-bad overflow: THREADS := 4
-handoff handoff-sdc-bad overflow: CORES   := 8-11
+handoff handoff-sdc-bad handoff-spef-bad overflow: THREADS := 4
+handoff handoff-sdc-bad handoff-spef-bad overflow: CORES   := 8-11
+
+# Every script of the hand-off reads the mode SDC of FLOW_CONSTRAINTS. The
+# releases use the 1.0 files; only a grade's target names its own, so that
+# a prefix left in the shell cannot reach a release.
+handoff: export FLOW_CONSTRAINTS := $(DESIGN)
 
 # The SDC are written in OpenROAD, whose timer picks the reference pins as
 # sign-off's does (scripts/write_sdc.tcl).
 OPENROAD_RUN = taskset -c $(CORES) openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-compare handoff-sdc-bad overflow
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-g12 handoff-compare handoff-sdc-bad handoff-spef-bad overflow
 handoff:
 	@for file in $(HANDOFF_DB) $(FLOW_DIR)/$(RELEASE_STAGE).def $(FLOW_DIR)/$(RELEASE_STAGE).gds; do \
 	    test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
@@ -124,7 +142,7 @@ handoff:
 	    --out $(HANDOFF_DIR)/$(DESIGN)_sdc.rpt
 
 	python3 scripts/handoff_manifest.py --dir $(HANDOFF_DIR) --design $(DESIGN) --db $(HANDOFF_DB) --stage $(RELEASE_STAGE) \
-	    --corners "$(CORNERS)" --modes "$(MODES)" --out $(HANDOFF_DIR)/$(DESIGN)_manifest.txt
+	    --corners "$(CORNERS)" --modes "$(MODES)" --constraints $(FLOW_CONSTRAINTS) --out $(HANDOFF_DIR)/$(DESIGN)_manifest.txt
 	@grep "faults\|targets missed\|limits missed\|check_sdc:" $(HANDOFF_DIR)/*.rpt
 
 # Each release from its own stage and sign-off run, into a folder of its own
@@ -135,11 +153,19 @@ handoff-1.1:
 	$(MAKE) --no-print-directory handoff RELEASE=1.1 RELEASE_STAGE=$(RELEASE_STAGE_1.1)
 	$(MAKE) --no-print-directory handoff-compare
 
+# The grade's abstract must keep the pins of 1.1; its obstructions and the
+# differences of its timing views are listed.
+handoff-g12:
+	$(MAKE) --no-print-directory handoff RELEASE=g12 RELEASE_STAGE=$(G12_FINAL) FLOW_DIR=$(G12_FLOW) \
+	    SIGNOFF_OUT=$(G12_SIGNOFF_DIR) HANDOFF_DIR=$(G12_HANDOFF_DIR) FLOW_CONSTRAINTS=$(G12_CONSTRAINTS)
+	$(MAKE) --no-print-directory handoff-compare COMPARE_OLD=$(G12_COMPARE_DIR) COMPARE_NEW=$(G12_HANDOFF_DIR) \
+	    COMPARE_OBSTRUCTIONS=listed
+
 # The 1.1 abstract must equal the 1.0 abstract; what differs in the timing
-# views is listed. Both reports go into the 1.1 folder.
+# views is listed. Both reports go into the newer folder.
 handoff-compare:
 	python3 scripts/compare_lef.py --old $(COMPARE_OLD)/$(DESIGN).lef --new $(COMPARE_NEW)/$(DESIGN).lef \
-	    --out $(COMPARE_NEW)/$(DESIGN)_lef_compare.rpt
+	    --obstructions $(COMPARE_OBSTRUCTIONS) --out $(COMPARE_NEW)/$(DESIGN)_lef_compare.rpt
 	python3 scripts/compare_lib.py --old-dir $(COMPARE_OLD) --new-dir $(COMPARE_NEW) --design $(DESIGN) \
 	    --corners "$(CORNERS)" --out $(COMPARE_NEW)/$(DESIGN)_lib_compare.rpt
 
@@ -156,6 +182,24 @@ handoff-sdc-bad:
 	@grep -E "^func +TT +hold .* FAIL" $(SDC_BAD)/check.rpt \
 	    || { echo "handoff-sdc-bad: the check did not fail the hold of the wrong reference pin"; exit 1; }
 	@echo "check_sdc fails the SDC with another corner's reference pin"
+
+# The check must also fail a SPEF that leaves out a loaded net: the TT SPEF
+# without the net of the input apb_pwrite. The SPEF names its nets through
+# the name map, so the net's index is looked up first.
+SPEF_BAD     = $(HANDOFF_LOG)/spef_bad
+SPEF_BAD_NET = apb_pwrite
+handoff-spef-bad:
+	@test -s $(HANDOFF_DIR)/$(DESIGN)_TT.spef || { echo "handoff-spef-bad: no hand-off in $(HANDOFF_DIR)"; exit 1; }
+	rm -rf $(SPEF_BAD) && mkdir -p $(SPEF_BAD)
+	awk -v net=$(SPEF_BAD_NET) '!id && $$1 ~ /^\*[0-9]+$$/ && $$2 == net { id = $$1 } \
+	    $$1 == "*D_NET" && $$2 == id { skip = 1 } !skip { print } skip && $$1 == "*END" { skip = 0 }' \
+	    $(HANDOFF_DIR)/$(DESIGN)_TT.spef > $(SPEF_BAD)/$(DESIGN)_TT.spef
+	! cmp -s $(HANDOFF_DIR)/$(DESIGN)_TT.spef $(SPEF_BAD)/$(DESIGN)_TT.spef
+	! taskset -c $(CORES) python3 scripts/check_sdc.py --dir $(HANDOFF_DIR) --spef-dir $(SPEF_BAD) \
+	    --report $(SIGNOFF_REPORT) --modes func --corners TT --jobs 1 --log-dir $(SPEF_BAD) --out $(SPEF_BAD)/check.rpt
+	@grep -E "^FAIL func TT: $(SPEF_BAD_NET) drives [0-9]+ pins? without parasitics" $(SPEF_BAD)/check.rpt \
+	    || { echo "handoff-spef-bad: the check did not fail the net left out of the SPEF"; exit 1; }
+	@echo "check_sdc fails a SPEF without one loaded net"
 
 overflow:
 	@test -s $(FLOW_DIR)/$(STAGE).odb || { echo "overflow: no $(FLOW_DIR)/$(STAGE).odb"; exit 1; }

@@ -7,7 +7,9 @@
 # The parasitics are the sign-off run's where SPEF_IN names them (the
 # hand-off copies them as its SPEF), else the hand-off's own extraction.
 # They are read ahead of the constraints, whose port budgets take the
-# built tree's arrivals as the SDC is read.
+# built tree's arrivals as the SDC is read. The constraints are the views'
+# file of the prefix in FLOW_CONSTRAINTS, so that a grade writes its views
+# at its own periods.
 
 set flow_corners [list $::env(CORNER)]
 source [file join [file dirname [info script]] setup.tcl]
@@ -23,7 +25,7 @@ if {[info exists ::env(SPEF_IN)] && $::env(SPEF_IN) ne ""} {
 } else {
     extract_routed $view_dir/thirsk_sic_$corner.spef
 }
-read_constraints $project_dir/constraints/thirsk_sic_views.sdc
+read_constraints [mode_sdc views]
 load_wire_values
 bar_cells
 

@@ -13,6 +13,11 @@
 # any warning but two that are known and named below, on a missing file or
 # figure, and on a difference over the tolerance. One line per mode and
 # corner and check.
+#
+# Every driver that the SPEF leaves without parasitics must drive nothing:
+# the router draws no wire for a net of one pin, and extraction writes no
+# net for it. Such drivers are counted by kind; a driver with loads, or one
+# annotated for only some of its loads, fails the check.
 
 import argparse
 import concurrent.futures
@@ -49,10 +54,40 @@ puts "STEP sdc"
 read_sdc {SDC}
 puts "STEP spef"
 read_spef {SPEF}
+puts "STEP parasitics"
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [split [sta::redirect_string_end] \n]
+set section ""
+foreach line $annotation {{
+    if {{[regexp {{^Found (\d+) (unannotated|partially unannotated) drivers}} $line all count section]}} {{
+        puts "ANNOTATION $section $count"
+        continue
+    }}
+    set name [string trim $line]
+    if {{$section ne "unannotated" || $name eq ""}} continue
+    set pin [sta::find_pin $name]
+    if {{$pin eq "NULL" || $pin eq ""}} {{
+        puts "UNANNOTATED - unknown - $name"
+        continue
+    }}
+    set loads 0
+    set others [$pin connected_pin_iterator]
+    while {{[$others has_next]}} {{
+        if {{[$others next] ne $pin}} {{ incr loads }}
+    }}
+    $others finish
+    if {{[$pin is_top_level_port]}} {{
+        puts "UNANNOTATED $loads port - $name"
+    }} else {{
+        set where [expr {{[$pin net] eq "NULL" ? "unconnected" : "net"}}]
+        set cell [get_property [$pin instance] ref_name]/[get_property $pin lib_pin_name]
+        puts "UNANNOTATED $loads $where $cell $name"
+    }}
+}}
 puts "STEP timing"
 set sta_recovery_removal_checks_enabled 1
 set sta_gated_clock_checks_enabled 1
-report_parasitic_annotation
 report_worst_slack -max -digits 4
 report_worst_slack -min -digits 4
 report_checks -path_delay max -format full_clock_expanded -digits 4
@@ -61,14 +96,44 @@ puts "STEP done"
 '''
 
 
+def annotation(text, faults):
+    """Drivers without parasitics from the session's log, as {kind: [names]},
+    or None without a count; a loaded one or a partly annotated one is a fault."""
+    counts = dict((section, int(count)) for section, count in
+                  re.findall(r'^ANNOTATION (unannotated|partially unannotated) (\d+)$', text, re.M))
+    if set(counts) != {'unannotated', 'partially unannotated'}:
+        faults.append('no parasitic annotation report')
+        return None
+    kinds = {}
+    drivers = re.findall(r'^UNANNOTATED (\S+) (\S+) (\S+) (.+)$', text, re.M)
+    for loads, where, cell, name in drivers:
+        if where == 'unknown':
+            faults.append(f'{name}, a driver without parasitics, is not in the netlist')
+        elif int(loads):
+            faults.append(f'{name} drives {loads} {"pin" if loads == "1" else "pins"} without parasitics')
+        elif where == 'port':
+            kinds.setdefault('input ports without a load', []).append(name)
+        else:
+            master, pin = cell.split('/')
+            master = re.sub(r'_ASAP7_75t_\w+$', '', master)
+            place = 'on a net of its own' if where == 'net' else 'unconnected'
+            kinds.setdefault(f'{master} {pin} {place}', []).append(name)
+    if len(drivers) != counts['unannotated']:
+        faults.append(f'{counts["unannotated"]} drivers without parasitics, {len(drivers)} listed')
+    if counts['partially unannotated']:
+        faults.append(f'{counts["partially unannotated"]} drivers with parasitics for only some of their loads')
+    return kinds
+
+
 def session(options, mode, corner, sdc_dir, log_dir):
-    """Runs one session; returns {setup, hold, faults, log}."""
+    """Runs one session; returns {setup, hold, unannotated, faults, log}."""
     files = {
         'NETLIST': os.path.join(options.dir, f'{options.design}.v'),
-        'SPEF': os.path.join(options.dir, f'{options.design}_{corner}.spef'),
+        'SPEF': os.path.join(options.spef_dir or options.dir, f'{options.design}_{corner}.spef'),
         'SDC': os.path.join(sdc_dir, f'{options.design}_{mode}_{corner}.sdc'),
     }
-    result = {'setup': None, 'hold': None, 'faults': [], 'log': os.path.join(log_dir, f'sta_{mode}_{corner}.log')}
+    result = {'setup': None, 'hold': None, 'unannotated': None, 'faults': [],
+              'log': os.path.join(log_dir, f'sta_{mode}_{corner}.log')}
     missing = [path for path in files.values() if not os.path.isfile(path) or not os.path.getsize(path)]
     if missing:
         result['faults'].append(f'no {", ".join(missing)}')
@@ -92,6 +157,7 @@ def session(options, mode, corner, sdc_dir, log_dir):
             if number == GATE_WARNING and any(f'pin {gate}.' in line for gate in gates):
                 continue
             result['faults'].append(line.strip())
+    result['unannotated'] = annotation(text, result['faults'])
     if done.returncode or 'STEP done' not in text:
         steps = re.findall(r'^STEP (\w+)', text, re.M) or ['start']
         result['faults'].append(f'the session stopped (exit {done.returncode}) at {steps[-1]}')
@@ -108,6 +174,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--dir', required=True, help='hand-off folder: netlist and SPEF, and SDC unless --sdc-dir')
     parser.add_argument('--sdc-dir', help='folder of the SDC files, if not the hand-off folder')
+    parser.add_argument('--spef-dir', help='folder of the SPEF files, if not the hand-off folder')
     parser.add_argument('--report', required=True, help="the sign-off run's report.json")
     parser.add_argument('--design', default='thirsk_sic')
     parser.add_argument('--modes', default='func shift')
@@ -156,9 +223,26 @@ def main():
             if abs(difference) > options.tolerance:
                 faults.append(f'{mode} {corner} {check}: {difference:+.3f} ps from sign-off, over {options.tolerance} ps')
             lines.append(f'{mode:<6} {corner:<6} {check:<6} {signoff:>14.3f} {plain:>11.3f} {difference:>+10.3f}  {verdict}')
+
+    # Drivers without parasitics, by kind, for the sessions that agree
+    groups = {}
+    for (mode, corner), run in runs.items():
+        if run['unannotated'] is None:
+            continue
+        key = tuple((kind, tuple(names)) for kind, names in sorted(run['unannotated'].items()))
+        groups.setdefault(key, []).append(f'{mode} {corner}')
+    for key, sessions in groups.items():
+        total = sum(len(names) for _, names in key)
+        lines += ['', f'parasitics  {", ".join(sessions)}: {total} drivers without a load and without parasitics']
+        for kind, names in key:
+            shown = ', '.join(names[:4]) + (f' and {len(names) - 4} more' if len(names) > 4 else '')
+            lines.append(f'  {len(names):>5}  {kind}: {shown}')
+    lines.append('')
+
     lines += [f'FAIL {fault}' for fault in faults]
     lines.append('check_sdc: ' + ('FAIL, ' + str(len(faults)) + ' faults' if faults else
-                                  f'every mode and corner within {options.tolerance} ps of sign-off'))
+                                  f'every mode and corner within {options.tolerance} ps of sign-off, '
+                                  'every loaded net annotated'))
     text = '\n'.join(lines) + '\n'
     if options.out:
         with open(options.out, 'w') as output:

@@ -4,14 +4,19 @@
 # The abstracts must be alike: the same outline, the same pins with the same
 # direction, use and shapes (layer and rectangle), supply pins included,
 # and the same obstructions. Any difference fails; the report lists them.
+# A grade laid out anew in a release's slot must keep its pins, but may
+# block other areas (--obstructions listed): those are listed by layer and
+# do not fail.
 
 import argparse
-import re
+import os
 import sys
 
 
 def read(path):
     """{'size': (w, h), 'pins': {name: {direction, use, shapes}}, 'obs': set}"""
+    if not os.path.isfile(path):
+        raise SystemExit(f'compare_lef: no {path}')
     macro = {'size': None, 'pins': {}, 'obs': set(), 'class': None}
     pin, in_obs, layer = None, False, None
     for line in open(path):
@@ -54,10 +59,30 @@ def shapes_text(shapes, limit=3):
         (f' and {len(shapes) - limit} more' if len(shapes) > limit else '')
 
 
+def area(shapes):
+    return sum((float(x1) - float(x0)) * (float(y1) - float(y0)) for _, x0, y0, x1, y1 in shapes)
+
+
+def obstruction_lines(old, new):
+    """Per layer, the obstruction shapes and area that differ."""
+    lines = []
+    for layer in sorted({shape[0] for shape in old | new}, key=lambda name: (len(name), name)):
+        before = {shape for shape in old if shape[0] == layer}
+        after = {shape for shape in new if shape[0] == layer}
+        if before == after:
+            continue
+        gone, came = before - after, after - before
+        lines.append(f'  {layer:<4} {len(gone):>4} shapes removed, {len(came):>4} added; '
+                     f'{area(before):.2f} um2 blocked, now {area(after):.2f} um2')
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--old', required=True)
     parser.add_argument('--new', required=True)
+    parser.add_argument('--obstructions', choices=('same', 'listed'), default='same',
+                        help='whether differing obstructions fail or are only listed')
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
     old, new = read(options.old), read(options.new)
@@ -80,20 +105,31 @@ def main():
             gone, came = before['shapes'] - after['shapes'], after['shapes'] - before['shapes']
             faults.append(f'pin {name}: shapes differ' + (f'; removed {shapes_text(gone)}' if gone else '') +
                           (f'; added {shapes_text(came)}' if came else ''))
+    listed = []
     if old['obs'] != new['obs']:
         gone, came = old['obs'] - new['obs'], new['obs'] - old['obs']
-        faults.append(f'obstructions differ: {len(gone)} removed, {len(came)} added' +
-                      (f'; removed {shapes_text(gone)}' if gone else '') + (f'; added {shapes_text(came)}' if came else ''))
+        difference = f'obstructions differ: {len(gone)} removed, {len(came)} added' + \
+            (f'; removed {shapes_text(gone)}' if gone else '') + (f'; added {shapes_text(came)}' if came else '')
+        if options.obstructions == 'same':
+            faults.append(difference)
+        else:
+            listed = [f'DIFF obstructions: {len(gone)} shapes removed and {len(came)} added, by layer'] + \
+                obstruction_lines(old['obs'], new['obs']) + ['']
 
     supply = [name for name, pin in new['pins'].items() if pin['use'] in ('POWER', 'GROUND')]
     lines = [f'Abstract {options.new}', f'against  {options.old}', '',
              f'SIZE {" BY ".join(new["size"])}; {len(new["pins"])} pins ({len(supply)} supply), '
              f'{sum(len(pin["shapes"]) for pin in new["pins"].values())} pin shapes, {len(new["obs"])} obstruction shapes', '']
+    lines += listed
     lines += [f'FAIL {fault}' for fault in faults[:50]]
     if len(faults) > 50:
         lines.append(f'FAIL and {len(faults) - 50} more differences')
-    lines.append(f'compare_lef: {len(faults)} differences' if faults else
-                 'compare_lef: the same pins, directions, uses, shapes and obstructions')
+    if faults:
+        lines.append(f'compare_lef: {len(faults)} differences')
+    elif listed:
+        lines.append('compare_lef: the same pins, directions, uses and shapes; the obstructions differ as listed')
+    else:
+        lines.append('compare_lef: the same pins, directions, uses, shapes and obstructions')
     text = '\n'.join(lines) + '\n'
     open(options.out, 'w').write(text)
     print(text, end='')

@@ -3,7 +3,8 @@
 # ------------------------------------------------------------------
 # Per corner: pins added or removed, direction changes, timing arcs added
 # or removed per pin (related pin and type, such as setup_rising), pin
-# capacitance changes, and a count of the arcs whose tables changed. It
+# capacitance changes, and the arcs whose tables changed, counted by type
+# with the largest change at check_views.py's transition and load. It
 # lists; it fails only where a view is missing or unreadable.
 
 import argparse
@@ -11,7 +12,9 @@ import os
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
-from check_views import parse, pins_of  # noqa: E402
+from check_views import CLOCK_SLEW, LOAD, POINT, lookup, parse, pins_of, templates_of  # noqa: E402
+
+TABLES = ('cell_rise', 'cell_fall', 'rise_constraint', 'fall_constraint')
 
 
 def natural(name):
@@ -20,30 +23,41 @@ def natural(name):
 
 
 def summary(path):
-    """{pin: {'direction', 'capacitance', 'arcs': {(related, type, sense): tables}}}"""
+    """{pin: {'direction', 'capacitance', 'arcs': {(related, type, sense): tables},
+    'points': {(related, type, sense): {table: ps}}}}"""
     library = parse(path)
+    templates = templates_of(library)
     cell = library.find('cell')[0]
     found = {}
     for pin in pins_of(cell):
         name = pin.args[0]
-        arcs = {}
+        arcs, points = {}, {}
         for timing in pin.find('timing'):
             key = (timing.attributes.get('related_pin', ''), timing.attributes.get('timing_type', 'combinational'),
                    timing.attributes.get('timing_sense', ''))
             arcs[key] = repr([(group.kind, sorted(group.attributes.items())) for group in timing.groups])
+            points[key] = {table.kind: lookup(table, templates, POINT) for table in timing.groups if table.kind in TABLES}
         capacitance = pin.attributes.get('capacitance')
         found[name] = {'direction': pin.attributes.get('direction'),
-                       'capacitance': float(capacitance) if capacitance is not None else None, 'arcs': arcs}
+                       'capacitance': float(capacitance) if capacitance is not None else None,
+                       'arcs': arcs, 'points': points}
     return found
+
+
+def largest_change(before, after):
+    """The largest change of one arc's tables at the port point, in ps."""
+    changes = [after[kind] - before[kind] for kind in before.keys() & after.keys()]
+    return max(changes, key=abs) if changes else None
 
 
 def arc_text(key):
     related, kind, sense = key
-    return f'{kind} from {related}' + (f' ({sense})' if sense else '')
+    return kind + (f' from {related}' if related else '') + (f' ({sense})' if sense else '')
 
 
 def compare(old, new):
     lines, counts = [], {'pins': 0, 'arcs': 0, 'capacitance': 0, 'tables': 0}
+    by_type = {}
     for name in sorted(old.keys() - new.keys(), key=natural):
         lines.append(f'  {name}: pin removed')
         counts['pins'] += 1
@@ -67,7 +81,21 @@ def compare(old, new):
                       f' ({after["capacitance"] - before["capacitance"]:+.4f})')
             lines.append(f'  {name}: capacitance {after["capacitance"]} fF, was {before["capacitance"]}{change}')
             counts['capacitance'] += 1
-        counts['tables'] += sum(before['arcs'][key] != after['arcs'][key] for key in before['arcs'].keys() & after['arcs'].keys())
+        for key in before['arcs'].keys() & after['arcs'].keys():
+            if before['arcs'][key] == after['arcs'][key]:
+                continue
+            counts['tables'] += 1
+            entry = by_type.setdefault(key[1], {'arcs': 0, 'change': None})
+            entry['arcs'] += 1
+            moved = largest_change(before['points'][key], after['points'][key])
+            if moved is not None and (entry['change'] is None or abs(moved) > abs(entry['change'][0])):
+                entry['change'] = (moved, name, key)
+    if by_type:
+        lines.append(f'  arcs kept with other tables, by type, with the largest change at {CLOCK_SLEW:g} ps and {LOAD:g} fF:')
+        for kind, entry in sorted(by_type.items()):
+            shown = 'no table at the point' if entry['change'] is None else \
+                f'{entry["change"][0]:+.2f} ps, {entry["change"][1]}, {arc_text(entry["change"][2])}'
+            lines.append(f'    {kind:<20} {entry["arcs"]:>4}  {shown}')
     return lines, counts
 
 
@@ -90,7 +118,7 @@ def main():
             continue
         try:
             old, new = map(summary, paths)
-        except (ValueError, IndexError) as error:
+        except (ValueError, IndexError, KeyError) as error:
             faults.append(f'cannot read the {corner} views: {error}')
             continue
         found, counts = compare(old, new)

@@ -66,6 +66,7 @@ def main():
     parser.add_argument('--stage', required=True)
     parser.add_argument('--corners', required=True)
     parser.add_argument('--modes', default='', help='stand-alone SDC of each mode and corner')
+    parser.add_argument('--constraints', help="prefix of the project's mode SDC that the views were written on")
     parser.add_argument('--out', required=True)
     options = parser.parse_args()
 
@@ -87,6 +88,13 @@ def main():
         if not scan or not lockups:
             faults.append(f'{options.design}.v holds {scan} scan flip-flops and {lockups} lockup latches')
 
+    sources = []
+    if options.constraints:
+        for mode in options.modes.split() + ['views']:
+            sources.append(os.path.join('constraints', f'{options.constraints}_{mode}.sdc'))
+            if not os.path.isfile(sources[-1]):
+                faults.append(f'no {sources[-1]}')
+
     if faults:
         for fault in faults:
             print(f'handoff_manifest: {fault}')
@@ -96,9 +104,13 @@ def main():
     header = [
         f'Hand-off of {options.design}',
         '',
-        f'layout     {options.db}, written {stamp:%Y-%m-%d %H:%M} UTC',
-        f'checkout   {commit()}',
-        f'netlist    {scan:,} scan flip-flops, {lockups} lockup latches, no fill, decap or tap cells',
+        f'layout      {options.db}, written {stamp:%Y-%m-%d %H:%M} UTC',
+        f'checkout    {commit()}',
+    ]
+    if sources:
+        header.append(f'constraints {", ".join(sources)}')
+    header += [
+        f'netlist     {scan:,} scan flip-flops, {lockups} lockup latches, no fill, decap or tap cells',
         '',
         f'{"file":<26} {"bytes":>12} {"stage":<12} {"corner":<9} contents',
     ]

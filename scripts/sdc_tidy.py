@@ -262,7 +262,12 @@ def tidy(raw, gates, mode, corner, stage, source, spef):
             lines.append(render(head + [[('ports', name) for name in compress([port[1] for port in ports], known)]]))
     out += section('Drivers and loads', lines)
 
-    out += section('Derates', [render(words) for words in by_command.get('set_timing_derate', [])])
+    # The timer writes the macros' derates in no fixed order, so they are
+    # sorted by the cells they name: the file then repeats from run to run.
+    derates = sorted(by_command.get('set_timing_derate', []),
+                     key=lambda words: ([name for word in words if isinstance(word, list) for _, name in word],
+                                        '-late' in words))
+    out += section('Derates', [render(words) for words in derates])
 
     # Port budgets by clock and interface
     budgets = {}

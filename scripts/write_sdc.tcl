@@ -37,7 +37,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 set_case_analysis 0 $gate_pins
-read_sdc $project_dir/constraints/thirsk_sic_$mode.sdc
+read_sdc [mode_sdc $mode]
 unset_case_analysis $gate_pins
 write_sdc -no_timestamp -digits 6 $::env(RAW_SDC)
 
