@@ -24,7 +24,12 @@ that, and reads ID 0x53494302 (interface specification, section 4.3).
 Outline, pins, supply, clock trees, scan chains and every 1.0 cell are
 unchanged, so the figures below hold for both releases unless a table
 says otherwise. apb_pprot[1] is timed with the other APB inputs (section
-6.1), and the 1.1 timing views add its arcs (section 9.4).
+6.1), and the 1.1 timing views add its arcs (section 9.5).
+
+The G12 grade is the function of release 1.1 with core_clk at 1.2 GHz,
+laid out anew in the slot of release 1.1 (design specification, section
+16). Section 10 gives what an integrator changes for it. The measured
+figures of sections 3 to 9 are those of the releases, not of the grade.
 
 The figures in these notes come from the runs in the following table.
 Each table names its run.
@@ -41,6 +46,9 @@ sign-off run        The whole sign-off of the same layout in the same checkout
                     0b7ffa8, where both layouts were rebuilt (7_eco byte for byte as in
                     the hand-off run) and signed off, with the hand-off scripts of
                     commit bfd88b9, each release on the SPEF of its own sign-off run
+annotation check    ``scripts/check_sdc.py`` with its check of the drivers without
+                    parasitics (section 9.4), run again on the views of both releases
+                    that the 1.1 hand-off run built
 ==================  ====================================================================
 
 2 Outline and pins
@@ -330,6 +338,18 @@ scan_in            8      -71.1, 274.0     -65.3, 188.6     -62.9, 144.6
 Values are in ps. The two low address bits and apb_pprot are unused and
 have no check.
 
+Release 1.1 differs from the table in two inputs, whose setup and hold
+are listed in the following table (1.1 hand-off run, on sign-off's
+parasitics). The other groups of 1.1 lie within 0.3 ps of those of 1.0 in
+the same run.
+
+=================  =====  ===============  ===============  ===============
+Inputs, 1.1        Pins   SS setup, hold   TT setup, hold   FF setup, hold
+=================  =====  ===============  ===============  ===============
+apb_pwrite         1      284.7, 22.3      189.8, 19.6      140.2, 16.8
+apb_pprot[1]       1      360.8, -112.0    241.9, -69.4     176.2, -45.4
+=================  =====  ===============  ===============  ===============
+
 7 Scan
 ======
 
@@ -395,9 +415,10 @@ Every view is built by ``make handoff`` from a final stage into a folder
 of its release, and none is kept under version control.
 ``make handoff-1.0`` builds release 1.0 from 7_eco into
 ``build/handoff/1.0``, ``make handoff-1.1`` release 1.1 from 8_eco1 into
-``build/handoff/1.1``, and ``make handoff`` the release of the stage
-FINAL. The SPEF of each corner is the sign-off run's own parasitics of
-the same layout (``build/signoff/thirsk_sic`` for 1.0,
+``build/handoff/1.1``, ``make handoff-g12`` the G12 grade (section 10),
+and ``make handoff`` the release of the stage FINAL. The SPEF of each
+corner is the sign-off run's own parasitics of the same layout
+(``build/signoff/thirsk_sic`` for 1.0,
 ``build/signoff/thirsk_sic_eco1`` for 1.1), so the hand-off needs a
 finished sign-off run of its stage. It stops at once, naming what is
 missing, when the run's ``report.json`` or a corner's SPEF is missing or
@@ -411,7 +432,7 @@ The target fails when any view is missing or empty, when the abstract's
 pins differ from the database, when the clock-to-output of the views is
 not ordered FF, TT, SS, or when the constraints fail the check of
 section 9.3. ``make handoff-1.1`` then compares the 1.1 abstract and
-timing views with those of 1.0 (section 9.4).
+timing views with those of 1.0 (section 9.5).
 
 The views of release 1.0 are listed in the following table, with the
 target that makes each. The sizes are those of ``make handoff-1.0`` in
@@ -500,10 +521,12 @@ slack must lie within 1 ps of the sign-off run's figures in its
 ``report.json`` (``setup_slack_MODE_CORNER_ns`` and
 ``hold_slack_MODE_CORNER_ns``). The check fails on any error, on any
 warning but the kit's Liberty warning 1212 and the clock gates' 1521, on
-a missing file or figure, and on a larger difference. Its report,
-``thirsk_sic_sdc.rpt``, gives one line per mode, corner and check. The
-figures of both releases (1.1 hand-off run) are listed in the following
-table, in ps, with the plain session's difference from sign-off.
+a missing file or figure, on a larger difference, and on a loaded net
+without parasitics (section 9.4). Its report, ``thirsk_sic_sdc.rpt``,
+gives one line per mode, corner and check, and then the drivers without
+parasitics by kind. The figures of both releases (1.1 hand-off run) are
+listed in the following table, in ps, with the plain session's
+difference from sign-off.
 
 ======  ======  ======  =========  =========  =========  =========
 Mode    Corner  Check   1.0        1.0 diff   1.1        1.1 diff
@@ -525,7 +548,52 @@ shift   FF      hold    9.782      +0.000     9.773      +0.000
 ``make handoff-sdc-bad`` gives the functional file at TT the apb_clk
 reference pin of the SS file, and the check must fail it.
 
-9.4 Release 1.1 against 1.0
+9.4 Drivers without parasitics
+------------------------------
+
+The plain session of section 9.3 read every SPEF without a partly
+annotated driver, but found 341 drivers without parasitics in 1.1 and
+342 in 1.0, in every mode and corner (1.1 hand-off run). None of them
+drives a pin. They are listed by kind in the following table (annotation
+check).
+
+==================================  ====  ====  ==============================================
+Driver                              1.0   1.1   Examples
+==================================  ====  ====  ==============================================
+Full adder carry (FAx1 CON) on a    336   336   _057347_/CON, _057351_/CON
+net of its own
+Full adder sum (FAx1 SN), not       1     1     _096585_/SN
+connected
+Input port without a load           5     4     apb_paddr[0], apb_paddr[1], apb_pprot[0],
+                                                apb_pprot[2], and apb_pprot[1] in 1.0
+Total                               342   341
+==================================  ====  ====  ==============================================
+
+These need no parasitics. Synthesis left the full adders' other output
+unused, and the router draws no wire for a net of one pin, so extraction
+writes no net for it. The unused inputs are address bits 1:0 and the
+protection bits that the block ignores (interface specification, section
+4.1), so 1.1, which reads apb_pprot[1], has one fewer. The kit's Liberty
+times each output of a cell on its own load, so an unused output changes
+no delay, and an input port without a load has no pin capacitance in the
+timing views. The SPEF of 1.1 names all of the DEF's nets of two or more
+pins and no other (62,362 of 62,702, the other 340 being those of the
+table), so no net was renamed or left out. The nets of its 272 tie cells
+are annotated, no fill, decap or tap cell is in the netlist, and the
+11,316 instances with escaped names (such as the reset synchronizers'
+flip-flops) connect through the SPEF's name map. The views were
+therefore left as they are.
+
+The check keeps this so for every hand-off, the G12 grade's included.
+The session lists each driver without parasitics and counts its loads.
+The check fails on any such driver with a load, on a driver annotated for
+only some of its loads, and when the listing is missing. The slack alone
+would not show a net left out that lies off the worst paths.
+``make handoff-spef-bad`` leaves the net of apb_pwrite out of the TT
+SPEF, and the check must fail it. On the 1.1 views both worst slacks at
+TT then stay at sign-off's (annotation check).
+
+9.5 Release 1.1 against 1.0
 ---------------------------
 
 ``make handoff-1.1`` compares the two releases' views and writes both
@@ -543,7 +611,7 @@ gains a pin capacitance (0.47, 0.48 and 0.50 fF at SS, TT and FF), and
 those of apb_clk and scan_en grow by 0.006 fF and 0.011 fF. The other
 215 arcs (216 at FF) keep their type and change only in their tables.
 
-9.5 Typical macro views
+9.6 Typical macro views
 -----------------------
 
 The SRAM macros have a typical view only, which the constraints derate by
@@ -564,7 +632,118 @@ Sign-off run             Power and static drop (section 3.3)
 
 The GDS, abstract, netlist and SPEF do not depend on them.
 
-10 Not checked
+10 G12 grade
+============
+
+10.1 What changes
+-----------------
+
+The G12 grade takes the slot of release 1.1 with the same function, die,
+core, pins and pin order, and runs core_clk at 1.2 GHz (0.833333 ns).
+Its cells, macro places, clock trees and scan chains are new (design
+specification, section 16). An instance of the grade is placed as an
+instance of 1.1 is, and the SoC's routing to its pins stays. The views
+that an integrator replaces with the grade's are listed in the following
+table.
+
+==============  ==================================================================
+View            G12 grade
+==============  ==================================================================
+GDS             The grade's own layout
+Abstract        The pins of 1.1 with the supply pins, over the obstructions of
+                the grade's own layout (section 10.3)
+Timing views    New at SS, TT and FF, written on the grade's layout and
+                constraints
+Netlist         New, from the grade's own synthesis, with its own scan chains
+SPEF            The parasitics of the grade's own sign-off run
+SDC             New for each mode and corner, the functional mode at
+                core_clk 0.833333 ns
+==============  ==================================================================
+
+The outline and pins of section 2, the supply pins, mesh and bumps of
+section 3, smp_clk and apb_clk, the resets of section 5 and the shift
+mode of section 6.2 are those of the releases. So is every port budget of
+section 6.1 but those that the constraints derive from core_clk's period,
+which are listed in the following table with the other functional
+constraints that follow it.
+
+======================================  ===============  ===============
+Constraint                              1.0 and 1.1      G12
+======================================  ===============  ===============
+core_clk period                         0.941176 ns      0.833333 ns
+scan_in[2] to scan_in[7], input         0 to 0.471 ns    0 to 0.417 ns
+scan_out[1] to scan_out[6], output      0 to 0.471 ns    0 to 0.417 ns
+core_rst_n release, maximum delay       0.941 ns         0.833 ns
+Crossings to and from core_clk,         0.941 ns         0.833 ns
+maximum delay
+======================================  ===============  ===============
+
+The clock uncertainties are unchanged. The reference pins of the port
+budgets are picked on the grade's own clock trees, so each SDC names its
+own, and each still holds for its corner only (section 9.2).
+
+10.2 Building the views
+-----------------------
+
+``make handoff-g12`` builds the grade's views into ``build/handoff/g12``
+as a release's are built (section 9.1), from stage 7_eco of the
+grade's own layout folder, ``build/g12/flow``, and on the SPEF of its own
+sign-off run, ``build/signoff/thirsk_sic_g12``. It stops at once when
+either is missing. Every step reads the grade's constraints
+(``thirsk_sic_g12_func.sdc``, ``thirsk_sic_g12_shift.sdc`` and
+``thirsk_sic_g12_views.sdc``), which read the 1.0 files with core_clk's
+period set to 833.333 ps, and the manifest names them. The SDC are
+checked against the grade's sign-off run as those of the releases are
+(sections 9.3 and 9.4): within 1 ps of its slack, and with every loaded
+net annotated.
+
+10.3 Against release 1.1
+------------------------
+
+The target then compares the grade's abstract and timing views with
+those of release 1.1 in ``build/handoff/1.1``, which must be built
+first, and writes both reports into the grade's folder.
+``scripts/compare_lef.py`` fails unless the outline and every pin, the
+supply pins included, have the direction, use and shapes of 1.1
+(``thirsk_sic_lef_compare.rpt``). The grade is routed anew, so its
+obstructions may differ from those of 1.1. They are listed by layer with
+the area that each blocks and do not fail, and the report's last line
+says whether they are equal. ``scripts/compare_lib.py`` lists the pins,
+arcs and pin capacitances that differ, and counts the arcs whose tables
+changed by type, each with its largest change at a 20 ps transition and
+8 fF (``thirsk_sic_lib_compare.rpt``).
+
+10.4 Figures
+------------
+
+No measured figure of the grade is given in these notes yet. Each is
+taken from the report in the following table once the grade's layout and
+sign-off run exist. The section of the releases' figure says what it
+means, and the reports of ``make handoff-g12`` are in
+``build/handoff/g12``.
+
+===================================  ========  ========================  ==================================================
+Figure                               Section   Target                    Report
+===================================  ========  ========================  ==================================================
+Standard cells, SLVT share           1, 8      ``make handoff-g12``      ``thirsk_sic_hold.rpt``
+Static drop and power                3.3       ``make signoff-run-g12``  ``build/signoff/thirsk_sic_g12/report.json``
+Clock insertion, skew, macro         4.2       ``make handoff-g12``      ``thirsk_sic_clocks.rpt``
+offsets
+Tree ranges in the views,            4.2, 6.3  ``make handoff-g12``      ``thirsk_sic_views.rpt``
+clock-to-output, input setup and
+hold
+Minimum periods of the views         4.2       ``make handoff-g12``      minimum_period of each clock in
+                                                                         ``thirsk_sic_SS.lib``
+Scan chains                          7         ``make g12-place``        ``build/g12/flow/scan/chains.rpt``
+Hold cells by cause and corner       8         ``make handoff-g12``      ``thirsk_sic_hold.rpt``
+View sizes                           9.1       ``make handoff-g12``      ``thirsk_sic_manifest.txt``
+Slack against sign-off               9.3       ``make handoff-g12``      ``thirsk_sic_sdc.rpt``
+Drivers without parasitics           9.4       ``make handoff-g12``      ``thirsk_sic_sdc.rpt``
+Abstract against 1.1                 10.3      ``make handoff-g12``      ``thirsk_sic_lef_compare.rpt``
+Timing views against 1.1             10.3      ``make handoff-g12``      ``thirsk_sic_lib_compare.rpt``
+===================================  ========  ========================  ==================================================
+
+11 Not checked
 ==============
 
 The following points were not checked for this hand-off.
@@ -585,3 +764,7 @@ The following points were not checked for this hand-off.
   may have in shift. Only the links through the lockup latches cross
   domains.
 - Capture and any test mode other than shift.
+- The grade's views. The grade had no passing sign-off run when its
+  hand-off target was written, so the target was run with the layout and
+  sign-off run of release 1.1 in their place, which tries its steps but
+  none of the grade's figures.
