@@ -27,3 +27,17 @@ thirsk_sic_eco1,setup_slack_ns,0.028107
 thirsk_sic_eco1,synth_cells,51993
 thirsk_sic_eco1,timed_endpoints,46313
 thirsk_sic_eco1,wire_length_um,414963
+thirsk_sic_g12,bench_iteration_cycles,1340
+thirsk_sic_g12,cell_area_um2,9119.67
+thirsk_sic_g12,core_area_um2,24748.7
+thirsk_sic_g12,die_area_um2,26209
+thirsk_sic_g12,excepted_endpoints,2876
+thirsk_sic_g12,exceptions,25
+thirsk_sic_g12,hold_slack_ns,0.011313
+thirsk_sic_g12,max_delays_ns,20.8678
+thirsk_sic_g12,period_ns,0.833333
+thirsk_sic_g12,power_mw,121.216
+thirsk_sic_g12,setup_slack_ns,0.018459
+thirsk_sic_g12,synth_cells,52225
+thirsk_sic_g12,timed_endpoints,46313
+thirsk_sic_g12,wire_length_um,420591
