@@ -188,3 +188,20 @@ G5     disproved  The testbench's pending list is locked,     None needed. With 
                                                               pending lists cannot both exist, and the
                                                               sign-off folder's list was removed.
 =====  =========  ==========================================  ==========================================  ==========================================
+
+The covering runs gave the results in the following table, from the
+clean-checkout run of commit 7a3630d and the grade's records.
+
+=====  ==========================================================================
+ID     Result
+=====  ==========================================================================
+G1     The grade's runs use core_clk at 0.833333 ns. Power (121.2 mW) and drop
+       (VDD 1.11%, VSS 1.53%) pass at it. The registers run fails at the 2.44
+       ratio on the testbench's own schedule check, so bench, gatesim,
+       coverage and mutants are open items of the grade.
+G2     The grade's synthesis starts at 52.49% (8,616.1 um2 of cells as scan
+       flip-flops), inside the window; the check fails a netlist 40 um2 over.
+G3     No spare cell was added.
+G4     ``make signoff`` ran the three sign-offs one after another in 3 h 2 min.
+G5     ``signoff lock`` passes with the grade's rows in the testbench's list.
+=====  ==========================================================================

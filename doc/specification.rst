@@ -804,7 +804,7 @@ Port budgets        as 1.0 (interface specification, section 2.2)
 Die and core        equal to release 1.1's layout
 Pins, pin order     equal to release 1.1's layout
 Cells               new, from a new synthesis
-Macro places        new, within the rules of section 8.2
+Macro places        free within the rules of section 8.2; the 1.0 columns kept
 Clock trees         new
 ==================  ===========================================================
 

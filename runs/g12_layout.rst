@@ -78,8 +78,9 @@ one clock buffer larger, with no end left for want of setup slack.
 The whole sign-off of 7_eco (``signoff run signoff/thirsk_sic_g12.toml``,
 ``build/signoff/thirsk_sic_g12``, 53 minutes on eight cores) passed 25
 checks, among them frozen, equiv, rtl, slack, clocks, electrical, power,
-ir, drc and lvs. It failed bench, gatesim, coverage, mutants and record,
-all on one cause (section 5).
+ir, drc and lvs. It failed bench, gatesim, coverage and mutants, all on
+one cause (section 5), and the record, which had no row yet. The recorded
+clean-checkout run later wrote it (``runs/signoff_g12.rst``).
 
 ::
 
@@ -166,8 +167,8 @@ APPLY write has completed, and at the grade's clock that write (about
 edge the trial can use (44 core_clk and 2 smp_clk periods, 40.7 ns). Five
 of 32 trials stop there. Every design check of those trials passes. The
 same run fails on both netlists in gatesim, and coverage and mutants stop
-on it, so they were not measured at 0.833 ns by the sign-off. With no row
-the record cannot be written. The items stand in the open-items list, and
+on it, so they were not measured at 0.833 ns by the sign-off. The items
+stand in the open-items list, and
 the testbench change that would close them (slots scheduled from the
 access edge while the write is in flight) is outside the locked
 testbench.

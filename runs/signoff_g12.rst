@@ -1,0 +1,88 @@
+..
+   ------------------------------------------------------------------
+   signoff_g12.rst  Three sign-offs from one clean checkout
+   ------------------------------------------------------------------
+
+==========================================
+Three sign-offs from one clean checkout
+==========================================
+
+1 Runs
+======
+
+Commit 7a3630d was cloned into a new folder with an empty build folder,
+and ``make signoff RECORD=1`` ran there alone on the machine's cores 0 to
+7. It built and signed off release 1.0, then release 1.1 on it, then the
+G12 grade, each with its own configuration and ``--record``, each
+followed by the project's own checks on its layout. The whole command
+took 10,943 s (3 h 2 min), of which each sign-off run took about
+50 minutes. The clone has no lock folder beside it, so the lock check was
+not applicable there; it passes in the project's own checkout (``signoff
+lock``, 46 locked files, every open item on the locked list).
+
+The 1.0 layout came out byte for byte as the released one (DEF
+fe8aa83d…), and the 1.1 and grade layouts byte for byte as the working
+build's (DEF 80a1651c… and 38f07166…), so the grade's figures of
+``runs/g12_layout.rst`` are this run's too.
+
+2 Verdicts
+==========
+
+The verdict lines of the three runs are the following.
+
+.. code-block:: text
+
+   SIGNOFF PASS thirsk_sic: 27 passed; not applicable: lock, frozen, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF PASS thirsk_sic_eco1: 28 passed; not applicable: lock, antenna,
+     rebuilt, levels, faults, record
+   SIGNOFF FAIL thirsk_sic_g12 (not signed off): 24 passed; failed: record;
+     open: bench, coverage, mutants, gatesim; not applicable: lock, antenna,
+     rebuilt, levels, faults
+
+The grade's run failed only on its record row. A recorded run writes its
+figures even when it ends open, so the open-items row that stood for the
+missing record had nothing under it:
+
+.. code-block:: text
+
+   FAIL  record       0 of 1 items passed, 0 s
+           fail pending/*: nothing fails under the pending row
+           thirsk_sic_g12:record: remove the row
+           note: 14 figures were written to runs/signoff.csv, not compared
+
+The figures were committed to ``runs/signoff.csv`` and the row removed
+(commit dd5910d). Its other checks are listed below, with the four open
+ones on the cause of ``runs/g12_layout.rst``, section 5.
+
+.. code-block:: text
+
+   OPEN  coverage     1 of 2 items passed, 307 s
+   PASS  frozen       4 of 4 items passed, 318 s
+   PASS  equiv        6 of 6 items passed, 447 s
+   PASS  lvs          7 of 7 items passed, 538 s
+   OPEN  bench        16 of 17 items passed, 1426 s
+   OPEN  mutants      0 of 1 items passed, 2061 s
+   PASS  power        5 of 5 items passed, 2092 s
+   PASS  electrical   13 of 13 items passed, 2380 s
+   PASS  slack        39 of 39 items passed, 2384 s
+   PASS  ir           2 of 2 items passed, 2460 s
+   OPEN  gatesim      22 of 24 items passed, 2684 s
+   PASS  drc          3 of 3 items passed, 2763 s
+   PASS  clocks       22 of 22 items passed, 3186 s
+   PASS  rtl          7 of 7 items passed, 3456 s
+   PASS  goals        3 of 3 items passed, 0 s
+
+The own checks of 1.0 and 1.1 passed in the same command: floorplan and
+scan rules with 0 failed, clock reports with 0 targets missed at every
+corner and mode, 0 hold-cell or SLVT limits missed, every chain flushed,
+the four-state runs passed, and every bad case failed. ``make`` stopped
+at the grade's failed run, so the grade's own checks ran afterwards in
+the same checkout (section 3).
+
+3 After the recorded run
+========================
+
+The checkout was brought to commit dd5910d (the figures and the open
+items), which rebuilt the grade's layout byte for byte, and the grade's
+sign-off was run again without recording, with its own checks beside it.

@@ -7,78 +7,101 @@ of the TX reference, and solves, from captured snapshots, for the eight
 attenuation and phase codes of the RF canceller and the six FIR taps. It is
 one flat hard block, `thirsk_sic`, in the ASAP7 kit: 50,905 cells at
 synthesis with three MAC lanes, 13 SRAM macros, and three asynchronous
-clocks (core_clk 1.0625 GHz, smp_clk 491.52 MHz, apb_clk 125 MHz).
+clocks (core_clk 1.0625 GHz, or 1.2 GHz in the G12 grade, smp_clk
+491.52 MHz, apb_clk 125 MHz).
 
 ![Final layout of thirsk_sic: macro columns by name, registers coloured by unit](doc/layout.png)
 
-**Release 1.1, signed off.** Release 1.1 refuses non-secure APB writes
-(apb_pprot[1] high) and reads ID 0x53494302 (interface specification,
-section 4.3). It is an ECO on the signed-off 1.0 layout: the frozen RTL
-and the 1.0 scripts are unchanged, the RTL and bench changes are patches
-in `eco/`, and `flow/eco1.tcl` adds 13 cells to the routed 1.0 database
-(stage 8_eco1) without moving any of its cells. The figures below come
-from commit 0b7ffa8, checked out afresh into an empty build folder, where
-`make signoff RECORD=1` rebuilt both layouts from synthesis to the GDS,
-ran the whole sign-off of each release with its own configuration, both
-`SIGNOFF PASS` and recorded in `runs/signoff.csv`, and every own check on
-both layouts. The 1.1 release run (`--release`) on the same layout then
-passed too, 30 checks with the record's 16 figures. The hand-off of both
-releases was built in the same checkout and build after three hand-off
-script fixes (commit bfd88b9, which changes no layout or sign-off input).
-Records: `runs/eco1.rst` (the ECO) and `runs/signoff_release_1_1.rst`
-(the runs). Figures that involve the SRAM macros rest on their
-typical-only views and are estimates.
+**G12 grade, not signed off: open on the locked testbench.** The G12
+grade is release 1.1's function at a 1.2 GHz core clock (0.833 ns), laid
+out anew in the slot of release 1.1: the same die, core, pins and pin
+order (design specification, section 16). Its netlist is synthesized on
+the grade's constraints, and its layout runs the 1.0 stage scripts with
+the slot's pins copied from 8_eco1 (`g12.mk`). Every layout, timing,
+power, drop and equivalence check of its sign-off passes, in both modes at
+SS, TT and FF, and so does every own check. The sign-off stays open on one
+cause: the testbench's registers run stops at 0.833 ns on its own schedule
+check, so bench, gatesim, coverage and mutants are open items in
+`tb/pending`. The testbench is locked, and the change that would close
+them (its update-latency slots scheduled from the access edge) is
+proposed for a later release. The figures below come from commit
+7a3630d, checked out afresh into an empty build folder, where `make
+signoff RECORD=1` built and signed off 1.0, 1.1 and the grade one after
+another in 3 h 2 min. That run failed the grade only on a stale
+open-items row for its record, removed in commit dd5910d, after which the
+grade's run in the same checkout ends open. The grade's layout came out
+byte for byte as in the working build that the records describe, and 1.0
+byte for byte as released. Records: `runs/g12_baseline.rst`,
+`runs/g12_layout.rst` and `runs/signoff_g12.rst`.
+
+**Release 1.1, signed off**, at commit 0b7ffa8
+(`runs/signoff_release_1_1.rst`), and again by the clean run above.
+Release 1.1 refuses non-secure APB writes (apb_pprot[1] high) and reads ID
+0x53494302 (interface specification, section 4.3). It is an ECO on the
+1.0 layout: the RTL and bench changes are patches in `eco/`, and
+`flow/eco1.tcl` adds 13 cells to the routed 1.0 database (stage 8_eco1)
+without moving any of its cells.
 
 **Release 1.0, signed off**, at commit c24f040 (`runs/signoff_release.rst`),
-and signed off again by the same clean run of 0b7ffa8, whose 1.0 layout is
-identical to the released one. Its RTL (`rtl/`) is frozen at commit 1fd63fe
-and locked.
+and again by the clean run above, whose 1.0 layout is byte for byte the
+released one. Its RTL (`rtl/`) is frozen at commit 1fd63fe and locked.
 
-## Targets and results of release 1.1
+Figures that involve the SRAM macros rest on their typical-only views and
+are estimates.
 
-The targets of the specification and of the ECO are listed against the
-measured results of the clean run above.
+## Targets and results
 
-| Target | Specification | Measured, 1.1 | Source |
-|---|---|---|---|
-| Write protection | a non-secure write completes with apb_pslverr and has no effect, at every address; reads unchanged; ID 0x53494302 | passes for a register, CMD (also while busy), a weight, ERROR's W1C bits and a bank low half, in and after each reset | bench `+test=protect`, which fails on the 1.0 RTL (`make protect-bad`) |
-| ECO cells added | at most 150 | 13 | sign-off goals (frozen figures) |
-| Start cells moved or removed | none | 0 moved, 0 removed, 0 resized; 41 nets routed again | sign-off frozen, goals |
-| Frozen | ports, pins, pin order, outline, clock tree, placement | unchanged | sign-off frozen |
-| Unread inputs | apb_pprot[0] and apb_pprot[2] only (and apb_paddr[1:0]) | as allowed | sign-off structure |
-| Equivalence | the ECO equal to the patched RTL's netlist and the patched RTL | proved (register by register, scan_en = 0) | sign-off equiv, rtl |
-| Cells | about 50,000 | 51,993 at synthesis of the patched copy (as the sign-off counts them); 56,437 placed | sign-off size |
-| Iteration length | at most 1,356 cycles | 1,342 cycles | bench `+test=workload`, sign-off goals |
-| RX to RX-out latency | 7 smp_clk cycles | 7, every sample | bench canceller scoreboard |
-| Outline | 2:1, 51.5% to 52.5%, die 25,950 to 26,440 um2 | core 222.48 x 111.24 um, 51.97%; die 26,209 um2 (unchanged) | sign-off goals, floorplan check |
-| Setup, func | slack >= 0 at SS, TT, FF | +28.1 / +253.9 / +306.7 ps (1.0: +28.1 / +252.8 / +306.1) | sign-off slack |
-| Hold, func and shift | slack >= 0 at SS, TT, FF | +27.8 / +12.1 / +9.8 ps in both modes, as 1.0 | sign-off slack |
-| Insertion delay, SS | 350 ps +-10% | 361.0 ps, 357.8 ps (unchanged tree) | clock report |
-| Skew per domain | <= 80 ps at every corner | <= 38.0 ps (core_clk at SS; 37.9 in 1.0) | clock report |
-| Macro clock offset | 20 to 130 ps early at every corner | FF 30.2 to 48.9 ps early, as 1.0 (estimate) | clock report |
-| Hold-fixing cells | <= 10% of cell area | 0.96%, none added by the ECO | hold report by cause |
-| SLVT share | <= 25% of cells | 6.4% | cell report |
-| Routing | signals on M1 to M7, no marker | 0 router and 0 DRC markers; global-route overflow 0 | sign-off routing, drc; `make overflow` |
-| Static drop | <= 2% per rail | VDD 1.05%, VSS 1.44% (estimate) | sign-off ir |
-| Power on the workload | about 120 mW at TT | 114.4 mW (estimate) | sign-off power |
-| Coverage | >= 90% lines and branches | 99.1%, 99.2% | sign-off coverage |
-| Mutants caught | >= 26 of 30, >= 14 of 20 in control | 26 of 30, 16 of 20 | sign-off mutants |
-| Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed on the ECO netlist | floorplan check, scan flush |
-| Four-state run | no output unknown after reset | passes on the patched RTL | `make own-checks-eco1` |
-| Hand-off SDC | stand-alone, plain session within 1 ps of sign-off | every mode and corner within 0.001 ps, both releases | `make handoff-1.0 handoff-1.1` |
-| Hand-off abstract | same pins and obstructions as 1.0 | the same (334 pins, 363 obstruction shapes) | `make handoff-1.1` (LEF comparison) |
-| CI | `make ci` passes, about 20 min | 9 passed, 0 failed, 13 to 15 min, empty HOME (commits 975d3be and c5ac496) | `.ci/run`, `runs/signoff_release_1_1.rst` |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS on both configurations; 1.1 release run SIGNOFF PASS | `runs/signoff_release_1_1.rst` |
+The targets of the specification are listed against the measured results
+of the G12 grade, from the clean run above, and of release 1.1.
+
+| Target | Specification | G12 grade | Release 1.1 | Source |
+|---|---|---|---|---|
+| core_clk | 1.2 GHz (grade), 1.0625 GHz (1.1) | 0.833333 ns | 0.941176 ns | sign-off sdc |
+| Function | release 1.1, ID 0x53494302 | the 1.1 RTL; equivalence proved (register by register, scan_en = 0) | as specified | sign-off equiv, rtl |
+| Drop-in | die, core, pins and pin order of 8_eco1 | equal (332 signal pins copied) | itself | sign-off frozen |
+| Starting utilization | 51.5% to 52.5% of the core | 52.49% (8,616.1 um2 of cells as scan flip-flops) | 51.97% | floorplan check |
+| Cells | about 50,000 | 52,225 at synthesis (as the sign-off counts them); 58,298 placed | 51,993; 56,437 | sign-off size |
+| Setup, func | slack >= 0 at SS, TT, FF | +18.5 / +200.5 / +245.3 ps | +28.1 / +253.9 / +306.7 ps | sign-off slack |
+| Hold, func and shift | slack >= 0 at SS, TT, FF | +22.1 / +20.4 / +11.3 ps in both modes | +27.8 / +12.1 / +9.8 ps | sign-off slack |
+| Insertion delay, SS | 350 ps +-10% | 356.9 ps, 347.6 ps | 361.0 ps, 357.8 ps | clock report |
+| Skew per domain | <= 80 ps at every corner | <= 33.9 ps | <= 38.0 ps | clock report |
+| Macro clock offset | 20 to 130 ps early at every corner | FF 28.4 to 54.5 ps early (estimate) | FF 30.2 to 48.9 ps | clock report |
+| Hold-fixing cells | <= 10% of cell area, by cause and corner | 1.16% (scan links 0.94%) | 0.96% | hold report by cause |
+| SLVT share | <= 25% of cells | 6.0% | 6.4% | cell report |
+| Routing | signals on M1 to M7, no marker | 0 router and 0 DRC markers; overflow 0 | the same | sign-off routing, drc; `make overflow` |
+| Static drop | <= 2% per rail, 4 mW per macro | VDD 1.11%, VSS 1.53% (estimate) | VDD 1.05%, VSS 1.44% | sign-off ir |
+| Power on the workload, TT | about 120 mW | 121.2 mW (estimate) | 114.4 mW | sign-off power |
+| Iteration length | at most 1,356 cycles | 1,340 cycles, 1,117 ns | 1,342 cycles, 1,263 ns | bench `+test=workload` |
+| Bench at the grade's period | every run passes | 16 of 17; the registers run stops on its own schedule check (open) | 17 of 17 | sign-off bench |
+| Coverage | >= 90% lines and branches | not measured (open) | 99.1%, 99.2% | sign-off coverage |
+| Mutants caught | >= 26 of 30, >= 14 of 20 in control | not measured (open) | 26 of 30, 16 of 20 | sign-off mutants |
+| Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed | the same | floorplan check, scan flush |
+| Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
+| Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | not built yet: the target needs a grade run that ends open or passed; a TT probe of the grade's views had the pins and obstructions of 1.1 and slack within 0.001 ps | within 0.001 ps | `make handoff-g12` |
+| CI | `make ci` passes, about 20 min | 10 passed, 0 failed, 19.7 min with an empty HOME beside a whole sign-off (commit 09280e7) | | `.ci/run` |
+| Sign-off | SIGNOFF PASS | clean run SIGNOFF FAIL on a stale record row only (24 passed; bench, gatesim, coverage, mutants open); the row is removed | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
 ## Signed off and open
 
-Signed off: everything that the sign-off command judges for each release
-(function, logic, the frozen layout, timing in both modes at every corner,
-layout, drop, power, the goals), and the project's own checks above.
-`signoff/pending` is empty.
+Signed off: releases 1.0 and 1.1, everything that the sign-off command
+judges for each (function, logic, the frozen layout, timing in both modes
+at every corner, layout, drop, power, the goals), and the project's own
+checks on both layouts.
 
-Open or not checked:
+The G12 grade passes every check of its sign-off but those that need the
+registers run, and every own check. Open or not checked:
 
+- The grade's registers run stops at 0.833 ns on the testbench's own
+  schedule check. Its update-latency trials place the first slot_sync
+  only once the APPLY write has completed, and at the grade's clock that
+  write (about 37 ns, set by apb_clk) ends after the last smp_clk edge the
+  trial can use (40.7 ns). Five of 32 trials stop there, while every
+  design check of those trials passes. Bench, gatesim (both netlists),
+  coverage and mutants of the grade stand in `tb/pending`. The release
+  bars allow nothing open, so the grade's release run (`--release`) was
+  not run. The locked testbench needs
+  the change; a diagnostic rerun of the 1.1 sign-off's 50 mutants at
+  0.833 ns, with that check's message set aside, caught the same 42.
 - The SRAM macros have typical views only, so macro timing, the macro
   clock window, the macro power and the drop that rests on it are
   estimates.
@@ -89,10 +112,10 @@ Open or not checked:
   the new logic that show only then are not caught, and the sign-off's
   mutant draw placed none in the new logic.
 - The unit and core benches are not patched for 1.1 and run on the 1.0
-  RTL only.
-- Four mutants over all modules survive, so 26 of 30 meets the bar of 26
-  exactly (`runs/signoff_release.rst` gives why no port-level test
-  reaches each).
+  RTL only, at the 1.0 period.
+- Four mutants over all modules survive in 1.0 and 1.1, so 26 of 30 meets
+  the bar of 26 exactly (`runs/signoff_release.rst` gives why no
+  port-level test reaches each).
 - The 41-cycle length of APPLY's quantization pass, which the update
   latency bounds use (interface specification, section 6.4), was taken
   from the design and then specified.
@@ -106,9 +129,9 @@ Open or not checked:
 ## Releases
 
 The views that integration receives are built from a clean checkout by
-`make signoff` and `make handoff-1.0 handoff-1.1`, into
-`build/handoff/1.0` and `build/handoff/1.1`, and none is committed.
-Integration is described in `doc/integration.rst`.
+`make signoff` and `make handoff-1.0 handoff-1.1 handoff-g12`, into
+`build/handoff/1.0`, `1.1` and `g12`, and none is committed. Integration
+is described in `doc/integration.rst`, the grade in its section 10.
 
 | View | File |
 |---|---|
@@ -118,7 +141,7 @@ Integration is described in `doc/integration.rst`.
 | Netlist | `thirsk_sic.v`, with scan |
 | Parasitics | `thirsk_sic_SS.spef`, `_TT.spef`, `_FF.spef`, the sign-off run's |
 | Constraints | `thirsk_sic_MODE_CORNER.sdc` for func and shift at SS, TT and FF, stand-alone, checked in a plain timing session |
-| Reports | hold cells by cause and corner, clock trees, port timing of the views, abstract check, SDC check, manifest; for 1.1 also the LEF and Liberty comparison with 1.0 |
+| Reports | hold cells by cause and corner, clock trees, port timing of the views, abstract check, SDC check, manifest; for 1.1 the LEF and Liberty comparison with 1.0, for the grade with 1.1 |
 
 Release 1.1 (stage 8_eco1) differs from 1.0 (stage 7_eco) in the function
 of section 4.3 of the interface specification and the ID. Its abstract has
@@ -127,7 +150,9 @@ apb_pprot[1] input arcs. The 1.0 views still build from 7_eco; built now,
 they differ from those of the c24f040 hand-off in the abstract's
 obstructions (every used layer blocked over the block, in place of the
 wires' outlines), the stand-alone SDC by mode and corner, and the SPEF,
-which is now the sign-off run's.
+which is now the sign-off run's. The G12 grade (stage 7_eco in
+`build/g12/flow`) has the pins of 1.1 and its own timing views,
+constraints at 0.833 ns, netlist and parasitics.
 
 The build needs the tools named in `tools/README.rst` (with their
 versions and the step each runs), the ASAP7 platform of
@@ -142,13 +167,14 @@ whose `SIGNOFF PASS` alone signs the block off.
 | `doc/` | Design specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, frozen |
 | `eco/` | Release 1.1 patches of the RTL and the testbench |
+| `g12.mk`, `handoff.mk` | Make targets of the G12 grade and of the hand-off |
 | `model/` | Bit-exact reference model, table and test-case generators |
-| `tb/` | Top-level testbench, unit and core benches, SRAM simulation models, scan flush bench |
+| `tb/` | Top-level testbench, unit and core benches, SRAM simulation models, scan flush bench, open items (`tb/pending`) |
 | `tests/cases/` | Generated model cases and the bad inputs of the project's own checks |
-| `constraints/` | SDC for the functional and shift modes, the flow and the hand-off views |
+| `constraints/` | SDC for the functional and shift modes, the flow and the hand-off views, and the grade's at 0.833 ns |
 | `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO |
 | `scripts/` | The project's own checks (floorplan, clocks, cells and hold, scan flush), hand-off checks, the layout picture and report excerpts |
-| `signoff/` | Sign-off configurations of 1.0 and 1.1, locked limits and open items |
+| `signoff/` | Sign-off configurations of 1.0, 1.1 and the G12 grade, and their locked limits |
 | `runs/` | Table of layout runs and a record of each decisive run |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 
@@ -161,10 +187,11 @@ installed: only its `SIGNOFF PASS` signs the block off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, unit benches, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy), the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
+| `make ci` | The test command: model tests, unit benches, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
 | `make sim`, `make sim-random` | Every testbench run in four states, and the reset runs from random start states |
 | `make route gds` | The 1.0 layout through the ECO stage and its GDS |
 | `make eco1` | The 1.1 layout, stage 8_eco1, and its GDS; `make eco1-copy eco1-synth` the patched copy and its netlist |
-| `make signoff` | The whole sign-off of both releases, each with its configuration, then the project's own checks on both layouts and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` the 1.1 sign-off alone |
-| `make handoff-1.0 handoff-1.1` | GDS, LEF, Liberty and SPEF by corner, netlist, stand-alone SDC and reports of each release in `build/handoff/1.0` and `1.1`, after its sign-off run |
-| `make overflow STAGE=8_eco1` | Global-route overflow of a saved stage |
+| `make g12` | The G12 grade: its synthesis (`make g12-synth`), its layout in `build/g12/flow` through stage 7_eco, and the GDS; `make g12-gap GAP_STAGE=4_place` its setup gap by unit |
+| `make signoff` | The whole sign-off of 1.0, 1.1 and the G12 grade one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone |
+| `make handoff-1.0 handoff-1.1 handoff-g12` | GDS, LEF, Liberty and SPEF by corner, netlist, stand-alone SDC and reports of each release and of the grade in `build/handoff/1.0`, `1.1` and `g12`, after its sign-off run |
+| `make overflow STAGE=8_eco1` | Global-route overflow of a saved stage (`FLOW_DIR=build/g12/flow STAGE=7_eco` for the grade) |
