@@ -85,4 +85,18 @@ the same checkout (section 3).
 
 The checkout was brought to commit dd5910d (the figures and the open
 items), which rebuilt the grade's layout byte for byte, and the grade's
-sign-off was run again without recording, with its own checks beside it.
+sign-off was run again without recording, with its own checks beside it
+(``make own-checks-g12 own-checks-bad-g12``, 187 s). The own checks all
+passed, and each bad case failed as it must:
+
+.. code-block:: text
+
+   ok   utilization      core 222.48 x 111.24 um, die 26209 um2, floorplan 52.49%, placed 54.5%
+   ok   chains           8 chains of 1371, 1371, 1371, 1371, 1371, 1371, 1371, 1370 flip-flops
+   check_floorplan: 0 rules failed
+   SS func: 0 targets missed   (and shift, TT and FF alike)
+   0 limits missed
+   scan flush: PASS, 8 chains, 2 lockup latches
+   BENCH PASS                  (four-state run at +period_ns=0.833333)
+   FAIL utilization      floorplan utilization 52.66%, outside 51.5% to 52.5%
+   each own check of the grade fails its bad case
