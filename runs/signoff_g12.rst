@@ -84,8 +84,21 @@ the same checkout (section 3).
 ========================
 
 The checkout was brought to commit dd5910d (the figures and the open
-items), which rebuilt the grade's layout byte for byte, and the grade's
-sign-off was run again without recording, with its own checks beside it
+items), which rebuilt the grade's layout byte for byte (7 min), and the
+grade's sign-off was run again without recording (``make signoff-run-g12
+G12_SIGNOFF_DIR=build/signoff/thirsk_sic_g12_open``, 63 min beside the own
+checks). It ends open, on the testbench alone, with the record's 16
+figures equal:
+
+.. code-block:: text
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF OPEN thirsk_sic_g12 (not signed off): 25 passed; open: bench,
+     coverage, mutants, gatesim; not applicable: lock, antenna, rebuilt,
+     levels, faults
+
+The release bars allow nothing open, so the grade's release run
+(``--release``) was not run. The own checks ran beside that run
 (``make own-checks-g12 own-checks-bad-g12``, 187 s). The own checks all
 passed, and each bad case failed as it must:
 

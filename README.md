@@ -29,7 +29,7 @@ proposed for a later release. The figures below come from commit
 signoff RECORD=1` built and signed off 1.0, 1.1 and the grade one after
 another in 3 h 2 min. That run failed the grade only on a stale
 open-items row for its record, removed in commit dd5910d, after which the
-grade's run in the same checkout ends open. The grade's layout came out
+grade's run in the same checkout ends `SIGNOFF OPEN` (25 passed). The grade's layout came out
 byte for byte as in the working build that the records describe, and 1.0
 byte for byte as released. Records: `runs/g12_baseline.rst`,
 `runs/g12_layout.rst` and `runs/signoff_g12.rst`.
@@ -79,7 +79,7 @@ of the G12 grade, from the clean run above, and of release 1.1.
 | Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
 | Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | not built yet: the target needs a grade run that ends open or passed; a TT probe of the grade's views had the pins and obstructions of 1.1 and slack within 0.001 ps | within 0.001 ps | `make handoff-g12` |
 | CI | `make ci` passes, about 20 min | 10 passed, 0 failed, 19.7 min with an empty HOME beside a whole sign-off (commit 09280e7) | | `.ci/run` |
-| Sign-off | SIGNOFF PASS | clean run SIGNOFF FAIL on a stale record row only (24 passed; bench, gatesim, coverage, mutants open); the row is removed | SIGNOFF PASS | `runs/signoff_g12.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF OPEN at dd5910d (25 passed; bench, gatesim, coverage, mutants open); the recorded run at 7a3630d failed only a stale record row | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
 ## Signed off and open
 
