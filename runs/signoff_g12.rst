@@ -113,3 +113,26 @@ passed, and each bad case failed as it must:
    BENCH PASS                  (four-state run at +period_ns=0.833333)
    FAIL utilization      floorplan utilization 52.66%, outside 51.5% to 52.5%
    each own check of the grade fails its bad case
+
+4 Hand-off
+==========
+
+``make handoff-g12`` then built the grade's views in the same checkout
+from that open run (19 min), compared with the views of release 1.1 of
+the earlier clean checkout of 0b7ffa8, whose 8_eco1 is byte for byte
+this checkout's. Its reports end as follows.
+
+.. code-block:: text
+
+   check_sdc: every mode and corner within 1.0 ps of sign-off, every loaded net annotated
+   func   SS     setup          18.459      18.459     -0.000  ok
+   func   FF     hold           11.313      11.313     +0.000  ok
+   parasitics  ...: 283 drivers without a load and without parasitics
+   compare_lef: the same pins, directions, uses, shapes and obstructions
+   SS: 0 pins added, removed or turned, 0 arcs added or removed, 310 pin
+     capacitances changed; 461 arcs kept with other tables
+
+The arcs whose tables changed are the new layout's: at SS the largest are
+canc_iq[15]'s clock to output (+204.4 ps), apb_pprot[1]'s setup
+(-103.5 ps) and hold (+86.5 ps), and core_clk's minimum period
+(-92.7 ps). Every port budget still holds at sign-off.

@@ -77,7 +77,7 @@ of the G12 grade, from the clean run above, and of release 1.1.
 | Mutants caught | >= 26 of 30, >= 14 of 20 in control | not measured (open) | 26 of 30, 16 of 20 | sign-off mutants |
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed | the same | floorplan check, scan flush |
 | Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
-| Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | not built yet: the target needs a grade run that ends open or passed; a TT probe of the grade's views had the pins and obstructions of 1.1 and slack within 0.001 ps | within 0.001 ps | `make handoff-g12` |
+| Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | built at dd5910d on the open run: every mode and corner within 0.001 ps, every loaded net annotated; LEF with the same pins and obstructions as 1.1; Liberty with the same pins and arcs, 310 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-g12` |
 | CI | `make ci` passes, about 20 min | 10 passed, 0 failed, 19.7 min with an empty HOME beside a whole sign-off (commit 09280e7) | | `.ci/run` |
 | Sign-off | SIGNOFF PASS | SIGNOFF OPEN at dd5910d (25 passed; bench, gatesim, coverage, mutants open); the recorded run at 7a3630d failed only a stale record row | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
