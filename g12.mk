@@ -14,11 +14,27 @@ G12_SDC     := $(G12_FLOW_SDC) constraints/$(DESIGN)_g12_func.sdc constraints/$(
 .PHONY: g12-design
 g12-design: $(G12_DESIGN)
 
+# The grade's bench is a copy of release 1.1's patched bench with one more
+# patch: the update-latency trial places its slot_sync pulses from the
+# access edge of the APPLY write while the write is in flight. Releases 1.0
+# and 1.1 keep their benches.
+G12_TB_PATCH := eco/tb_g12.patch
+G12_TB       := $(G12_DIR)/tb.f
+
 # The design description, from the patched copy's, at the grade's period
-$(G12_DESIGN): $(ECO_DESIGN) scripts/grade_design.py
-	@mkdir -p $(G12_DIR)
-	python3 scripts/grade_design.py $(ECO_DESIGN) --clock core_clk=$(G12_PERIOD) --flow-sdc $(G12_FLOW_SDC) > $@.tmp
+# and with the grade's bench copy
+$(G12_DESIGN): $(ECO_DESIGN) $(G12_TB_PATCH) scripts/grade_design.py
+	rm -rf $(G12_DIR)/tb && mkdir -p $(G12_DIR)
+	cp -r $(ECO_DIR)/tb $(G12_DIR)/
+	patch -p1 --no-backup-if-mismatch -d $(G12_DIR) < $(G12_TB_PATCH)
+	python3 scripts/grade_design.py $(ECO_DESIGN) --clock core_clk=$(G12_PERIOD) --flow-sdc $(G12_FLOW_SDC) \
+	    --bench $(ECO_DIR)/tb=$(G12_DIR)/tb > $@.tmp
 	mv $@.tmp $@
+
+# File list of the grade's bench copy, for the project's own runs
+$(G12_TB): $(G12_DESIGN) $(ECO_DIR)/tb.f
+	sed -e 's|^$(ECO_DIR)/tb/|$(G12_DIR)/tb/|' $(ECO_DIR)/tb.f > $@
+	grep -q '^$(G12_DIR)/tb/thirsk_sic_tb.sv$$' $@
 
 # ------------------------------------------------------------------
 # Synthesis
@@ -30,7 +46,7 @@ G12_NETLIST ?= $(G12_SYNTH)/$(DESIGN).v
 g12-synth: $(G12_NETLIST)
 
 $(G12_SYNTH)/$(DESIGN).v: SYNTH_DIR := $(G12_SYNTH)
-$(G12_SYNTH)/$(DESIGN).v: $(G12_DESIGN) $(G12_SDC) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_flow.sdc $(G12_SYNTH_SCRIPT)
+$(G12_SYNTH)/$(DESIGN).v: $(ECO_DESIGN) $(G12_SDC) constraints/$(DESIGN)_func.sdc constraints/$(DESIGN)_flow.sdc $(G12_SYNTH_SCRIPT)
 	@mkdir -p $(SYNTH_DIR)
 	$(G12_SYNTH_RUN) $(SYNTH_DIR) $(G12_FLOW_SDC) $(subst rtl/,$(ECO_DIR)/rtl/,$(RTL_FILES)) > $(SYNTH_DIR)/synth.log 2>&1 \
 	    || { tail -20 $(SYNTH_DIR)/synth.log; exit 1; }
@@ -107,21 +123,22 @@ G12_SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)_g12
 G12_OWN_DIR     := $(BUILD)/signoff_own_g12
 G12_OWN_ARGS     = FLOW_DIR=$(G12_FLOW) FINAL=$(G12_FINAL) SCAN_DIR=$(G12_FLOW)/scan \
                    SIGNOFF_DIR=$(G12_SIGNOFF_DIR) OWN_DIR=$(G12_OWN_DIR) OWN_BAD=$(BUILD)/tests/own_bad_g12 \
-                   TB_FILES=$(ECO_DIR)/tb.f TB_DIR=$(G12_DIR)/tb_run TB_PERIOD=+period_ns=$(G12_PERIOD)
+                   TB_FILES=$(G12_TB) TB_DIR=$(G12_DIR)/tb_run TB_PERIOD=+period_ns=$(G12_PERIOD)
 
-.PHONY: signoff-g12 signoff-run-g12 own-checks-g12 own-checks-bad-g12 g12-floorplan-bad
-signoff-g12: signoff-run-g12 own-checks-g12 own-checks-bad-g12
+.PHONY: signoff-g12 signoff-run-g12 own-checks-g12 own-checks-bad-g12 g12-floorplan-bad g12-latency-bad g12-bench-diag
+signoff-g12: signoff-run-g12 own-checks-g12 own-checks-bad-g12 g12-bench-diag
 
 signoff-run-g12: $(G12_FLOW)/$(G12_FINAL).gds $(G12_NETLIST) $(G12_DESIGN)
 	signoff run signoff/$(DESIGN)_g12.toml -D stage=$(G12_FINAL) $(SIGNOFF_ARGS) --out $(G12_SIGNOFF_DIR)
 
-own-checks-g12: $(G12_FLOW)/$(G12_FINAL).odb $(ECO_DIR)/tb.f
+own-checks-g12: $(G12_FLOW)/$(G12_FINAL).odb $(G12_TB)
 	FLOOR_SLOT_DEF=$(abspath $(G12_SLOT)) $(G12_ENV) $(MAKE) --no-print-directory own-checks $(G12_OWN_ARGS)
 
-own-checks-bad-g12: $(G12_FLOW)/5_cts.odb $(ECO_DIR)/tb.f
+own-checks-bad-g12: $(G12_FLOW)/5_cts.odb $(G12_TB)
 	FLOOR_SLOT_DEF=$(abspath $(G12_SLOT)) $(G12_ENV) $(MAKE) --no-print-directory own-layout-bad four-state-bad $(G12_OWN_ARGS) \
 	    XCHECK_BAD=$(BUILD)/tests/xcheck_bad_g12
 	$(MAKE) --no-print-directory g12-floorplan-bad
+	$(MAKE) --no-print-directory g12-latency-bad
 	@echo "each own check of the grade fails its bad case"
 
 # The utilization window must fail a netlist whose cells, as scan
@@ -135,6 +152,74 @@ g12-floorplan-bad: $(G12_FLOW)/4_place.odb
 	    > $(G12_FLOORPLAN_BAD)/check.log 2>&1
 	@grep "^FAIL utilization.*floorplan utilization" $(G12_FLOORPLAN_BAD)/check.log | cut -c1-120 \
 	    || { echo "the utilization window passed a netlist over it"; exit 1; }
+
+# The patched update-latency trial against copies of the RTL broken for it,
+# in the registers run at the grade's period. An update one core_clk edge
+# early, a sample side one synchronizer stage short and one two stages late
+# must each fail that run in the trial alone. A hung APPLY write must end
+# the run by the bench's wait limit, within G12_LATENCY_SECONDS of wall
+# clock, with the trial reporting its failures.
+G12_LATENCY_BAD     := $(BUILD)/tests/latency_bad_g12
+G12_LATENCY_CASES   := update_early update_sync_short update_sync_late2
+G12_LATENCY_SECONDS := 600
+G12_LATENCY_TRIAL   := update latency after APPLY
+
+g12-latency-bad: $(G12_TB)
+	rm -rf $(G12_LATENCY_BAD)
+	@for case in $(G12_LATENCY_CASES) apply_hang; do \
+	    dir=$(G12_LATENCY_BAD)/$$case; mkdir -p $$dir; cp -r $(ECO_DIR)/rtl $$dir/; \
+	    patch -s -p1 --no-backup-if-mismatch -d $$dir < tests/cases/latency/$$case.patch || exit 1; \
+	    if diff -rq $(ECO_DIR)/rtl $$dir/rtl > /dev/null; then echo "$$case: the copy is unchanged"; exit 1; fi; \
+	    sed -e "s|^$(ECO_DIR)/rtl/|$$dir/rtl/|" $(G12_TB) > $$dir/tb.f; \
+	    grep -q "^$$dir/rtl/sic_regs.sv$$" $$dir/tb.f || { echo "$$case: the copy is not in its file list"; exit 1; }; \
+	    timeout $(G12_LATENCY_SECONDS) $(MAKE) --no-print-directory TB_FILES=$$dir/tb.f TB_DIR=$$dir \
+	        TB_PERIOD=+period_ns=$(G12_PERIOD) $(call run_log,$$dir,registers) > $$dir/make.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 124 ]; then echo "$$case: the registers run was stopped by the time-out"; exit 1; fi; \
+	    if [ $$status -eq 0 ]; then echo "$$case: the registers run passed"; exit 1; fi; \
+	done
+	@for case in $(G12_LATENCY_CASES) apply_hang; do \
+	    log=$(call run_log,$(G12_LATENCY_BAD)/$$case,registers).tmp; \
+	    tail -n 1 $$log | grep -qx "BENCH FAIL" || { echo "$$case: the run did not end with its verdict"; tail -3 $$log; exit 1; }; \
+	    grep -q "  $(G12_LATENCY_TRIAL): [0-9]* checks, [0-9]* FAILED$$" $$log \
+	        || { echo "$$case: the update-latency trial did not fail"; exit 1; }; \
+	done
+	@for case in $(G12_LATENCY_CASES); do \
+	    log=$(call run_log,$(G12_LATENCY_BAD)/$$case,registers).tmp; \
+	    if grep "ERROR" $$log | grep -v "ERROR  \[$(G12_LATENCY_TRIAL)\] " > /dev/null; then \
+	        echo "$$case: failures outside the update-latency trial"; exit 1; fi; \
+	    trials=$$(grep -c "ERROR  \[$(G12_LATENCY_TRIAL)\] trial " $$log); \
+	    [ $$trials -gt 0 ] || { echo "$$case: no trial's strobe check failed"; exit 1; }; \
+	    echo "$$case: $$trials of 32 trials fail, $$(grep -c ERROR $$log) errors; first: $$(grep -m1 "ERROR  \[$(G12_LATENCY_TRIAL)\] trial " $$log | sed 's/^ *//')"; \
+	done
+	@log=$(call run_log,$(G12_LATENCY_BAD)/apply_hang,registers).tmp; \
+	    grep -q "ERROR  .* no apb_pready within [0-9]* cycles at 0x00c$$" $$log \
+	        || { echo "apply_hang: no wait-limit failure on the CMD write"; exit 1; }; \
+	    echo "apply_hang: $$(grep -m1 'no apb_pready' $$log | sed 's/^ *//'); $$(grep '  $(G12_LATENCY_TRIAL): ' $$log | sed 's/^ *//'); $$(tail -n 2 $$log | head -1)"
+	@echo "the update-latency trial fails each broken copy"
+
+# Diagnostics, not checks of the grade: the patched registers run at release
+# 1.1's period, and the two copies that the trial's late side cannot
+# resolve (one core_clk edge late, one synchronizer stage late), which pass
+# as a property of the specified bound.
+G12_DIAG := $(BUILD)/tests/bench_diag_g12
+g12-bench-diag: $(G12_TB)
+	rm -rf $(G12_DIAG) && mkdir -p $(G12_DIAG)
+	$(MAKE) --no-print-directory TB_FILES=$(G12_TB) TB_DIR=$(G12_DIAG)/period_0941 TB_PERIOD=+period_ns=0.941176 \
+	    $(call run_log,$(G12_DIAG)/period_0941,registers) > $(G12_DIAG)/period_0941.log 2>&1 \
+	    || { echo "diagnostic: the patched registers run fails at 0.941176 ns"; exit 1; }
+	@echo "diagnostic: registers run at 0.941176 ns: $$(grep '  $(G12_LATENCY_TRIAL): ' $(call run_log,$(G12_DIAG)/period_0941,registers) | sed 's/^ *//'); BENCH PASS"
+	@for case in update_late update_sync_late1; do \
+	    dir=$(G12_DIAG)/$$case; mkdir -p $$dir; cp -r $(ECO_DIR)/rtl $$dir/; \
+	    patch -s -p1 --no-backup-if-mismatch -d $$dir < tests/cases/latency/$$case.patch || exit 1; \
+	    sed -e "s|^$(ECO_DIR)/rtl/|$$dir/rtl/|" $(G12_TB) > $$dir/tb.f; \
+	    $(MAKE) --no-print-directory TB_FILES=$$dir/tb.f TB_DIR=$$dir TB_PERIOD=+period_ns=$(G12_PERIOD) \
+	        $(call run_log,$$dir,registers) > $$dir/make.log 2>&1; \
+	    log=$$(ls $(call run_log,$$dir,registers) $(call run_log,$$dir,registers).tmp 2>/dev/null | head -1); \
+	    verdict=$$(tail -n 1 $$log); \
+	    case "$$verdict" in "BENCH PASS"|"BENCH FAIL") ;; *) echo "diagnostic: $$case ended without a verdict"; exit 1;; esac; \
+	    echo "diagnostic (stated limit): $$case at $(G12_PERIOD) ns: $$verdict"; \
+	done
 
 # ------------------------------------------------------------------
 # Pictures and reports
