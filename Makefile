@@ -382,18 +382,28 @@ ci-units:
 	    tail -1 $(BUILD)/tests/$$bench.log; \
 	done
 
-# Design, testbench, coverage and mutants by the sign-off command; open
-# items in tb/pending leave it OPEN, which passes
+# Design, testbench, coverage and mutants by the sign-off command. A run
+# limited to some checks ends PARTIAL; the step fails when its verdict
+# line lists any item as failed or open.
+ci_function = signoff run signoff/$(1).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/$(2) \
+	    > $(BUILD)/signoff/$(2).log 2>&1; status=$$?; cat $(BUILD)/signoff/$(2).log; test $$status -eq 0 \
+	    && grep -q "^SIGNOFF " $(BUILD)/signoff/$(2).log \
+	    && ! grep -Eq "^SIGNOFF .*(failed|open): " $(BUILD)/signoff/$(2).log \
+	    || { echo "$(2): the verdict lists items failed or open"; exit 1; }
+
 ci-function:
-	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function
+	@mkdir -p $(BUILD)/signoff
+	$(call ci_function,$(DESIGN),function)
 
 # The same on the patched copy of release 1.1
 ci-function-eco1: $(ECO_DESIGN)
-	signoff run signoff/$(DESIGN)_eco1.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_eco1
+	@mkdir -p $(BUILD)/signoff
+	$(call ci_function,$(DESIGN)_eco1,function_eco1)
 
-# The same on that copy at the G12 grade's core clock
+# The same on the grade's bench copy at the G12 grade's core clock
 ci-function-g12: $(G12_DESIGN)
-	signoff run signoff/$(DESIGN)_g12.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/function_g12
+	@mkdir -p $(BUILD)/signoff
+	$(call ci_function,$(DESIGN)_g12,function_g12)
 
 # Scan flush through every chain of the stitched block, and the broken case
 ci-scan: scan-flush scan-flush-bad
