@@ -500,6 +500,17 @@ The figures hold when no capture is in progress and the previous update
 has been applied. They are those of a 1.0625 GHz core_clk, and section 9
 gives them for the G12 grade.
 
+The two bounds are the contract. The project's testbench checks them with
+one slot_sync at the last smp_clk edge before the earliest arrival, which
+must leave the update pending, and one at the first edge after the
+latest, which must apply it. The applying slot_sync falls one or two
+smp_clk edges after the edge at which the design's update becomes
+pending, so the check resolves the late side only to the bound: an
+update one core_clk edge or one synchronizer stage later than the
+design's still passes it. An update one core_clk edge early fails it in
+some trials, and one synchronizer stage early in most. This is a
+property of the bound as specified, not of any one run.
+
 7 Resets
 ========
 

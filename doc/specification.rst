@@ -893,7 +893,8 @@ from release 1.1.
 The grade has its own sign-off configuration. Its locked limits are those
 of 1.0 with core_clk at 0.833333 ns in the functional mode. Its design
 description is release 1.1's with core_clk's period and target at
-0.833333 ns and with the grade's own flow constraints. It has its own
+0.833333 ns, with the grade's own flow constraints and with the grade's
+own copy of the bench (section 16.7). It has its own
 netlist and layout stages, and its frozen table keeps the ports, pins, pin
 order and outline of release 1.1's final layout. Open items of every
 configuration are kept in the testbench folder's pending list.
@@ -901,3 +902,44 @@ configuration are kept in the testbench folder's pending list.
 Releases 1.0 and 1.1 keep passing with their own configurations. ``make
 signoff`` runs the three sign-offs one after another, the grade last,
 because its frozen table reads release 1.1's layout.
+
+16.7 The grade's bench
+----------------------
+
+The registers run's update-latency trial checks the bounds of the
+interface specification, section 6.4. Each trial places one slot_sync at
+the last smp_clk edge before the earliest arrival of the update, 44
+core_clk and 2 smp_clk periods after the access edge of the APPLY write,
+and one at the first edge after the latest, 45 core_clk and 3 smp_clk
+periods after it. In the 1.1 bench the trial placed both only after the
+write had completed, about 37 ns after its access edge, since the
+acknowledge returns through the core and the APB synchronizers. At
+1.0625 GHz the earliest arrival is 45.5 ns after the access edge, but at
+1.2 GHz it is 40.7 ns, so in some trials the first usable edge had
+passed and the bench's own schedule guard stopped the run.
+
+The grade therefore has a copy of the 1.1 bench of its own, with one
+more patch (``eco/tb_g12.patch``). In the update-latency trial only, the
+bench notes the time before the APPLY write, issues the write in a
+parallel branch, and waits until the APB master's access time is later
+than that note, which is the access edge of this write. From there the
+trial places its two slot_sync pulses at the same edges as before. Both
+branches end before the trial's idle wait, since that wait uses the
+same APB master, which has one request slot. Every check stays as it
+was: the pending slot, the applying slot and its tap_strobe edge, one
+strobe per trial, 32 trials and the schedule guard. The patch changes
+only when the stimulus is issued, not what is checked. Releases 1.0 and
+1.1 keep their benches.
+
+The patched trial must fail on copies of the RTL in which the update is
+sent one core_clk edge early, the sample side has one synchronizer stage
+fewer, or the sample side is two stages late, and a hung APPLY write
+must end the run by the bench's wait limit. An update one core_clk edge
+or one synchronizer stage late still passes, as section 6.4 of the
+interface specification states.
+
+The bench's clocks are simulated at a resolution of 1 ps, so the
+0.833333 ns core_clk runs at 0.834 ns in the grade's runs. The iteration
+length of the grade is the design's count, ITER_CYCLES. The bench's port
+figure times two SOLVEs by STATUS polls about 40 ns apart and divides by
+the nominal period, so it resolves the length to about 3 cycles only.
