@@ -187,21 +187,65 @@ G5     disproved  The testbench's pending list is locked,     None needed. With 
                                                               open. The check also showed that two
                                                               pending lists cannot both exist, and the
                                                               sign-off folder's list was removed.
+G6     serious    The update-latency trial cannot catch an    The demonstration uses an update one        ``make g12-latency-bad``, among the
+                  update that arrives late within the bound:  core_clk edge early, a sample side one      grade's bad cases in ``make signoff``:
+                  the applying slot is one or two smp_clk     stage short and one two stages late; the    the three copies fail the patched
+                  edges after the update becomes pending, so  late side's resolution is stated as a       registers run at 0.833 ns
+                  a copy one core_clk edge or one stage late  property of the bound (interface
+                  passes, and a must-fail case built that     specification, section 6.4)
+                  way would never fail.
+G7     moderate   The grade reused the 1.1 copy's bench, so   The grade copies the 1.1 bench into its     ``make signoff`` from a clean checkout:
+                  adding its patch to the 1.1 patch list      own folder and patches it there; the 1.1    release 1.1's sign-off and record
+                  would change release 1.1's bench without    patch list is left alone                    unchanged
+                  the lock noticing, since make files are
+                  not locked.
+G8     moderate   The write in flight shares the APB          The trial notes the time before the write,  Sign-off ``bench`` of the grade at
+                  master's one request slot and its access    waits for an access time later than it,     0.833 ns, the diagnostic run at
+                  time: a branch that reads it too early      and joins the branches before the idle      0.941 ns (``make g12-bench-diag``), and
+                  takes the previous access, and an idle      wait                                        the hung-write case of ``make
+                  wait issued during the write takes the                                                  g12-latency-bad``
+                  write's response.
+G9     moderate   The grade's iteration figure was a port     ITER_CYCLES is quoted as the grade's        The grade's workload run
+                  measurement, timed by STATUS polls about    iteration length, with the port figure and
+                  40 ns apart and divided by the nominal      its resolution beside it and the simulated
+                  period while the simulator runs 0.834 ns,   core_clk period stated
+                  so it differed from release 1.1's for the
+                  same RTL.
 =====  =========  ==========================================  ==========================================  ==========================================
 
-The covering runs gave the results in the following table, from the
-clean-checkout run of commit 7a3630d and the grade's records.
+The covering runs gave the results in the following table: G1 to G5 from
+the clean-checkout run of commit 7a3630d and the grade's records, G6 to G9
+from the clean-checkout run of commit cb653a4.
 
 =====  ==========================================================================
 ID     Result
 =====  ==========================================================================
 G1     The grade's runs use core_clk at 0.833333 ns. Power (121.2 mW) and drop
-       (VDD 1.11%, VSS 1.53%) pass at it. The registers run fails at the 2.44
-       ratio on the testbench's own schedule check, so bench, gatesim,
-       coverage and mutants are open items of the grade.
+       (VDD 1.11%, VSS 1.53%) pass at it. At commit 7a3630d the registers run
+       failed at the 2.44 ratio on the testbench's own schedule check, so
+       bench, gatesim, coverage and mutants were open items of the grade.
+       With the grade's bench patch (G8) all four pass at cb653a4: coverage
+       99.1% of lines and 99.2% of branches, mutants 26 of 30 and 16 of 20 in
+       control.
 G2     The grade's synthesis starts at 52.49% (8,616.1 um2 of cells as scan
        flip-flops), inside the window; the check fails a netlist 40 um2 over.
 G3     No spare cell was added.
 G4     ``make signoff`` ran the three sign-offs one after another in 3 h 2 min.
 G5     ``signoff lock`` passes with the grade's rows in the testbench's list.
+G6     In the clean-checkout run of commit cb653a4, the patched registers run at
+       0.833 ns fails on each bad copy in the update-latency trial alone: the
+       update one core_clk edge early in 8 of 32 trials, the sample side one
+       stage short in 28 and two stages late in 32. Copies one core_clk edge
+       late and one stage late pass, as the stated limit says.
+G7     In the same run, releases 1.0 and 1.1 give ``SIGNOFF PASS`` on their
+       locked benches, and ``runs/signoff.csv`` is unchanged by their recorded
+       runs.
+G8     The grade's bench passes 17 of 17 runs at 0.833 ns (simulated at
+       0.834 ns), and the patched registers run passes at 0.941176 ns as a
+       diagnostic. With the APPLY write never acknowledged, the run ends by
+       the bench's wait limit with its verdict, inside the check's 600 s
+       limit, its update-latency trial reporting 216 failures.
+G9     ITER_CYCLES reads 1,340 cycles in every configuration, 1,116.7 ns at
+       the grade's clock. The port figure is 1,340 cycles at 0.834 ns and
+       1,342 at 0.941 ns, within its resolution of about 3 cycles.
 =====  ==========================================================================

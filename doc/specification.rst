@@ -869,9 +869,10 @@ equivalence stays register to register.
 16.4 Clock ratio and iteration time
 -----------------------------------
 
-The iteration goal of section 4.8 stays in cycles. The 1,342 cycles
-recorded by the sign-off of release 1.1 take 1,118 ns at 1.2 GHz, against
-1,263 ns at 1.0625 GHz. The ratio of core_clk to smp_clk rises from 2.16
+The iteration goal of section 4.8 stays in cycles. The design counts an
+iteration's length in ITER_CYCLES, which reads 1,340 cycles in releases
+1.0 and 1.1 and in the grade alike, since the RTL is the same. They take
+1,116.7 ns at 1.2 GHz, against 1,261.2 ns at 1.0625 GHz. The ratio of core_clk to smp_clk rises from 2.16
 to 2.44. The crossings, the update latency bounds (interface
 specification, section 9) and the workload are therefore simulated again
 at the grade's period. The reset need of section 3.3 falls with the
@@ -940,6 +941,8 @@ interface specification states.
 
 The bench's clocks are simulated at a resolution of 1 ps, so the
 0.833333 ns core_clk runs at 0.834 ns in the grade's runs. The iteration
-length of the grade is the design's count, ITER_CYCLES. The bench's port
-figure times two SOLVEs by STATUS polls about 40 ns apart and divides by
-the nominal period, so it resolves the length to about 3 cycles only.
+length of the grade is the design's count, ITER_CYCLES (1,340 cycles).
+The bench's port figure times two SOLVEs by STATUS polls about 40 ns
+apart and divides by the nominal period, so it resolves the length to
+about 3 cycles only: it gives 1,342 cycles at 0.941 ns and 1,340 at
+0.834 ns for the same RTL.
