@@ -719,8 +719,8 @@ changed by type, each with its largest change at a 20 ps transition and
 Each figure of the grade is taken from the report in the following
 table. The section of the releases' figure says what it means, and the
 reports of ``make handoff-g12`` are in ``build/handoff/g12``. In the
-grade's hand-off run (clean checkout of commit dd5910d, on the grade's
-open sign-off run) every mode and corner was within 0.001 ps of
+grade's hand-off run (clean checkout of commit cb653a4, on the grade's
+passing sign-off run) every mode and corner was within 0.001 ps of
 sign-off, every loaded net was annotated (283 drivers without a load:
 279 fast-adder carry outputs and 4 unread inputs), the abstract had the
 pins and obstructions of 1.1, and the timing views had the pins and arcs
@@ -768,6 +768,3 @@ The following points were not checked for this hand-off.
   may have in shift. Only the links through the lockup latches cross
   domains.
 - Capture and any test mode other than shift.
-- The grade's views come from a sign-off run that ends open on the
-  testbench (the grade is not signed off), though every timing, layout
-  and equivalence check of that run passes.
