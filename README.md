@@ -12,30 +12,30 @@ clocks (core_clk 1.0625 GHz, or 1.2 GHz in the G12 grade, smp_clk
 
 ![Final layout of thirsk_sic: macro columns by name, registers coloured by unit](doc/layout.png)
 
-**G12 grade, not signed off: open on the locked testbench.** The G12
-grade is release 1.1's function at a 1.2 GHz core clock (0.833 ns), laid
-out anew in the slot of release 1.1: the same die, core, pins and pin
-order (design specification, section 16). Its netlist is synthesized on
-the grade's constraints, and its layout runs the 1.0 stage scripts with
-the slot's pins copied from 8_eco1 (`g12.mk`). Every layout, timing,
-power, drop and equivalence check of its sign-off passes, in both modes at
-SS, TT and FF, and so does every own check. The sign-off stays open on one
-cause: the testbench's registers run stops at 0.833 ns on its own schedule
-check, so bench, gatesim, coverage and mutants are open items in
-`tb/pending`. The testbench is locked, and the change that would close
-them (its update-latency slots scheduled from the access edge) is
-proposed for a later release. The figures below come from commit
-7a3630d, checked out afresh into an empty build folder, where `make
-signoff RECORD=1` built and signed off 1.0, 1.1 and the grade one after
-another in 3 h 2 min. That run failed the grade only on a stale
-open-items row for its record, removed in commit dd5910d, after which the
-grade's run in the same checkout ends `SIGNOFF OPEN` (25 passed). The grade's layout came out
-byte for byte as in the working build that the records describe, and 1.0
-byte for byte as released. Records: `runs/g12_baseline.rst`,
+**G12 grade, signed off** at commit cb653a4 (`runs/signoff_g12.rst`).
+The G12 grade is release 1.1's function at a 1.2 GHz core clock
+(0.833 ns), laid out anew in the slot of release 1.1: the same die, core,
+pins and pin order (design specification, section 16). Its netlist is
+synthesized on the grade's constraints, and its layout runs the 1.0 stage
+scripts with the slot's pins copied from 8_eco1 (`g12.mk`). Its bench is a
+copy of the 1.1 bench with one more patch, `eco/tb_g12.patch`: the
+registers run's update-latency trial places its slot_sync pulses from the
+APPLY write's access edge while the write is in flight, with every check
+as before (design specification, section 16.7). Commit cb653a4 was
+checked out afresh beside the locked files into an empty build folder,
+where `make signoff RECORD=1` built and signed off 1.0, 1.1 and the grade
+one after another in 3 h 38 min: `SIGNOFF PASS` for all three, with the
+lock check applied, every own check passing and every bad case failing,
+and the record unchanged. The grade's release run (`--release`) in
+the same checkout then gave `SIGNOFF PASS`, 30 passed, with the record's
+16 figures equal. The three layouts
+are byte for byte those of the earlier clean run of commit 7a3630d (1.0
+byte for byte as released). Records: `runs/g12_baseline.rst`,
 `runs/g12_layout.rst` and `runs/signoff_g12.rst`.
 
 **Release 1.1, signed off**, at commit 0b7ffa8
-(`runs/signoff_release_1_1.rst`), and again by the clean run above.
+(`runs/signoff_release_1_1.rst`), and again by the clean run above on its
+locked bench.
 Release 1.1 refuses non-secure APB writes (apb_pprot[1] high) and reads ID
 0x53494302 (interface specification, section 4.3). It is an ECO on the
 1.0 layout: the RTL and bench changes are patches in `eco/`, and
@@ -71,37 +71,34 @@ of the G12 grade, from the clean run above, and of release 1.1.
 | Routing | signals on M1 to M7, no marker | 0 router and 0 DRC markers; overflow 0 | the same | sign-off routing, drc; `make overflow` |
 | Static drop | <= 2% per rail, 4 mW per macro | VDD 1.11%, VSS 1.53% (estimate) | VDD 1.05%, VSS 1.44% | sign-off ir |
 | Power on the workload, TT | about 120 mW | 121.2 mW (estimate) | 114.4 mW | sign-off power |
-| Iteration length | at most 1,356 cycles | 1,340 cycles, 1,117 ns | 1,342 cycles, 1,263 ns | bench `+test=workload` |
-| Bench at the grade's period | every run passes | 16 of 17; the registers run stops on its own schedule check (open) | 17 of 17 | sign-off bench |
-| Coverage | >= 90% lines and branches | not measured (open) | 99.1%, 99.2% | sign-off coverage |
-| Mutants caught | >= 26 of 30, >= 14 of 20 in control | not measured (open) | 26 of 30, 16 of 20 | sign-off mutants |
+| Iteration length | at most 1,356 cycles | ITER_CYCLES 1,340 cycles, 1,116.7 ns; port figure 1,340 cycles (resolution about 3 cycles) at the simulated 0.834 ns | ITER_CYCLES 1,340 cycles, 1,261.2 ns; port figure 1,342 | bench `+test=workload` |
+| Bench at the grade's period | every run passes | 17 of 17 at 0.833333 ns (simulated at 0.834 ns), on the grade's patched bench; gatesim 24 of 24 on both netlists | 17 of 17 | sign-off bench, gatesim |
+| Update-latency bad cases | each fails the registers run | update one core_clk edge early: 8 of 32 trials fail; one synchronizer stage short: 28; two stages late: 32; hung APPLY write ends by the wait limit | | `make g12-latency-bad` |
+| Coverage | >= 90% lines and branches | 99.1%, 99.2% at 0.834 ns | 99.1%, 99.2% | sign-off coverage |
+| Mutants caught | >= 26 of 30, >= 14 of 20 in control | 26 of 30, 16 of 20 at 0.834 ns | 26 of 30, 16 of 20 | sign-off mutants |
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed | the same | floorplan check, scan flush |
 | Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
-| Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | built at dd5910d on the open run: every mode and corner within 0.001 ps, every loaded net annotated; LEF with the same pins and obstructions as 1.1; Liberty with the same pins and arcs, 310 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-g12` |
-| CI | `make ci` passes, about 20 min | 10 passed, 0 failed, 19.7 min with an empty HOME beside a whole sign-off (commit 09280e7) | | `.ci/run` |
-| Sign-off | SIGNOFF PASS | SIGNOFF OPEN at dd5910d (25 passed; bench, gatesim, coverage, mutants open); the recorded run at 7a3630d failed only a stale record row | SIGNOFF PASS | `runs/signoff_g12.rst` |
+| Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | built at cb653a4 from the passing run: every mode and corner within 0.001 ps, every loaded net annotated; LEF with the same pins and obstructions as 1.1; Liberty with the same pins and arcs, 310 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-g12` |
+| CI | `make ci` passes, about 20 min | 10 passed, 0 failed, 21.1 min alone with an empty HOME (fresh clone of commit 5ec3ba9); the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open | | `.ci/run` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS at cb653a4 (29 passed), lock applied; release run SIGNOFF PASS (30 passed, record 16 of 16) | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
 ## Signed off and open
 
-Signed off: releases 1.0 and 1.1, everything that the sign-off command
-judges for each (function, logic, the frozen layout, timing in both modes
-at every corner, layout, drop, power, the goals), and the project's own
-checks on both layouts.
+Signed off: releases 1.0 and 1.1 and the G12 grade, everything that the
+sign-off command judges for each (function, logic, the frozen layout,
+timing in both modes at every corner, layout, drop, power, the goals),
+and the project's own checks on all three layouts. The open-items list
+(`tb/pending`) is empty.
 
-The G12 grade passes every check of its sign-off but those that need the
-registers run, and every own check. Open or not checked:
+Open, not checked, or properties to know:
 
-- The grade's registers run stops at 0.833 ns on the testbench's own
-  schedule check. Its update-latency trials place the first slot_sync
-  only once the APPLY write has completed, and at the grade's clock that
-  write (about 37 ns, set by apb_clk) ends after the last smp_clk edge the
-  trial can use (40.7 ns). Five of 32 trials stop there, while every
-  design check of those trials passes. Bench, gatesim (both netlists),
-  coverage and mutants of the grade stand in `tb/pending`. The release
-  bars allow nothing open, so the grade's release run (`--release`) was
-  not run. The locked testbench needs
-  the change; a diagnostic rerun of the 1.1 sign-off's 50 mutants at
-  0.833 ns, with that check's message set aside, caught the same 42.
+- The grade's bench patch (`eco/tb_g12.patch`) is not yet among the
+  locked files; until it is, the grade's bench is the project's copy.
+- The update-latency trial checks the interface's bounds. Its late side
+  resolves only to the bound: an update one core_clk edge or one
+  synchronizer stage later than the design's still passes (interface
+  specification, section 6.4). This is a property of the bench, shown by
+  `make g12-bench-diag`, not a miss.
 - The SRAM macros have typical views only, so macro timing, the macro
   clock window, the macro power and the drop that rests on it are
   estimates.
@@ -113,8 +110,8 @@ registers run, and every own check. Open or not checked:
   mutant draw placed none in the new logic.
 - The unit and core benches are not patched for 1.1 and run on the 1.0
   RTL only, at the 1.0 period.
-- Four mutants over all modules survive in 1.0 and 1.1, so 26 of 30 meets
-  the bar of 26 exactly (`runs/signoff_release.rst` gives why no
+- Four mutants over all modules survive in 1.0, 1.1 and the grade, so 26
+  of 30 meets the bar of 26 exactly (`runs/signoff_release.rst` gives why no
   port-level test reaches each).
 - The 41-cycle length of APPLY's quantization pass, which the update
   latency bounds use (interface specification, section 6.4), was taken
@@ -122,6 +119,11 @@ registers run, and every own check. Open or not checked:
 - The shift-mode hand-off SDC hold the clock gates' SE pins at 0 so that
   OpenSTA with the kit's ICG Liberty passes the rising clock
   (integration notes, section 9.2).
+- `make ci` took 21.1 min alone and 32.5 min beside a whole sign-off,
+  since its three function steps now each run the full mutant draw. A
+  function step limited to some checks ends `SIGNOFF PARTIAL` by the
+  command's rule; the step fails when that verdict lists anything failed
+  or open.
 - Capture mode is not a constrained mode, the drop is not split by layer
   group, and the scan chains are not re-ordered by clock leaf after the
   tree. The hand-off views have not been used in an SoC timing run.
@@ -166,11 +168,11 @@ whose `SIGNOFF PASS` alone signs the block off.
 |---|---|
 | `doc/` | Design specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, frozen |
-| `eco/` | Release 1.1 patches of the RTL and the testbench |
+| `eco/` | Release 1.1 patches of the RTL and the testbench, and the G12 grade's testbench patch |
 | `g12.mk`, `handoff.mk` | Make targets of the G12 grade and of the hand-off |
 | `model/` | Bit-exact reference model, table and test-case generators |
 | `tb/` | Top-level testbench, unit and core benches, SRAM simulation models, scan flush bench, open items (`tb/pending`) |
-| `tests/cases/` | Generated model cases and the bad inputs of the project's own checks |
+| `tests/cases/` | Generated model cases and the bad inputs of the project's own checks, among them the RTL patches of the update-latency bad cases (`latency/`) |
 | `constraints/` | SDC for the functional and shift modes, the flow and the hand-off views, and the grade's at 0.833 ns |
 | `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO |
 | `scripts/` | The project's own checks (floorplan, clocks, cells and hold, scan flush), hand-off checks, the layout picture and report excerpts |
@@ -192,6 +194,6 @@ installed: only its `SIGNOFF PASS` signs the block off.
 | `make route gds` | The 1.0 layout through the ECO stage and its GDS |
 | `make eco1` | The 1.1 layout, stage 8_eco1, and its GDS; `make eco1-copy eco1-synth` the patched copy and its netlist |
 | `make g12` | The G12 grade: its synthesis (`make g12-synth`), its layout in `build/g12/flow` through stage 7_eco, and the GDS; `make g12-gap GAP_STAGE=4_place` its setup gap by unit |
-| `make signoff` | The whole sign-off of 1.0, 1.1 and the G12 grade one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone |
+| `make signoff` | The whole sign-off of 1.0, 1.1 and the G12 grade one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone; `make g12-latency-bad` the update-latency bad cases and `make g12-bench-diag` the grade's bench diagnostics |
 | `make handoff-1.0 handoff-1.1 handoff-g12` | GDS, LEF, Liberty and SPEF by corner, netlist, stand-alone SDC and reports of each release and of the grade in `build/handoff/1.0`, `1.1` and `g12`, after its sign-off run |
 | `make overflow STAGE=8_eco1` | Global-route overflow of a saved stage (`FLOW_DIR=build/g12/flow STAGE=7_eco` for the grade) |
