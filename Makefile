@@ -350,6 +350,65 @@ include handoff.mk
 include g12.mk
 
 # ------------------------------------------------------------------
+# Unit and core benches
+# ------------------------------------------------------------------
+# Release 1.0 runs the benches as they stand. Release 1.1 and the grade run
+# copies on the patched RTL: eco/tb_benches.patch ties the bridge's
+# protection input low in its 1.0 bench and expects the 1.1 ID, and
+# eco/tb_benches_g12.patch then sets the grade's core_clk. The bridge
+# protection bench runs on both, at each one's core_clk.
+.PHONY: benches benches-1.1 benches-g12 benches-bad
+BENCH_RUN     := UNIT_SIM="$(UNIT_SIM)" CORE_SIM="$(CORE_SIM)" bash scripts/run_benches.sh
+BENCH_PATCHES := eco/tb_benches.patch
+BENCH_COPIES  := $(BUILD)/benches
+CORE_HALF_1_1 := 0.470588
+CORE_HALF_G12 := 0.416667
+
+# bench_copy DIR PATCHES: tb/unit, tb/core and tb/macros copied into DIR/tb and patched
+bench_copy = rm -rf $(1) && mkdir -p $(1)/tb && cp -r tb/unit tb/core tb/macros $(1)/tb/ \
+	&& for patch in $(2); do patch -s -p1 --no-backup-if-mismatch -d $(1) < $$patch || exit 1; done
+
+benches:
+	$(BENCH_RUN) $(BENCH_COPIES)/1.0 rtl tb
+
+benches-1.1: $(ECO_DESIGN) $(BENCH_PATCHES)
+	$(call bench_copy,$(BENCH_COPIES)/copy_1.1,$(BENCH_PATCHES))
+	$(BENCH_RUN) $(BENCH_COPIES)/1.1 $(ECO_DIR)/rtl $(BENCH_COPIES)/copy_1.1/tb $(CORE_HALF_1_1)
+
+benches-g12: $(ECO_DESIGN) $(BENCH_PATCHES) eco/tb_benches_g12.patch
+	$(call bench_copy,$(BENCH_COPIES)/copy_g12,$(BENCH_PATCHES) eco/tb_benches_g12.patch)
+	$(BENCH_RUN) $(BENCH_COPIES)/g12 $(ECO_DIR)/rtl $(BENCH_COPIES)/copy_g12/tb $(CORE_HALF_G12)
+
+# The protection bench against copies of the 1.1 bridge that launch a
+# non-secure write, never refuse it, or refuse non-secure reads too; and
+# the 1.0 benches, unpatched, against the 1.1 RTL. Each must fail.
+PROTECTION_BAD    := launch_unprotected refusal_missing reads_refused
+BENCH_BAD         := $(BUILD)/tests/benches_bad
+BENCH_BAD_SECONDS := 300
+
+benches-bad: $(ECO_DESIGN)
+	rm -rf $(BENCH_BAD) && mkdir -p $(BENCH_BAD)
+	@for case in $(PROTECTION_BAD); do \
+	    dir=$(BENCH_BAD)/$$case; mkdir -p $$dir; cp -r $(ECO_DIR)/rtl $$dir/; \
+	    patch -s -p1 --no-backup-if-mismatch -d $$dir < tests/cases/protection/$$case.patch || exit 1; \
+	    if diff -rq $(ECO_DIR)/rtl $$dir/rtl > /dev/null; then echo "$$case: the copy is unchanged"; exit 1; fi; \
+	    sed -e "s|^rtl/sic_apb_bridge.sv$$|$$dir/rtl/sic_apb_bridge.sv|" -e "s|^rtl/|$(ECO_DIR)/rtl/|" \
+	        tb/unit/tb_bridge_protection.f > $$dir/bench.f; \
+	    grep -q "^$$dir/rtl/sic_apb_bridge.sv$$" $$dir/bench.f || { echo "$$case: the copy is not in its file list"; exit 1; }; \
+	    timeout $(BENCH_BAD_SECONDS) $(UNIT_SIM) $$dir/bench.f +core_half_ns=$(CORE_HALF_G12) > $$dir/run.log 2>&1; \
+	    status=$$?; \
+	    if [ $$status -eq 124 ]; then echo "$$case: the bench was stopped by the time-out"; exit 1; fi; \
+	    if [ $$status -eq 0 ]; then echo "$$case: the protection bench passed"; exit 1; fi; \
+	    grep -q "tb_bridge_protection: [0-9]* errors" $$dir/run.log || { echo "$$case: no error count"; tail -3 $$dir/run.log; exit 1; }; \
+	    echo "$$case: $$(grep -m1 "ERROR" $$dir/run.log | sed 's/^.*tb_bridge_protection.sv:[0-9]*: //' | cut -c1-100)"; \
+	done
+	! $(BENCH_RUN) $(BENCH_BAD)/unpatched $(ECO_DIR)/rtl tb > $(BENCH_BAD)/unpatched.log 2>&1
+	@grep -q "^FAIL  tb_core_workload" $(BENCH_BAD)/unpatched.log || { echo "the 1.0 core bench passed on 1.1"; exit 1; }
+	@grep -q "^FAIL  tb_bridge:" $(BENCH_BAD)/unpatched.log || { echo "the 1.0 bridge bench passed on 1.1"; exit 1; }
+	@grep "^FAIL" $(BENCH_BAD)/unpatched.log | cut -c1-120
+	@echo "the benches fail each broken copy"
+
+# ------------------------------------------------------------------
 # Continuous integration
 # ------------------------------------------------------------------
 .PHONY: ci-flow ci-eq ci-early ci-floorplan
@@ -372,15 +431,8 @@ ci:
 ci-model:
 	python3 model/test_model.py
 
-# Wrapper, canceller, sample-side and bridge benches
-UNIT_BENCHES := tb_wrappers tb_canceller tb_sample_side tb_bridge
-ci-units:
-	@mkdir -p $(BUILD)/tests
-	@for bench in $(UNIT_BENCHES); do \
-	    $(UNIT_SIM) tb/unit/$$bench.f > $(BUILD)/tests/$$bench.log 2>&1 \
-	        || { tail -5 $(BUILD)/tests/$$bench.log; exit 1; }; \
-	    tail -1 $(BUILD)/tests/$$bench.log; \
-	done
+# Unit and core benches of 1.0, 1.1 and the grade, and their bad cases
+ci-units: benches benches-1.1 benches-g12 benches-bad
 
 # Design, testbench, coverage and mutants by the sign-off command. A run
 # limited to some checks ends PARTIAL; the step fails when its verdict
