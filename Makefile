@@ -418,10 +418,11 @@ CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-fl
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \
+	    start=$$(date +%s); \
 	    if $(MAKE) --no-print-directory $$step; then \
-	        passed=$$((passed + 1)); echo "ci: $$step passed"; \
+	        passed=$$((passed + 1)); echo "ci: $$step passed in $$(( $$(date +%s) - start )) s"; \
 	    else \
-	        failed=$$((failed + 1)); echo "ci: $$step FAILED"; \
+	        failed=$$((failed + 1)); echo "ci: $$step FAILED after $$(( $$(date +%s) - start )) s"; \
 	    fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
@@ -431,8 +432,10 @@ ci:
 ci-model:
 	python3 model/test_model.py
 
-# Unit and core benches of 1.0, 1.1 and the grade, and their bad cases
-ci-units: benches benches-1.1 benches-g12 benches-bad
+# Unit and core benches of 1.0, 1.1 and the grade, and their bad cases,
+# side by side
+ci-units:
+	$(MAKE) --no-print-directory -j 4 --output-sync=target benches benches-1.1 benches-g12 benches-bad
 
 # Design, testbench, coverage and mutants by the sign-off command. A run
 # limited to some checks ends PARTIAL; the step fails when its verdict
