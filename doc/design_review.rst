@@ -137,7 +137,11 @@ E1     serious    A non-secure term added to the refusal      The refusal condit
                   apb_pslverr, but launch still flipped the   in the launch, refusal and acknowledge      weight, ERROR and a bank low half, each
                   request toggle, so the write reached the    terms, so a non-secure write never          followed by a read-back and a
                   core, and a late weight acknowledge could   launches, and no request word is staged     back-to-back read; it fails on the 1.0
-                  be taken by a back-to-back secure read.     for it.                                     RTL (``protect-bad``)
+                  be taken by a back-to-back secure read.     for it.                                     RTL (``protect-bad``). The bridge
+                                                                                                          protection unit bench at both core clocks
+                                                                                                          (``make benches-1.1 benches-g12``) fails
+                                                                                                          a bridge that launches a non-secure write
+                                                                                                          (``benches-bad``)
 E2     moderate   Sampling apb_pprot into the request word    apb_pprot[1] is read in the access phase    Sign-off ``frozen`` (clock_tree) of the
                   added a flip-flop on the gated request      like apb_psel and apb_penable. No           1.1 configuration, the scan rules of the
                   clock, a new tree sink and an unstitched    flip-flop is added.                         floorplan check and the scan flush on

@@ -73,13 +73,14 @@ of the G12 grade, from the clean run above, and of release 1.1.
 | Power on the workload, TT | about 120 mW | 121.2 mW (estimate) | 114.4 mW | sign-off power |
 | Iteration length | at most 1,356 cycles | ITER_CYCLES 1,340 cycles, 1,116.7 ns; port figure 1,340 cycles (resolution about 3 cycles) at the simulated 0.834 ns | ITER_CYCLES 1,340 cycles, 1,261.2 ns; port figure 1,342 | bench `+test=workload` |
 | Bench at the grade's period | every run passes | 17 of 17 at 0.833333 ns (simulated at 0.834 ns), on the grade's patched bench; gatesim 24 of 24 on both netlists | 17 of 17 | sign-off bench, gatesim |
+| Unit and core benches | every run passes | 14 of 14 at 0.834 ns on the grade's copies | 14 of 14 on 1.1's copies; 13 of 13 on 1.0 | `make benches-g12`, `benches-1.1`, `benches` at commit b680c71 |
 | Update-latency bad cases | each fails the registers run | update one core_clk edge early: 8 of 32 trials fail; one synchronizer stage short: 28; two stages late: 32; hung APPLY write ends by the wait limit | | `make g12-latency-bad` |
 | Coverage | >= 90% lines and branches | 99.1%, 99.2% at 0.834 ns | 99.1%, 99.2% | sign-off coverage |
 | Mutants caught | >= 26 of 30, >= 14 of 20 in control | 26 of 30, 16 of 20 at 0.834 ns | 26 of 30, 16 of 20 | sign-off mutants |
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed | the same | floorplan check, scan flush |
 | Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
 | Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | built at cb653a4 from the passing run: every mode and corner within 0.001 ps, every loaded net annotated; LEF with the same pins and obstructions as 1.1; Liberty with the same pins and arcs, 310 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-g12` |
-| CI | `make ci` passes, about 20 min | 10 passed, 0 failed, 21.1 min alone with an empty HOME (fresh clone of commit 5ec3ba9); the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open | | `.ci/run` |
+| CI | `make ci` passes, about 20 min | 10 passed, 0 failed, 22.1 min alone with an empty HOME (fresh clone of commit a605f06); the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open | | `.ci/run` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at cb653a4 (29 passed), lock applied; release run SIGNOFF PASS (30 passed, record 16 of 16) | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
 ## Signed off and open
@@ -94,6 +95,8 @@ Open, not checked, or properties to know:
 
 - The grade's bench patch (`eco/tb_g12.patch`) is not yet among the
   locked files; until it is, the grade's bench is the project's copy.
+  The patches of the unit and core bench copies (`eco/tb_benches*.patch`)
+  and the bridge protection bench are the project's own and not locked.
 - The update-latency trial checks the interface's bounds. Its late side
   resolves only to the bound: an update one core_clk edge or one
   synchronizer stage later than the design's still passes (interface
@@ -105,25 +108,29 @@ Open, not checked, or properties to know:
 - The protection relies on an interconnect that keeps apb_pprot and
   apb_pwrite stable through a transfer, as APB4 requires. A transfer that
   changes them is undefined and may repeat the previous request
-  (interface specification, section 4.3). The three hand-made mutants of
-  the new logic that show only then are not caught, and the sign-off's
-  mutant draw placed none in the new logic.
-- The unit and core benches are not patched for 1.1 and run on the 1.0
-  RTL only, at the 1.0 period.
+  (interface specification, section 4.3). Three hand-made mutants of the
+  bridge that show only then (the request clock gate, the acknowledge and
+  the refusal in the waiting state) pass both the protect run and the
+  bridge protection unit bench, and the sign-off's mutant draw placed none
+  in the new logic (`runs/unit_benches.rst`).
+- The unit and core benches run on 1.0, and on copies patched for 1.1 and
+  for the grade's core clock (`make benches benches-1.1 benches-g12`,
+  `runs/unit_benches.rst`), in the simulator only. They are not part of
+  the sign-off command's bench check, which runs the top-level bench.
 - Four mutants over all modules survive in 1.0, 1.1 and the grade, so 26
   of 30 meets the bar of 26 exactly (`runs/signoff_release.rst` gives why no
   port-level test reaches each).
 - The 41-cycle length of APPLY's quantization pass, which the update
   latency bounds use (interface specification, section 6.4), was taken
   from the design and then specified.
-- The shift-mode hand-off SDC hold the clock gates' SE pins at 0 so that
+- The shift-mode hand-off SDCs hold the clock gates' SE pins at 0 so that
   OpenSTA with the kit's ICG Liberty passes the rising clock
   (integration notes, section 9.2).
-- `make ci` took 21.1 min alone and 32.5 min beside a whole sign-off,
-  since its three function steps now each run the full mutant draw. A
-  function step limited to some checks ends `SIGNOFF PARTIAL` by the
-  command's rule; the step fails when that verdict lists anything failed
-  or open.
+- `make ci` took 22.1 min alone in a fresh clone of commit a605f06, of
+  which its three function steps, each running the full mutant draw, took
+  14.2 min. A function step limited to some checks ends `SIGNOFF PARTIAL`
+  by the command's rule; the step fails when that verdict lists anything
+  failed or open.
 - Capture mode is not a constrained mode, the drop is not split by layer
   group, and the scan chains are not re-ordered by clock leaf after the
   tree. The hand-off views have not been used in an SoC timing run.
@@ -168,11 +175,11 @@ whose `SIGNOFF PASS` alone signs the block off.
 |---|---|
 | `doc/` | Design specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, frozen |
-| `eco/` | Release 1.1 patches of the RTL and the testbench, and the G12 grade's testbench patch |
+| `eco/` | Release 1.1 patches of the RTL and the testbench, the G12 grade's testbench patch, and the patches of the unit and core bench copies |
 | `g12.mk`, `handoff.mk` | Make targets of the G12 grade and of the hand-off |
 | `model/` | Bit-exact reference model, table and test-case generators |
 | `tb/` | Top-level testbench, unit and core benches, SRAM simulation models, scan flush bench, open items (`tb/pending`) |
-| `tests/cases/` | Generated model cases and the bad inputs of the project's own checks, among them the RTL patches of the update-latency bad cases (`latency/`) |
+| `tests/cases/` | Generated model cases and the bad inputs of the project's own checks, among them the RTL patches of the update-latency bad cases (`latency/`) and of the protection bench's (`protection/`) |
 | `constraints/` | SDC for the functional and shift modes, the flow and the hand-off views, and the grade's at 0.833 ns |
 | `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO |
 | `scripts/` | The project's own checks (floorplan, clocks, cells and hold, scan flush), hand-off checks, the layout picture and report excerpts |
@@ -189,8 +196,9 @@ installed: only its `SIGNOFF PASS` signs the block off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, unit benches, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
+| `make ci` | The test command: model tests, unit and core benches of 1.0, 1.1 and the grade with their bad cases, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
 | `make sim`, `make sim-random` | Every testbench run in four states, and the reset runs from random start states |
+| `make benches benches-1.1 benches-g12` | The unit and core benches on the 1.0 RTL, and on the 1.1 RTL with copies patched for 1.1 and for the grade's core clock, with the bridge protection bench; `make benches-bad` runs them on broken copies |
 | `make route gds` | The 1.0 layout through the ECO stage and its GDS |
 | `make eco1` | The 1.1 layout, stage 8_eco1, and its GDS; `make eco1-copy eco1-synth` the patched copy and its netlist |
 | `make g12` | The G12 grade: its synthesis (`make g12-synth`), its layout in `build/g12/flow` through stage 7_eco, and the GDS; `make g12-gap GAP_STAGE=4_place` its setup gap by unit |
