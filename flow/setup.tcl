@@ -49,6 +49,13 @@ set clock_layers     M4-M7
 
 set macro_masters    {fakeram7_128x64 fakeregfile_128x64}
 
+# A layout of another outline (the C60 derivative) names a file of its own
+# in FLOW_BLOCK_SETUP, which sets its outline and windows over these. Every
+# stage reads this file, so this is the one place where that can be done.
+if {[info exists ::env(FLOW_BLOCK_SETUP)]} {
+    source $::env(FLOW_BLOCK_SETUP)
+}
+
 # Lower straps of the core grid: VDD's center line from the core edge, VSS
 # half a pitch on
 set strap_pitch      2.7
