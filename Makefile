@@ -186,10 +186,11 @@ OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-run signoff-run-eco1 signoff-quick own-checks own-checks-eco1 \
         own-checks-bad floorplan-final clock-checks cell-checks \
         four-state four-state-bad
-# The three layouts one after another, each whole run alone on the
+# The four layouts one after another, each whole run alone on the
 # machine: 1.0, then 1.1 on it, then the G12 grade, whose frozen slot is
-# the 1.1 layout (g12.mk).
-signoff: signoff-1.0 signoff-1.1 signoff-g12
+# the 1.1 layout (g12.mk), and the C60 derivative, which keeps the pins of
+# 1.1 in its own outline (c60.mk).
+signoff: signoff-1.0 signoff-1.1 signoff-g12 signoff-c60
 signoff-1.0: signoff-run own-checks own-checks-bad
 signoff-1.1: signoff-run-eco1 own-checks-eco1
 
@@ -348,6 +349,7 @@ $(ECO_FINAL_DB): $(FLOW_DIR)/7_eco.odb flow/eco1.tcl
 
 include handoff.mk
 include g12.mk
+include c60.mk
 
 # ------------------------------------------------------------------
 # Unit and core benches
@@ -414,7 +416,7 @@ benches-bad: $(ECO_DESIGN)
 .PHONY: ci-flow ci-eq ci-early ci-floorplan
 # Every step runs, so that one failure does not hide the others; the last
 # line counts them.
-CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-flow ci-eq ci-early ci-floorplan ci-scan
+CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-function-c60 ci-flow ci-eq ci-early ci-floorplan ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

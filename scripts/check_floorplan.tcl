@@ -305,7 +305,10 @@ verdict layers $problems "signals on $signal_layers"
 # The sign-off configuration feeds each rail at points that must lie on
 # that rail's supply pins, the M9 strap under each bump.
 set problems {}
-set config [open [file join $project_dir signoff ${constraint_prefix}.toml]]
+# A block of its own outline names its configuration (signoff_config);
+# the releases and the grade use that of their constraints.
+set config_name [expr {[info exists signoff_config] ? $signoff_config : $constraint_prefix}]
+set config [open [file join $project_dir signoff ${config_name}.toml]]
 set text [read $config]
 close $config
 set points 0
