@@ -7,6 +7,8 @@
 # its own, and handoff-1.1 compares its abstract and timing views with
 # those of 1.0. handoff-g12 hands off the G12 grade from its own flow
 # folder and sign-off run, on its own constraints, and compares it with 1.1.
+# handoff-c60 does the same for the C60 derivative, in its own outline and
+# with its own setup, on the 1.0 constraints.
 #
 # The SPEF are the sign-off run's parasitics of the same layout: the
 # hand-off's own extraction leaves the slack up to 5.5 ps from sign-off's
@@ -45,9 +47,12 @@ HANDOFF_SDC  = $(HANDOFF_DIR)/$(DESIGN)_$${mode}_$$corner.sdc
 
 # The 1.1 views against the 1.0 views. A grade laid out anew may have other
 # obstructions than the release whose slot it takes, which are then listed.
+# A layout in another outline keeps only each pin's edge and its order
+# along it (COMPARE_PINS=order), and its pin places are listed.
 COMPARE_OLD          ?= $(HANDOFF_ROOT)/1.0
 COMPARE_NEW          ?= $(HANDOFF_ROOT)/1.1
 COMPARE_OBSTRUCTIONS ?= same
+COMPARE_PINS         ?= same
 
 # The G12 grade: release 1.1's function at a 1.2 GHz core_clk, laid out anew
 # in the slot of 1.1. The layout's names are those of g12.mk.
@@ -57,6 +62,11 @@ G12_SIGNOFF_DIR ?= $(BUILD)/signoff/$(SIGNOFF_NAME_g12)
 G12_CONSTRAINTS ?= $(DESIGN)_g12
 G12_HANDOFF_DIR ?= $(HANDOFF_ROOT)/g12
 G12_COMPARE_DIR ?= $(HANDOFF_ROOT)/1.1
+
+# The C60 derivative: release 1.1 in a smaller outline. Its flow folder,
+# final stage, sign-off run and environment are those of c60.mk.
+C60_HANDOFF_DIR ?= $(HANDOFF_ROOT)/c60
+C60_COMPARE_DIR ?= $(HANDOFF_ROOT)/1.1
 
 # Global-route overflow of a saved stage, in a session of its own
 STAGE        ?= $(FINAL)
@@ -75,7 +85,8 @@ handoff: export FLOW_CONSTRAINTS := $(DESIGN)
 # sign-off's does (scripts/write_sdc.tcl).
 OPENROAD_RUN = taskset -c $(CORES) openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-g12 handoff-compare handoff-sdc-bad handoff-spef-bad overflow
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-g12 handoff-c60 handoff-compare handoff-sdc-bad handoff-spef-bad \
+        handoff-c60-lef-bad overflow
 handoff:
 	@for file in $(HANDOFF_DB) $(FLOW_DIR)/$(RELEASE_STAGE).def $(FLOW_DIR)/$(RELEASE_STAGE).gds; do \
 	    test -s $$file || { echo "handoff: no $$file"; exit 1; }; done
@@ -161,11 +172,20 @@ handoff-g12:
 	$(MAKE) --no-print-directory handoff-compare COMPARE_OLD=$(G12_COMPARE_DIR) COMPARE_NEW=$(G12_HANDOFF_DIR) \
 	    COMPARE_OBSTRUCTIONS=listed
 
+# Every script of the derivative's hand-off runs in its environment, so
+# that each session reads the derivative's outline over the 1.0 setup. Its
+# abstract must keep the pins of 1.1, each on its edge in the same order.
+handoff-c60:
+	$(C60_ENV) $(MAKE) --no-print-directory handoff RELEASE=c60 RELEASE_STAGE=$(C60_FINAL) FLOW_DIR=$(C60_FLOW) \
+	    SIGNOFF_OUT=$(C60_SIGNOFF_DIR) HANDOFF_DIR=$(C60_HANDOFF_DIR) FLOW_CONSTRAINTS=$(DESIGN)
+	$(MAKE) --no-print-directory handoff-compare COMPARE_OLD=$(C60_COMPARE_DIR) COMPARE_NEW=$(C60_HANDOFF_DIR) \
+	    COMPARE_PINS=order COMPARE_OBSTRUCTIONS=listed
+
 # The 1.1 abstract must equal the 1.0 abstract; what differs in the timing
 # views is listed. Both reports go into the newer folder.
 handoff-compare:
 	python3 scripts/compare_lef.py --old $(COMPARE_OLD)/$(DESIGN).lef --new $(COMPARE_NEW)/$(DESIGN).lef \
-	    --obstructions $(COMPARE_OBSTRUCTIONS) --out $(COMPARE_NEW)/$(DESIGN)_lef_compare.rpt
+	    --obstructions $(COMPARE_OBSTRUCTIONS) --pins $(COMPARE_PINS) --out $(COMPARE_NEW)/$(DESIGN)_lef_compare.rpt
 	python3 scripts/compare_lib.py --old-dir $(COMPARE_OLD) --new-dir $(COMPARE_NEW) --design $(DESIGN) \
 	    --corners "$(CORNERS)" --out $(COMPARE_NEW)/$(DESIGN)_lib_compare.rpt
 
@@ -200,6 +220,26 @@ handoff-spef-bad:
 	@grep -E "^FAIL func TT: $(SPEF_BAD_NET) drives [0-9]+ pins? without parasitics" $(SPEF_BAD)/check.rpt \
 	    || { echo "handoff-spef-bad: the check did not fail the net left out of the SPEF"; exit 1; }
 	@echo "check_sdc fails a SPEF without one loaded net"
+
+# The comparison must fail a derivative abstract with two pins of the south
+# edge swapped in place. Both are inputs on M5, so only their order differs.
+LEF_BAD_FROM ?= $(C60_HANDOFF_DIR)/$(DESIGN).lef
+LEF_BAD      ?= $(C60_HANDOFF_DIR)/logs/lef_bad
+LEF_BAD_PINS := apb_psel apb_penable
+handoff-c60-lef-bad:
+	@test -s $(LEF_BAD_FROM) || { echo "handoff-c60-lef-bad: no $(LEF_BAD_FROM)"; exit 1; }
+	rm -rf $(LEF_BAD) && mkdir -p $(LEF_BAD)
+	awk -v first=$(word 1,$(LEF_BAD_PINS)) -v second=$(word 2,$(LEF_BAD_PINS)) \
+	    '($$1 == "PIN" || $$1 == "END") && NF == 2 && ($$2 == first || $$2 == second) \
+	    { sub(/[^ \t]+[ \t]*$$/, $$2 == first ? second : first) } { print }' \
+	    $(LEF_BAD_FROM) > $(LEF_BAD)/$(DESIGN).lef
+	! cmp -s $(LEF_BAD_FROM) $(LEF_BAD)/$(DESIGN).lef
+	! python3 scripts/compare_lef.py --old $(C60_COMPARE_DIR)/$(DESIGN).lef --new $(LEF_BAD)/$(DESIGN).lef \
+	    --pins order --obstructions listed --out $(LEF_BAD)/compare.rpt > $(LEF_BAD)/compare.log
+	@grep -E "^FAIL order on the south edge: 2 of [0-9]+ places .*: $(word 2,$(LEF_BAD_PINS)), was $(word 1,$(LEF_BAD_PINS))" \
+	    $(LEF_BAD)/compare.rpt && grep -q "^compare_lef: 1 differences" $(LEF_BAD)/compare.rpt \
+	    || { echo "handoff-c60-lef-bad: the comparison did not fail the swapped pins alone"; exit 1; }
+	@echo "compare_lef fails an abstract with two pins of one edge swapped"
 
 overflow:
 	@test -s $(FLOW_DIR)/$(STAGE).odb || { echo "overflow: no $(FLOW_DIR)/$(STAGE).odb"; exit 1; }
