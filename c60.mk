@@ -14,7 +14,7 @@ C60_DESIGN  := $(C60_DIR)/design.json
 C60_SYNTH   := $(C60_DIR)/synth
 C60_NETLIST := $(C60_SYNTH)/$(DESIGN).v
 C60_FLOW    ?= $(C60_DIR)/flow
-C60_FINAL   := 7_eco
+C60_FINAL   := 8_clock
 C60_SETUP   := flow/c60_setup.tcl
 C60_PINS    := $(BUILD)/flow/$(ECO_FINAL).def
 C60_ENV      = FLOW_OUT=$(abspath $(C60_FLOW)) FLOW_NETLIST=$(abspath $(C60_NETLIST)) \
@@ -64,9 +64,12 @@ $(C60_FLOW)/4_place.odb: $(C60_FLOW)/4_stitch.odb flow/place.tcl
 $(C60_FLOW)/5_cts.odb: $(C60_FLOW)/4_place.odb flow/cts.tcl
 $(C60_FLOW)/6_final.odb: $(C60_FLOW)/5_cts.odb flow/route.tcl
 $(C60_FLOW)/7_eco.odb: $(C60_FLOW)/6_final.odb flow/eco.tcl
+$(C60_FLOW)/8_clock.odb: $(C60_FLOW)/7_eco.odb flow/c60_clock_eco.tcl
 
-# Stage to script, as for the grade
-c60_script = flow/$(or $(G12_SCRIPT_$(1)),$(word 2,$(subst _, ,$(1)))).tcl
+# Stage to script, as for the grade; the last stage, which moves macro
+# clock feeds that came too late at FF, is the derivative's own.
+C60_SCRIPT_8_clock := c60_clock_eco
+c60_script = flow/$(or $(C60_SCRIPT_$(1)),$(G12_SCRIPT_$(1)),$(word 2,$(subst _, ,$(1)))).tcl
 
 $(C60_FLOW)/%.odb:
 	$(C60_ENV) $(LAYOUT_RUN) $(call c60_script,$*) > $(C60_FLOW)/$*.log 2>&1 \
@@ -89,9 +92,10 @@ $(C60_FLOW)/%_func.timing.rpt $(C60_FLOW)/%_shift.timing.rpt: $(C60_FLOW)/%.odb 
 
 # Global-route congestion of any saved stage, in a session of its own: the
 # router's share of the die above what detailed routing can fill
+C60_OVERFLOW ?= $(C60_DIR)/overflow
 .PHONY: c60-overflow
 c60-overflow:
-	$(C60_ENV) $(MAKE) --no-print-directory overflow FLOW_DIR=$(C60_FLOW) OVERFLOW_DIR=$(C60_DIR)/overflow STAGE=$(STAGE)
+	$(C60_ENV) $(MAKE) --no-print-directory overflow FLOW_DIR=$(C60_FLOW) OVERFLOW_DIR=$(C60_OVERFLOW) STAGE=$(STAGE)
 
 # ------------------------------------------------------------------
 # Sign-off

@@ -23,7 +23,7 @@ def main():
 
     faults = []
     if not os.path.isfile(options.report):
-        faults.append(f'no {options.report}: run the sign-off of this layout first (make signoff-run)')
+        faults.append(f'no {options.report}: run the sign-off of this layout first (its signoff-run target)')
     else:
         report = json.load(open(options.report))
         if report.get('verdict') not in ('PASS', 'OPEN'):

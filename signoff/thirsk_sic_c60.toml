@@ -9,7 +9,7 @@ design  = "build/c60/design.json"
 # netlist synthesized at the 1.1 clocks into the derivative's folder, and
 # the derivative's own layout in a 2:1 outline at 60%
 [vars]
-stage = "7_eco"
+stage = "8_clock"
 
 [files]
 synth = "build/c60/synth/thirsk_sic.v"
