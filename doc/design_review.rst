@@ -253,3 +253,75 @@ G9     ITER_CYCLES reads 1,340 cycles in every configuration, 1,116.7 ns at
        the grade's clock. The port figure is 1,340 cycles at 0.834 ns and
        1,342 at 0.941 ns, within its resolution of about 3 cycles.
 =====  ==========================================================================
+
+7 C60 derivative review
+=======================
+
+The plan of the C60 derivative (design specification, section 17) was
+reviewed before its layout. The findings are listed in the following
+table. The derivative's runs are those of its own sign-off
+configuration, thirsk_sic_c60, and of its own make include.
+
+=====  =========  ==========================================  ==========================================  ==========================================
+ID     Severity   Failing case                                Fix                                         Cover
+=====  =========  ==========================================  ==========================================  ==========================================
+C1     serious    The outline and the die goal used 1.0's     384 to 386 rows, die 22,861 to 23,093       Floorplan check and sign-off ``goals``
+                  cell area (8,488 um2) where the 1.1 RTL     um2, goal 22,780 to 23,170 um2, the window  on the derivative's first floorplan
+                  at 0.941 ns gives 8,590.3 um2, so the       without row rounding
+                  draft's rows failed the window and its
+                  goal refused 386 rows.
+C2     serious    Four stacked response banks leave 10.8 to   No column holds more than three banks; the  Floorplan check's channel rule and the
+                  11.3 um of the core, under the 14 um        banks are rearranged and S5 is placed anew  layout picture at the first placement
+                  channel rule, so the gap is blocked and
+                  the column becomes a wall the full height
+                  of the core.
+C3     serious    The 1.1 power sources, copied, land every   The derivative's sources are written from   Sign-off ``ir`` of the derivative and the
+                  VDD point on a VSS strap, since the bump    its own grid stage's bump sites, and the    floorplan check's bump rule
+                  lattice moves with the smaller die.         floorplan check's bump rule runs on it
+C4     serious    Four layouts and a release run overrun the  The derivative has its own setup,           The released DEFs' hashes after a
+                  plan's run time, and a derivative that      floorplan and make include, selected        rebuild with the derivative's files, and
+                  changes the shared setup changes every      through the environment; development uses   the clean whole run's duration
+                  released layout's inputs.                   its own sign-off target; the clean whole
+                                                              run goes in a session of its own
+C5     moderate   Two of the derivative's own checks          The frozen table keeps ports and            Sign-off ``frozen`` of the derivative
+                  repeated the sign-off's pin order and       pin_order against 8_eco1, and neither own
+                  drop per rail.                              check is written
+C6     moderate   A zero overflow cannot show the expected    Each floorplan is judged at global route    The derivative's floorplan run records
+                  congestion, since global routing stops on   by the share of the die above the detailed
+                  overflow.                                   router's capacity and by the layout
+                                                              picture, and after the first detailed
+                                                              pass by its markers, against 1.1
+=====  =========  ==========================================  ==========================================  ==========================================
+
+The covering runs gave the results in the following table, from the
+derivative's runs at commit 592e4e4 (``runs/c60_floorplan_1.rst`` and
+``runs/c60_floorplan_2.rst``).
+
+=====  ==========================================================================
+ID     Result
+=====  ==========================================================================
+C1     Both floorplans start at 59.99% (385 rows, die 22,977 um2), inside the
+       window, and the sign-off's goals passed the die area on the final
+       layout. The check fails a netlist 40 um2 over the window (60.69%).
+C2     No column holds more than three banks. The channel rule passed on both
+       floorplans and on the final block (26 narrow gaps, all empty), and
+       the pictures show cells across the 34.8 um channel above the west
+       response column (``doc/c60_floorplan_1.png``, ``doc/c60_layout.png``).
+       S5 and S6 are placed by the sample path's stage budget (design
+       specification, section 17.4).
+C3     The sources are written from the derivative's grid stage, 144 points
+       each on a bump pin of its rail by the bump rule. Sign-off read a drop
+       of 1.53% on VDD and 1.28% on VSS. The bump rule fails a block with a
+       bump pin removed, and ``scripts/power_sources.py --check`` fails the
+       derivative's configuration against the sources of 1.1's die.
+C4     With the derivative's files, the 1.0, 1.1 and grade layouts rebuilt
+       byte for byte as signed off (DEF fe8aa83d..., 80a1651c...,
+       38f07166...). The clean whole run of the four configurations has not
+       yet been made, so its duration is open.
+C5     Sign-off ``frozen`` passed on the derivative, 2 of 2 items (ports and
+       pin order against 8_eco1).
+C6     The first floorplan asked too much over 6.0% of the die at global
+       routing, against 4.0% for 1.1, and was not routed. The second asked
+       too much over 3.9%, and its first detailed pass left 6,974 markers
+       against 7,636 for 1.1.
+=====  ==========================================================================

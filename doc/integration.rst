@@ -28,8 +28,11 @@ says otherwise. apb_pprot[1] is timed with the other APB inputs (section
 
 The G12 grade is the function of release 1.1 with core_clk at 1.2 GHz,
 laid out anew in the slot of release 1.1 (design specification, section
-16). Section 10 gives what an integrator changes for it. The measured
-figures of sections 3 to 9 are those of the releases, not of the grade.
+16). Section 10 gives what an integrator changes for it. The C60
+derivative is release 1.1 laid out anew in a smaller outline (design
+specification, section 17), and section 11 gives what changes for it.
+The measured figures of sections 3 to 9 are those of the releases, not
+of the grade or the derivative.
 
 The figures in these notes come from the runs in the following table.
 Each table names its run.
@@ -747,7 +750,90 @@ Abstract against 1.1                 10.3      ``make handoff-g12``      ``thirs
 Timing views against 1.1             10.3      ``make handoff-g12``      ``thirsk_sic_lib_compare.rpt``
 ===================================  ========  ========================  ==================================================
 
-11 Not checked
+11 C60 derivative
+=================
+
+11.1 What changes
+-----------------
+
+The C60 derivative is the function of release 1.1 at the release's
+clocks, laid out anew in a smaller 2:1 outline for the SoC's smaller
+slots (design specification, section 17). Every port keeps its name,
+direction, edge, layer and order along the edge. The die, the pin places,
+the bump places and every cell, macro place, tree and chain are new. The
+views that an integrator replaces are listed in the following table.
+
+==============  ==================================================================
+View            C60 derivative
+==============  ==================================================================
+GDS             The derivative's own layout
+Abstract        New size and pin places, the same pins in the same order on each
+                edge; supply pins at the new bump sites
+Timing views    New at SS, TT and FF, on the derivative's layout, under the same
+                names and with the 1.0 constraints
+Netlist         The 1.1 netlist laid out anew, with its own scan chains
+SPEF            The parasitics of the derivative's own sign-off run
+SDC             New for each mode and corner, from the 1.0 constraints
+==============  ==================================================================
+
+The clocks, resets, port budgets and shift mode of sections 4 to 6 are
+those of the releases. The outline and the pin spans are listed in the
+following table, with release 1.1's for comparison (floorplan report of
+the derivative, ``build/c60/flow/pins.rpt``).
+
+==============  ====================  ====================
+Figure          C60 derivative        Release 1.1
+==============  ====================  ====================
+Die             212.22 x 108.27 um    226.80 x 115.56 um
+Die area        22,977 um2            26,209 um2
+Core            207.90 x 103.95 um    222.48 x 111.24 um
+North, M5, 2    x 91.4 to 111.3       x 97.6 to 117.6
+West, M4, 190   y 32.5 to 74.9        y 34.7 to 80.0
+South, M5, 107  x 1.9 to 210.3        x 2.0 to 224.8
+East, M4, 33    y 2.3 to 42.7         y 2.4 to 45.5
+==============  ====================  ====================
+
+Each pin's place along its edge is that of 1.1 scaled by the ratio of the
+edges' lengths and put on its layer's track, at least two tracks from
+its neighbour, so the order along every edge is that of 1.1. The SoC's
+routing to the pins must follow the new places.
+
+11.2 Bumps
+----------
+
+The bump lattices are centred on the die as in section 3.2, so on the
+smaller die they stand elsewhere in block coordinates, as listed in the
+following table. An instance must be placed with its origin 18.61 um west
+and 16.64 um south of a VDD bump, and the four instances must still stand
+a multiple of 50 um apart in each axis.
+
+=====  ==================================  ==============  =====  ==========
+Rail   x (um)                              y (um)          Bumps  Pin pieces
+=====  ==================================  ==============  =====  ==========
+VDD    18.61, 68.61, 118.61, 168.61        16.64, 66.64    8      24
+VSS    43.61, 93.61, 143.61, 193.61        41.64, 91.64    8      24
+=====  ==================================  ==============  =====  ==========
+
+11.3 Building the views
+-----------------------
+
+``make handoff-c60`` builds the derivative's views into
+``build/handoff/c60`` as a release's are built (section 9.1), from the
+final stage 8_clock of ``build/c60/flow`` and on the SPEF of its own
+sign-off run, ``build/signoff/thirsk_sic_c60``, and stops at once when
+either is missing. Every step reads the derivative's outline
+(``flow/c60_setup.tcl``) and the 1.0 constraints. The target then
+compares the abstract and the timing views with those of release 1.1 in
+``build/handoff/1.1``, which must be built first.
+``scripts/compare_lef.py --pins order`` fails unless every pin keeps its
+name, direction, use, layer and edge and the order along its edge; the
+size, the pin places and the obstructions are listed and do not fail
+(``thirsk_sic_lef_compare.rpt``). ``make handoff-c60-lef-bad`` shows the
+comparison failing on a copy of the abstract with two south pins
+swapped. ``scripts/compare_lib.py`` lists the differences of the timing
+views (``thirsk_sic_lib_compare.rpt``).
+
+12 Not checked
 ==============
 
 The following points were not checked for this hand-off.

@@ -946,3 +946,234 @@ The bench's port figure times two SOLVEs by STATUS polls about 40 ns
 apart and divides by the nominal period, so it resolves the length to
 about 3 cycles only: it gives 1,342 cycles at 0.941 ns and 1,340 at
 0.834 ns for the same RTL.
+
+17 C60 derivative
+=================
+
+The radio unit's next SoC places its four canceller instances in smaller
+slots. The C60 derivative serves it with release 1.1 unchanged in
+function and clocks (the frozen RTL with the 1.1 patch, ID 0x53494302, and
+the 1.1 testbench at core_clk 0.941176 ns), laid out anew in a 2:1
+outline at 60% starting utilization. It is signed off as thirsk_sic_c60.
+
+17.1 Kept and new
+-----------------
+
+What the derivative keeps and what is laid out anew are listed in the
+following table.
+
+==================  ===========================================================
+Item                C60 derivative
+==================  ===========================================================
+Function            release 1.1, ID 0x53494302, with the 1.1 testbench
+Clocks, modes       as 1.0 (section 3.1), core_clk 0.941176 ns
+Port budgets        as 1.0 (interface specification, section 2.2)
+Netlist             the 1.1 RTL synthesized with the 1.0 script and flow
+                    constraints, in the derivative's own folder
+Outline             2:1 at 59.5% to 60.5% (section 17.2)
+Pins                the edge, layer and order of every pin of release 1.1,
+                    spread over the new edges
+Macro places        new (section 17.3)
+Cells, trees        new
+==================  ===========================================================
+
+Every other target is that of 1.0 in both modes and at SS, TT and FF:
+setup and hold, the insertion delay, skew and macro clock offset window of
+section 9, the hold-cell share by cause and corner and the SLVT share of
+section 12, the static drop of section 11 with 4 mW for each macro,
+signals on M1 to M7, the iteration goal of section 4.8 and seven smp_clk
+cycles from RX in to RX out (section 7).
+
+17.2 Outline
+------------
+
+The 1.1 RTL synthesized at 0.941176 ns gives 8,590.3 um2 of cells,
+counted as scan flip-flops, and the 13 macros take 4,374.0 um2, so 60%
+needs 21,607 um2 of core. With the height on the 0.27 um rows, cores of
+384 to 386 rows fall in the window of 59.5% to 60.5%. The middle one is
+used. The outline's figures are listed in the following table.
+
+=====================  ==================  ==========================
+Figure                 Value               Limit
+=====================  ==================  ==========================
+Rows                   385                 384 to 386
+Core                   207.90 x 103.95 um  twice as wide as high
+Utilization            59.99%              59.5% to 60.5%
+Die                    212.22 x 108.27 um  22,780 to 23,170 um2
+Die area               22,977 um2          12.3% less than 1.1's
+Margin                 2.16 um             every side
+=====================  ==================  ==========================
+
+The core loses 7% of its width and height against release 1.1, while the
+macros keep their area and the blocked gaps and pin keep-outs keep their
+widths. The area that can hold cells falls by about 18%, and the placed
+density there rises from about 47% to about 58%.
+
+17.3 Macro columns
+------------------
+
+Four stacked response banks, with their gaps, take 92.88 um of the
+103.95 um core and leave 11.07 um, which is under the 14 um channel rule
+of section 8.2. That gap would be blocked and the column would become a
+wall the full height of the core, with no cells and no buffers on any
+west-east net. No column therefore holds more than three of the 21.6 um
+macros. The order of 1.0 is kept: the sample column by the west pins, the
+capture macros, the solver between the response banks, and the spectrum
+banks beside the MAC lanes in the east. The columns are listed in the
+following table (die coordinates).
+
+==================  ==================  ===========  ===============================================
+x (um)              y (um)              Orientation  Contents
+==================  ==================  ===========  ===============================================
+39.30 to 47.66      19.44 to 88.80      MY           u_cap_rx0, u_cap_rx1, pins east
+67.94 to 76.30      19.44 to 88.80      R0           u_cap_tx0, u_cap_tx1, pins west, across a
+                                                     20.3 um channel
+79.57 to 96.29      2.16 to 71.28       MY           u_resp0 to u_resp2 from the south edge, pins
+                                                     east, with a 34.8 um channel above them
+105.20 to 121.92    84.24 to 105.84     MY           u_resp6, flush with the north edge, pins east,
+                                                     across a 20.3 um channel from the east
+                                                     response column
+142.20 to 158.92    36.72 to 105.84     R0           u_resp3 to u_resp5, flush with the north edge,
+                                                     pins west
+161.94 to 178.66    43.20 to 88.56      MY           u_spec_power, u_spec_cross, back to back with
+                                                     the east response column, centered on the row
+                                                     of VDD bumps, pins east
+==================  ==================  ===========  ===============================================
+
+The seventh bank stands alone. Every bank shares its address and write
+data with the other six and sends its words to the bank feed register,
+which lies between the response columns. In a first floorplan the
+seventh bank stood under the spectrum banks, facing east, and those buses
+crossed both east columns. Global routing found its tightest place there,
+and 6.0% of the die asked for more than detailed routing can fill. Facing
+the east response column from the west, the bank takes its buses from the
+solver's side, and the figure fell to 3.9% (section 17.6).
+
+Both east columns stand flush with the north edge, so that one channel at
+least 34.6 um high runs under them. It carries the sample path to the
+east port and the APB bridge beside the south pins. Every channel that
+holds cells is at least 14 um wide, and the narrower gaps are blocked, as
+in 1.0.
+
+17.4 Sample path
+----------------
+
+Every stage of the sample path has one smp_clk period, 2,034.5 ps, and
+the last has 1,134.5 ps inside the block after the DFE's 0.90 ns output
+budget. A buffered wire across the whole die takes about 500 ps at SS, so
+no stage needs a fixed place to meet its budget, and S5 and S6 are not
+fenced. The placer keeps them near the canceller, S7 with them, and the
+output wires cross the die to the east pins in the last stage. On the
+parasitics of the derivative's sign-off at SS, the worst path into S5
+has 1,732.8 ps of slack, into S6 705.0 ps and into S7 1,756.3 ps, and
+the worst from S7 to the canc_iq pins 527.4 ps, with 521 ps from S7's
+clock pin to the port. The following table gives where each stage's
+registers lie in the final layout (10th to 90th percentile in x, median
+y), from stage 7_eco of the derivative.
+
+=====  =================  ==========  =========================
+Stage  x (um)             y (um)      Release 1.1, x (um)
+=====  =================  ==========  =========================
+S4     32.0 to 36.7       46.3        34.3 to 39.5
+S5     34.2 to 60.3       37.4        54.2 to 103.2
+S6     36.7 to 63.8       33.9        59.9 to 109.8
+S7     51.4 to 75.0       28.2        65.2 to 112.0
+=====  =================  ==========  =========================
+
+17.5 Bumps and drop
+-------------------
+
+The bump lattices are centered on the die, as in section 11, so on the
+smaller die they move. The first VDD bump stands at x = 18.61 um and
+y = 16.64 um, 7.29 um west and 3.64 um south of 1.1's, and eight bumps of each rail still
+fall over the block, in the places listed in the following table.
+
+=====  ======================================  ==================
+Rail   x (um)                                  y (um)
+=====  ======================================  ==================
+VDD    18.61, 68.61, 118.61, 168.61            16.64, 66.64
+VSS    43.61, 93.61, 143.61, 193.61            41.64, 91.64
+=====  ======================================  ==================
+
+The M9 and M8 mesh follows the lattice, so the straps move by half a pitch
+against 1.1's and the sign-off's power sources of 1.1, copied, would feed
+each rail on the other's straps. The derivative's sources are written by
+``scripts/power_sources.py`` from the bump sites of its own grid stage,
+and the floorplan check holds each of them against a supply pin of its
+rail. The spectrum column stands under the VDD bumps at x = 168.61 um,
+the east response column under the VSS bumps at x = 143.61 um, and the
+capture's east column under the VDD bumps at x = 68.61 um.
+
+17.6 Closure against release 1.1
+--------------------------------
+
+Each floorplan was judged at global routing by the share of the die where
+the router asks for more than detailed routing can fill (``make
+c60-overflow STAGE=5_cts``), with the layout picture, and after the first
+detailed routing pass by its markers, both against release 1.1 at the
+same stage. Global routing stops on overflow, so a zero overflow alone
+says little. The first floorplan asked too much over 6.0% of the die,
+against 4.0% for 1.1, and was not routed. The second, with the seventh
+bank alone, asked too much over 3.9%, left 6,974 markers after the first
+detailed pass against 7,636 for 1.1, and routed with none left.
+
+Denser placement shortens the data wires, and the shorter block gives a
+shallower tree. At FF three macro clock pins then came only 15 to 18 ps
+before their flip-flops, under the 20 ps of section 9. The derivative's
+last stage, 8_clock, moves the feed of each macro clock pin that comes
+within 25 ps of its flip-flops at FF one tree level up, and routes the
+two nets of each move again. Six feeds moved, no cell moved, and the
+worst setup and hold were unchanged.
+
+The figures of the final layout against release 1.1 are listed in the
+following table. The derivative's come from its sign-off run and own
+checks on stage 8_clock at commit 592e4e4, and 1.1's from the clean run
+of commit cb653a4.
+
+=======================================  ========================  ========================
+Figure                                   Release 1.1               C60 derivative
+=======================================  ========================  ========================
+Die area                                 26,209 um2                22,977 um2
+Placed utilization                       53.9%                     62.3%
+Placed cells                             56,437                    57,956
+Wire length                              414,963 um                415,198 um
+Setup, func, SS / TT / FF                +28.1 / +253.9 / +306.7   +36.6 / +236.8 / +294.6
+                                         ps                        ps
+Hold, both modes, SS / TT / FF           +27.8 / +12.1 / +9.8 ps   +29.2 / +16.0 / +11.4 ps
+Insertion at SS, core_clk / smp_clk      361.0 / 357.8 ps          346.6 / 366.5 ps
+Skew, worst domain and corner            38.0 ps                   34.2 ps
+Macro clock pins early at FF             30.2 to 48.9 ps           23.5 to 45.7 ps
+Hold cells                               0.96% of cell area        1.20%
+SLVT share                               6.4%                      5.0%
+Static drop, VDD / VSS                   1.05% / 1.44%             1.53% / 1.28%
+Power on the workload at TT              114.4 mW                  114.6 mW
+=======================================  ========================  ========================
+
+The VDD drop is highest at u_resp5, at the top of the east response
+column, which stands flush with the north edge 28 um north of the VDD
+bump row at y = 66.64 um. The figures that rest on the macros' typical views (macro timing,
+the macro clock window, the macro power and the drop) are estimates, as
+for the releases.
+
+17.7 Files and sign-off
+-----------------------
+
+The derivative has its own make include (``c60.mk``), setup
+(``flow/c60_setup.tcl``), floorplan (``flow/c60_floorplan.tcl``) and last
+stage (``flow/c60_clock_eco.tcl``). Every stage reads the shared setup and
+then the derivative's, which the environment names (FLOW_BLOCK_SETUP), so
+the released layouts keep every input. With the derivative's files in
+place, 1.0, 1.1 and the grade rebuilt byte for byte as signed off (DEF
+fe8aa83d..., 80a1651c... and 38f07166...).
+
+The sign-off configuration ``signoff/thirsk_sic_c60.toml`` includes the
+derivative's locked limits, which are those of 1.0 with the die goal of
+section 17.2. It names the 1.1 design description and bench, the
+derivative's netlist and final stage, and its own power sources, and its
+frozen table keeps the ports and the pin order of release 1.1's final
+layout. The pin order and the drop per rail are the sign-off's checks.
+The project's own checks on the derivative are the utilization window,
+channels and bump rule, insertion, skew, macro offsets, hold cells by
+cause and corner, the SLVT share and the scan flush of its final netlist,
+each with a bad case that must fail. ``make signoff`` signs off the four
+configurations one after another, the derivative last.

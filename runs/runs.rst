@@ -65,6 +65,9 @@ g12_layout         placement, grade netlist         +10.6     0.0      n/a      
 g12_layout         tree, before repair              -19.4     -263     n/a       n/a       n/a           n/a
 g12_layout         tree, after repair               +15.5     0.0      +10.0     n/a       n/a           n/a
 g12_layout         whole sign-off of 7_eco          +18.5     0.0      +11.3     0         0, 0          9,120
+c60_floorplan_1    tree, after repair               +20.2     0.0      n/a       0         n/a           n/a
+c60_floorplan_2    tree, after repair               +30.1     0.0      n/a       0         n/a           n/a
+c60_floorplan_2    whole sign-off of 8_clock        +36.6     0.0      +11.4     0         0, 0          9,082
 =================  ===============================  ========  =======  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
@@ -87,3 +90,12 @@ TT and FF), the baseline's route row its extraction at SS, and the hold of
 that row the global route's estimate. The overflow of the signed-off
 grade layout comes from ``make overflow`` on its final stage. Their
 records are ``runs/g12_baseline.rst`` and ``runs/g12_layout.rst``.
+
+The c60 rows are the C60 derivative in its own outline, in
+``build/c60``. Their tree rows are setup at SS on the placement's
+estimates after the tree's repair (``make
+build/c60/flow/5_cts_func.timing.rpt``), and their overflow the global
+route of ``make c60-overflow STAGE=5_cts``, which also gives the share of
+the die above the detailed router's capacity: 6.0% for the first
+floorplan and 3.9% for the second. Their records are
+``runs/c60_floorplan_1.rst`` and ``runs/c60_floorplan_2.rst``.

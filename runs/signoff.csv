@@ -13,6 +13,20 @@ thirsk_sic,setup_slack_ns,0.028116
 thirsk_sic,synth_cells,50892
 thirsk_sic,timed_endpoints,46313
 thirsk_sic,wire_length_um,414686
+thirsk_sic_c60,bench_iteration_cycles,1342
+thirsk_sic_c60,cell_area_um2,9082.04
+thirsk_sic_c60,core_area_um2,21611.2
+thirsk_sic_c60,die_area_um2,22977.1
+thirsk_sic_c60,excepted_endpoints,2876
+thirsk_sic_c60,exceptions,25
+thirsk_sic_c60,hold_slack_ns,0.011389
+thirsk_sic_c60,max_delays_ns,20.9757
+thirsk_sic_c60,period_ns,0.941176
+thirsk_sic_c60,power_mw,114.595
+thirsk_sic_c60,setup_slack_ns,0.036561
+thirsk_sic_c60,synth_cells,51993
+thirsk_sic_c60,timed_endpoints,46313
+thirsk_sic_c60,wire_length_um,415198
 thirsk_sic_eco1,bench_iteration_cycles,1342
 thirsk_sic_eco1,cell_area_um2,8955.9
 thirsk_sic_eco1,core_area_um2,24748.7

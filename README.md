@@ -12,6 +12,26 @@ clocks (core_clk 1.0625 GHz, or 1.2 GHz in the G12 grade, smp_clk
 
 ![Final layout of thirsk_sic: macro columns by name, registers coloured by unit](doc/layout.png)
 
+**C60 derivative, signed off in development runs** at commit 592e4e4
+(`runs/c60_floorplan_2.rst`); the clean whole run of the four
+configurations is still to be made. The derivative is release 1.1, the
+same function at the same clocks, laid out anew in a 2:1 outline at
+59.99% starting utilization for the SoC's smaller slots (design
+specification, section 17): die 212.22 um by 108.27 um, 22,977 um2, 12.3%
+less than 1.1's 26,209 um2. Every port keeps its edge, layer and order
+along the edge, at new places. It has its own setup, floorplan, last
+stage, make include (`c60.mk`) and sign-off configuration, and the
+released layouts read none of them: with the derivative's files in place,
+1.0, 1.1 and the grade rebuilt byte for byte (DEF fe8aa83d..., 80a1651c...,
+38f07166...). Its sign-off run (`make signoff-run-c60 RECORD=1`) gave
+`SIGNOFF PASS`, 29 passed, in 2,737 s, and the project's own checks and
+their bad cases passed. The first floorplan asked more than detailed
+routing can fill over 6.0% of the die at global routing, against 4.0% for
+1.1, and was not routed (`runs/c60_floorplan_1.rst`); the second stands
+the seventh response bank on its own and asked too much over 3.9%.
+
+![Final layout of the C60 derivative: macro columns by name, registers coloured by unit](doc/c60_layout.png)
+
 **G12 grade, signed off** at commit cb653a4 (`runs/signoff_g12.rst`).
 The G12 grade is release 1.1's function at a 1.2 GHz core clock
 (0.833 ns), laid out anew in the slot of release 1.1: the same die, core,
@@ -51,6 +71,35 @@ are estimates.
 
 ## Targets and results
 
+The targets of the C60 derivative are listed against its measured
+results, from its sign-off run and own checks on stage 8_clock at commit
+592e4e4, and against release 1.1's from the clean run of commit cb653a4.
+
+| Target | Specification | C60 derivative | Release 1.1 | Source |
+|---|---|---|---|---|
+| Function | release 1.1 exactly | the 1.1 RTL and bench; equivalence proved register by register (scan_en = 0) | itself | sign-off equiv, rtl |
+| Netlist | 1.1 RTL at 0.941176 ns, released settings | 8,590.3 um2 as scan flip-flops, byte for byte 1.1's netlist, in `build/c60/synth` | 8,590.3 um2 | `make c60-synth` |
+| Outline | 2:1, 0.27 um rows, 2.16 um margin | 385 rows: core 207.90 x 103.95 um, die 212.22 x 108.27 um | 222.48 x 111.24 um | floorplan check |
+| Starting utilization | 59.5% to 60.5% | 59.99% | 51.97% (its own window) | floorplan check |
+| Die area | 22,780 to 23,170 um2 | 22,977 um2, 12.3% below 1.1 | 26,209 um2 | sign-off goals |
+| Pins | edge, layer and order of 8_eco1 | 332 pins, each on its 8_eco1 edge, layer and order | itself | sign-off frozen |
+| Setup, func | slack >= 0 at SS, TT, FF | +36.6 / +236.8 / +294.6 ps | +28.1 / +253.9 / +306.7 ps | sign-off slack |
+| Setup, shift | slack >= 0 | +4,439.5 / +4,541.4 / +4,596.8 ps | +4,430.7 / +4,536.1 / +4,592.8 ps | sign-off slack |
+| Hold, func and shift | slack >= 0 at SS, TT, FF | +29.2 / +16.0 / +11.4 ps | +27.8 / +12.1 / +9.8 ps | sign-off slack |
+| Insertion delay, SS | 350 ps +-10% | core_clk 346.6 ps, smp_clk 366.5 ps | 361.0 ps, 357.8 ps | clock report |
+| Skew per domain | <= 80 ps at every corner | <= 34.2 ps | <= 38.0 ps | clock report |
+| Macro clock offset | 20 to 130 ps early at every corner | 23.5 to 45.7 ps at FF, up to 99.1 ps at SS (estimate) | FF 30.2 to 48.9 ps | clock report |
+| Hold-fixing cells | <= 10% of cell area, by cause and corner | 1.20% (scan links 0.89%) | 0.96% | hold report by cause |
+| SLVT share | <= 25% of cells | 5.0% | 6.4% | cell report |
+| Static drop | <= 2% per rail, 4 mW per macro, own sources | VDD 1.53%, VSS 1.28% (estimate) | VDD 1.05%, VSS 1.44% | sign-off ir |
+| Power on the workload, TT | as 1.1 | 114.6 mW (estimate) | 114.4 mW | sign-off power |
+| Routing | signals on M1 to M7, no marker | 0 router and 0 DRC markers; overflow 0; 3.9% of the die above the detailed router's capacity at the tree stage | the same; 4.0% | sign-off routing, drc; `make c60-overflow` |
+| Bench | the 1.1 bench at 0.941176 ns | 17 of 17; gatesim 24 of 24 on both netlists | the same | sign-off bench, gatesim |
+| Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 in control | 99.1%, 99.2%; 26 of 30, 16 of 20 | the same | sign-off coverage, mutants |
+| Iteration, RX latency | <= 1,356 cycles; 7 smp_clk cycles | port figure 1,342 cycles (ITER_CYCLES 1,340); 7 cycles | the same | bench |
+| Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed on the final netlist | the same | floorplan check, scan flush |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development run, lock applied) | SIGNOFF PASS | `runs/c60_floorplan_2.rst` |
+
 The targets of the specification are listed against the measured results
 of the G12 grade, from the clean run above, and of release 1.1.
 
@@ -88,10 +137,25 @@ of the G12 grade, from the clean run above, and of release 1.1.
 Signed off: releases 1.0 and 1.1 and the G12 grade, everything that the
 sign-off command judges for each (function, logic, the frozen layout,
 timing in both modes at every corner, layout, drop, power, the goals),
-and the project's own checks on all three layouts. The open-items list
-(`tb/pending`) is empty.
+and the project's own checks on all three layouts. The C60 derivative has
+passed the same in its own development sign-off run at commit 592e4e4,
+with its own checks. The open-items list (`tb/pending`) is empty.
 
 Open, not checked, or properties to know:
+
+- The C60 derivative's clean whole run is still to be made: a fresh
+  checkout of one commit beside the locked files, an empty build folder,
+  `make signoff RECORD=1` signing off 1.0, 1.1, the grade and the
+  derivative one after another (about 4 h 20 min by the plan), then the
+  derivative's release run and `make handoff-1.0 handoff-1.1 handoff-c60`,
+  in a session of its own. Until then the derivative's figures come from
+  the development build, whose layouts of 1.0, 1.1 and the grade were
+  rebuilt byte for byte with the derivative's files in place.
+- The derivative's macro clock feeds were moved one tree level up by a
+  stage of its own (8_clock) after its first sign-off of 7_eco showed
+  three macro clock pins 15 to 18 ps early at FF, under the 20 ps window
+  (`runs/c60_floorplan_2.rst`). The window itself rests on the macros'
+  typical views.
 
 - The grade's bench patch (`eco/tb_g12.patch`) is not yet among the
   locked files; until it is, the grade's bench is the project's copy.
@@ -138,9 +202,10 @@ Open, not checked, or properties to know:
 ## Releases
 
 The views that integration receives are built from a clean checkout by
-`make signoff` and `make handoff-1.0 handoff-1.1 handoff-g12`, into
-`build/handoff/1.0`, `1.1` and `g12`, and none is committed. Integration
-is described in `doc/integration.rst`, the grade in its section 10.
+`make signoff` and `make handoff-1.0 handoff-1.1 handoff-g12 handoff-c60`,
+into `build/handoff/1.0`, `1.1`, `g12` and `c60`, and none is committed.
+Integration is described in `doc/integration.rst`, the grade in its
+section 10 and the derivative in its section 11.
 
 | View | File |
 |---|---|
@@ -161,7 +226,11 @@ obstructions (every used layer blocked over the block, in place of the
 wires' outlines), the stand-alone SDC by mode and corner, and the SPEF,
 which is now the sign-off run's. The G12 grade (stage 7_eco in
 `build/g12/flow`) has the pins of 1.1 and its own timing views,
-constraints at 0.833 ns, netlist and parasitics.
+constraints at 0.833 ns, netlist and parasitics. The C60 derivative
+(stage 8_clock in `build/c60/flow`) has a new size and new pin places,
+with every pin on its 1.1 edge, layer and order, its own timing views,
+SDC on the 1.0 constraints, netlist and parasitics, and its supply pins
+at the bump sites of its own die.
 
 The build needs the tools named in `tools/README.rst` (with their
 versions and the step each runs), the ASAP7 platform of
@@ -176,14 +245,14 @@ whose `SIGNOFF PASS` alone signs the block off.
 | `doc/` | Design specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, frozen |
 | `eco/` | Release 1.1 patches of the RTL and the testbench, the G12 grade's testbench patch, and the patches of the unit and core bench copies |
-| `g12.mk`, `handoff.mk` | Make targets of the G12 grade and of the hand-off |
+| `g12.mk`, `c60.mk`, `handoff.mk` | Make targets of the G12 grade, of the C60 derivative and of the hand-off |
 | `model/` | Bit-exact reference model, table and test-case generators |
 | `tb/` | Top-level testbench, unit and core benches, SRAM simulation models, scan flush bench, open items (`tb/pending`) |
 | `tests/cases/` | Generated model cases and the bad inputs of the project's own checks, among them the RTL patches of the update-latency bad cases (`latency/`) and of the protection bench's (`protection/`) |
 | `constraints/` | SDC for the functional and shift modes, the flow and the hand-off views, and the grade's at 0.833 ns |
-| `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO |
+| `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO, and the C60 derivative's setup, floorplan and macro clock stage |
 | `scripts/` | The project's own checks (floorplan, clocks, cells and hold, scan flush), hand-off checks, the layout picture and report excerpts |
-| `signoff/` | Sign-off configurations of 1.0, 1.1 and the G12 grade, and their locked limits |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, the G12 grade and the C60 derivative, and their locked limits |
 | `runs/` | Table of layout runs and a record of each decisive run |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 
@@ -196,12 +265,13 @@ installed: only its `SIGNOFF PASS` signs the block off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, unit and core benches of 1.0, 1.1 and the grade with their bad cases, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
+| `make ci` | The test command: model tests, unit and core benches of 1.0, 1.1 and the grade with their bad cases, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the C60 derivative's lock and design checks, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
 | `make sim`, `make sim-random` | Every testbench run in four states, and the reset runs from random start states |
 | `make benches benches-1.1 benches-g12` | The unit and core benches on the 1.0 RTL, and on the 1.1 RTL with copies patched for 1.1 and for the grade's core clock, with the bridge protection bench; `make benches-bad` runs them on broken copies |
 | `make route gds` | The 1.0 layout through the ECO stage and its GDS |
 | `make eco1` | The 1.1 layout, stage 8_eco1, and its GDS; `make eco1-copy eco1-synth` the patched copy and its netlist |
 | `make g12` | The G12 grade: its synthesis (`make g12-synth`), its layout in `build/g12/flow` through stage 7_eco, and the GDS; `make g12-gap GAP_STAGE=4_place` its setup gap by unit |
-| `make signoff` | The whole sign-off of 1.0, 1.1 and the G12 grade one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone; `make g12-latency-bad` the update-latency bad cases and `make g12-bench-diag` the grade's bench diagnostics |
-| `make handoff-1.0 handoff-1.1 handoff-g12` | GDS, LEF, Liberty and SPEF by corner, netlist, stand-alone SDC and reports of each release and of the grade in `build/handoff/1.0`, `1.1` and `g12`, after its sign-off run |
+| `make signoff` | The whole sign-off of 1.0, 1.1, the G12 grade and the C60 derivative one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`, `signoff-c60`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone; `make g12-latency-bad` the update-latency bad cases and `make g12-bench-diag` the grade's bench diagnostics |
+| `make handoff-1.0 handoff-1.1 handoff-g12 handoff-c60` | GDS, LEF, Liberty and SPEF by corner, netlist, stand-alone SDC and reports of each release, the grade and the derivative in `build/handoff/1.0`, `1.1`, `g12` and `c60`, after its sign-off run; the derivative's LEF is compared with 1.1's by each pin's edge and order |
+| `make c60` | The C60 derivative: its synthesis (`make c60-synth`), its layout in `build/c60/flow` through stage 8_clock, and the GDS; `make c60-overflow STAGE=5_cts` its global-route congestion; `make signoff-c60` its sign-off, own checks and bad cases; `make c60-sources C60_SOURCES=check` the sign-off's power sources against its grid stage |
 | `make overflow STAGE=8_eco1` | Global-route overflow of a saved stage (`FLOW_DIR=build/g12/flow STAGE=7_eco` for the grade) |
