@@ -181,7 +181,10 @@ SIGNOFF_DIR := $(BUILD)/signoff/$(DESIGN)
 OWN_DIR     := $(BUILD)/signoff_own
 CORNERS     := SS TT FF
 MODES       := func shift
-OWN_SPEF     = $(wildcard $(SIGNOFF_DIR)/parasitics/$(1).spef)
+# The sign-off run's SPEF of a corner where it was written, else nothing,
+# and the check extracts the routed block itself. The corner is the
+# shell's, so the test runs in the recipe.
+OWN_SPEF     = $$(test -s $(SIGNOFF_DIR)/parasitics/$(1).spef && echo $(SIGNOFF_DIR)/parasitics/$(1).spef)
 
 .PHONY: signoff signoff-1.0 signoff-1.1 signoff-run signoff-run-eco1 signoff-quick own-checks own-checks-eco1 \
         own-checks-bad floorplan-final clock-checks cell-checks \
