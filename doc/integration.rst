@@ -833,6 +833,37 @@ comparison failing on a copy of the abstract with two south pins
 swapped. ``scripts/compare_lib.py`` lists the differences of the timing
 views (``thirsk_sic_lib_compare.rpt``).
 
+11.4 Figures
+------------
+
+The derivative's hand-off run was ``make handoff-c60`` in the development
+build of commit 194c53d, on its passing sign-off run of stage 8_clock.
+Every mode and corner of the stand-alone SDC was within 0.001 ps of
+sign-off in a plain timing session, and every loaded net was annotated
+(375 drivers without a load and without parasitics). The abstract kept
+every pin of 1.1 on its edge and in its order, and the timing views kept
+the pins and arcs of 1.1, with 328 pin capacitances and 461 arc tables
+changed at each corner. The largest changes at a 20 ps transition and
+8 fF are listed in the following table (``thirsk_sic_lib_compare.rpt``).
+
+=====================  ====  ==========================================
+Arc type               Arcs  Largest change
+=====================  ====  ==========================================
+rising_edge            196   +76.9 ps, canc_iq[30] from smp_clk
+setup_rising           128   -46.5 ps, apb_pprot[1]
+hold_rising            125   +46.3 ps, apb_pprot[1]
+minimum_period         3     -29.9 ps, smp_clk
+max_clock_tree_path    3     +7.1 ps, smp_clk
+=====================  ====  ==========================================
+
+The insertion delays of the derivative, on the sign-off run's
+parasitics in functional mode at SS, are 344.3 ps for core_clk
+(334.5 ps to 368.7 ps), 364.0 ps for smp_clk and 152.7 ps for apb_clk,
+with skew at most 34.2 ps (``thirsk_sic_clocks.rpt``). The hold cells
+take 1.20% of the cell area and 5.0% of the cells are SLVT
+(``thirsk_sic_hold.rpt``). The reports of the hand-off are in
+``build/handoff/c60``.
+
 12 Not checked
 ==============
 

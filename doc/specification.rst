@@ -1085,8 +1085,9 @@ S7     51.4 to 75.0       28.2        65.2 to 112.0
 
 The bump lattices are centered on the die, as in section 11, so on the
 smaller die they move. The first VDD bump stands at x = 18.61 um and
-y = 16.64 um, 7.29 um west and 3.64 um south of 1.1's, and eight bumps of each rail still
-fall over the block, in the places listed in the following table.
+y = 16.64 um, 7.29 um west and 3.64 um south of 1.1's, and eight bumps
+of each rail still fall over the block, in the places listed in the
+following table.
 
 =====  ======================================  ==================
 Rail   x (um)                                  y (um)
@@ -1128,7 +1129,8 @@ worst setup and hold were unchanged.
 The figures of the final layout against release 1.1 are listed in the
 following table. The derivative's come from its sign-off run and own
 checks on stage 8_clock at commit 592e4e4, and 1.1's from the clean run
-of commit cb653a4.
+of commit cb653a4. The clock figures of both are the project's clock
+report on each sign-off run's parasitics.
 
 =======================================  ========================  ========================
 Figure                                   Release 1.1               C60 derivative
@@ -1140,9 +1142,9 @@ Wire length                              414,963 um                415,198 um
 Setup, func, SS / TT / FF                +28.1 / +253.9 / +306.7   +36.6 / +236.8 / +294.6
                                          ps                        ps
 Hold, both modes, SS / TT / FF           +27.8 / +12.1 / +9.8 ps   +29.2 / +16.0 / +11.4 ps
-Insertion at SS, core_clk / smp_clk      361.0 / 357.8 ps          346.6 / 366.5 ps
-Skew, worst domain and corner            38.0 ps                   34.2 ps
-Macro clock pins early at FF             30.2 to 48.9 ps           23.5 to 45.7 ps
+Insertion at SS, core_clk / smp_clk      358.8 / 356.8 ps          344.3 / 364.0 ps
+Skew, worst domain and corner            36.8 ps                   34.2 ps
+Macro clock pins early at FF             28.7 to 48.7 ps           22.0 to 44.7 ps
 Hold cells                               0.96% of cell area        1.20%
 SLVT share                               6.4%                      5.0%
 Static drop, VDD / VSS                   1.05% / 1.44%             1.53% / 1.28%
@@ -1151,9 +1153,9 @@ Power on the workload at TT              114.4 mW                  114.6 mW
 
 The VDD drop is highest at u_resp5, at the top of the east response
 column, which stands flush with the north edge 28 um north of the VDD
-bump row at y = 66.64 um. The figures that rest on the macros' typical views (macro timing,
-the macro clock window, the macro power and the drop) are estimates, as
-for the releases.
+bump row at y = 66.64 um. The figures that rest on the macros' typical
+views (macro timing, the macro clock window, the macro power and the
+drop) are estimates, as for the releases.
 
 17.7 Files and sign-off
 -----------------------

@@ -51,7 +51,8 @@ The ECO stage added 100 delay cells for hold and left no marker.
 
 A sign-off of stage 7_eco limited to slack, electrical, frozen, drop and
 clocks passed every item, with +37.3 ps of setup and +11.4 ps of hold.
-The project's clock report on its parasitics failed three pins at FF::
+The project's clock report, on its own extraction of the stage, failed
+three pins at FF::
 
    u_cap_rx1.u_macro rclk offset -15.2 ps, not 20 to 130 ps early
    u_cap_tx1.u_macro rclk offset -15.7 ps, not 20 to 130 ps early
@@ -63,9 +64,12 @@ shorter, and at FF the pins came too close to their flip-flops. The
 derivative's last stage (``flow/c60_clock_eco.tcl``, stage 8_clock) moves
 the feed of every pin that comes within 25 ps of its flip-flops at FF one
 tree level up and routes the two nets of each move again. It moved six
-feeds, and on the sign-off's parasitics every pin is then 23.5 to
-45.7 ps early at FF and at most 99.1 ps early at SS. The worst setup and
-hold did not change.
+feeds, and on the sign-off's parasitics every pin is then 22.0 to
+44.7 ps early at FF and at most 97.1 ps early at SS. The pin nearest the
+window, ``u_cap_rx0`` rclk, was 25.6 ps early on the stage's own
+extraction and was kept; on the sign-off's parasitics it is 22.0 ps
+early, 2 ps inside the window. The worst setup and hold did not
+change.
 
 4 Result
 ========
@@ -103,7 +107,7 @@ Drop at placement, VDD / VSS               1.32% / 1.64%  1.20% / 1.44%  1.34% /
 Placed utilization, final                  53.9%          n/a            62.3%
 Setup, func, SS (ps)                       +28.1          n/a            +36.6
 Hold, FF (ps)                              +9.8           n/a            +11.4
-Insertion at SS, core_clk / smp_clk (ps)   361.0 / 357.8  n/a            346.6 / 366.5
+Insertion at SS, core_clk / smp_clk (ps)   358.8 / 356.8  n/a            344.3 / 364.0
 Hold cells, final                          0.96%          n/a            1.20%
 SLVT share                                 6.4%           n/a            5.0%
 Static drop, VDD / VSS (sign-off)          1.05% / 1.44%  n/a            1.53% / 1.28%

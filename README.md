@@ -86,9 +86,9 @@ results, from its sign-off run and own checks on stage 8_clock at commit
 | Setup, func | slack >= 0 at SS, TT, FF | +36.6 / +236.8 / +294.6 ps | +28.1 / +253.9 / +306.7 ps | sign-off slack |
 | Setup, shift | slack >= 0 | +4,439.5 / +4,541.4 / +4,596.8 ps | +4,430.7 / +4,536.1 / +4,592.8 ps | sign-off slack |
 | Hold, func and shift | slack >= 0 at SS, TT, FF | +29.2 / +16.0 / +11.4 ps | +27.8 / +12.1 / +9.8 ps | sign-off slack |
-| Insertion delay, SS | 350 ps +-10% | core_clk 346.6 ps, smp_clk 366.5 ps | 361.0 ps, 357.8 ps | clock report |
-| Skew per domain | <= 80 ps at every corner | <= 34.2 ps | <= 38.0 ps | clock report |
-| Macro clock offset | 20 to 130 ps early at every corner | 23.5 to 45.7 ps at FF, up to 99.1 ps at SS (estimate) | FF 30.2 to 48.9 ps | clock report |
+| Insertion delay, SS | 350 ps +-10% | core_clk 344.3 ps, smp_clk 364.0 ps | 358.8 ps, 356.8 ps | clock report on each sign-off run's SPEF |
+| Skew per domain | <= 80 ps at every corner | <= 34.2 ps | <= 36.8 ps | clock report on each sign-off run's SPEF |
+| Macro clock offset | 20 to 130 ps early at every corner | 22.0 to 44.7 ps at FF, up to 97.1 ps at SS (estimate) | FF 28.7 to 48.7 ps | clock report on each sign-off run's SPEF |
 | Hold-fixing cells | <= 10% of cell area, by cause and corner | 1.20% (scan links 0.89%) | 0.96% | hold report by cause |
 | SLVT share | <= 25% of cells | 5.0% | 6.4% | cell report |
 | Static drop | <= 2% per rail, 4 mW per macro, own sources | VDD 1.53%, VSS 1.28% (estimate) | VDD 1.05%, VSS 1.44% | sign-off ir |
@@ -151,6 +151,15 @@ Open, not checked, or properties to know:
   in a session of its own. Until then the derivative's figures come from
   the development build, whose layouts of 1.0, 1.1 and the grade were
   rebuilt byte for byte with the derivative's files in place.
+- The project's clock and cell checks (insertion, skew, macro offsets,
+  hold cells, SLVT) were meant to time each layout on its sign-off run's
+  SPEF, but the make function took the shell's corner name literally, so
+  every run before commit faa7404 timed the checks' own
+  extraction instead. The check now reads the sign-off SPEF. The 1.0, 1.1
+  and grade figures in the table below come from the earlier runs; 1.1's
+  own checks on its sign-off SPEF of the clean run of cb653a4 give
+  insertion 358.8 ps and 356.8 ps at SS, skew at most 36.8 ps and macro
+  clock pins 28.7 to 48.7 ps early at FF, all targets met.
 - The derivative's macro clock feeds were moved one tree level up by a
   stage of its own (8_clock) after its first sign-off of 7_eco showed
   three macro clock pins 15 to 18 ps early at FF, under the 20 ps window
