@@ -840,7 +840,11 @@ The derivative's hand-off run was ``make handoff-c60`` in the development
 build of commit 194c53d, on its passing sign-off run of stage 8_clock.
 Every mode and corner of the stand-alone SDC was within 0.001 ps of
 sign-off in a plain timing session, and every loaded net was annotated
-(375 drivers without a load and without parasitics). The abstract kept
+(375 drivers without a load and without parasitics). The same check
+fails the derivative's functional SDC at TT with the SS file's apb_clk
+reference pin, by +1.9 ps of hold (``make handoff-sdc-bad
+HANDOFF_DIR=build/handoff/c60
+SIGNOFF_REPORT=build/signoff/thirsk_sic_c60/report.json``). The abstract kept
 every pin of 1.1 on its edge and in its order, and the timing views kept
 the pins and arcs of 1.1, with 328 pin capacitances and 461 arc tables
 changed at each corner. The largest changes at a 20 ps transition and

@@ -24,8 +24,12 @@ stage, make include (`c60.mk`) and sign-off configuration, and the
 released layouts read none of them: with the derivative's files in place,
 1.0, 1.1 and the grade rebuilt byte for byte (DEF fe8aa83d..., 80a1651c...,
 38f07166...). Its sign-off run (`make signoff-run-c60 RECORD=1`) gave
-`SIGNOFF PASS`, 29 passed, in 2,737 s, and the project's own checks and
-their bad cases passed. The first floorplan asked more than detailed
+`SIGNOFF PASS`, 29 passed, in 2,737 s, its release run (`--release`, its
+own output folder) `SIGNOFF PASS`, 30 passed, with the record's 16
+figures equal, in 2,481 s, and the project's own checks and their bad
+cases passed. `make handoff-c60` built the views from the passing run:
+every mode and corner of the stand-alone SDC within 0.001 ps of sign-off,
+and the abstract with every pin of 1.1 on its edge and in its order. The first floorplan asked more than detailed
 routing can fill over 6.0% of the die at global routing, against 4.0% for
 1.1, and was not routed (`runs/c60_floorplan_1.rst`); the second stands
 the seventh response bank on its own and asked too much over 3.9%.
@@ -98,7 +102,8 @@ results, from its sign-off run and own checks on stage 8_clock at commit
 | Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 in control | 99.1%, 99.2%; 26 of 30, 16 of 20 | the same | sign-off coverage, mutants |
 | Iteration, RX latency | <= 1,356 cycles; 7 smp_clk cycles | port figure 1,342 cycles (ITER_CYCLES 1,340); 7 cycles | the same | bench |
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed on the final netlist | the same | floorplan check, scan flush |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development run, lock applied) | SIGNOFF PASS | `runs/c60_floorplan_2.rst` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development run, lock applied); release run SIGNOFF PASS, 30 passed, record 16 of 16 | SIGNOFF PASS | `runs/c60_floorplan_2.rst` |
+| Hand-off | stand-alone SDC within 1 ps; same pins in the same order on each edge | every mode and corner within 0.001 ps, every loaded net annotated; LEF with 1.1's pins in their order, new size and places listed; Liberty with 1.1's pins and arcs, 328 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-c60` |
 
 The targets of the specification are listed against the measured results
 of the G12 grade, from the clean run above, and of release 1.1.
