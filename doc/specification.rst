@@ -1049,9 +1049,10 @@ and 6.0% of the die asked for more than detailed routing can fill. Facing
 the east response column from the west, the bank takes its buses from the
 solver's side, and the figure fell to 3.9% (section 17.6).
 
-Both east columns stand flush with the north edge, so that one channel at
-least 34.6 um high runs under them. It carries the sample path to the
-east port and the APB bridge beside the south pins. Every channel that
+The east response column stands flush with the north edge and the
+spectrum column on the row of VDD bumps, so that a channel at least
+34.6 um high runs under both. It carries the output wires of the sample
+path to the east pins and the APB bridge beside the south pins. Every channel that
 holds cells is at least 14 um wide, and the narrower gaps are blocked, as
 in 1.0.
 

@@ -162,9 +162,9 @@ set response_west_x [expr {[pin_edge_at [expr {$capture_east_x + $capture_width 
 place_column $response_west $response_west_x $core_y0 MY
 
 # East response column: three banks, pins west towards the solver, flush
-# with the north edge. With the spectrum column beside it, it leaves one
-# channel of 34.6 um under both, for the sample path (S6, S7) and the APB
-# bridge.
+# with the north edge. With the spectrum column beside it, it leaves a
+# channel of 34.6 um under both for the sample path's wires to the east
+# pins and for the APB bridge.
 set response_east   {*u_resp3* *u_resp4* *u_resp5*}
 set response_east_x [pin_edge_at [expr {$core_x0 + 138.0 * $plan_scale}] R0]
 set response_east_y [north_flush_y $response_east]
