@@ -29,10 +29,11 @@ own output folder) `SIGNOFF PASS`, 30 passed, with the record's 16
 figures equal, in 2,481 s, and the project's own checks and their bad
 cases passed. `make handoff-c60` built the views from the passing run:
 every mode and corner of the stand-alone SDC within 0.001 ps of sign-off,
-and the abstract with every pin of 1.1 on its edge and in its order. The first floorplan asked more than detailed
-routing can fill over 6.0% of the die at global routing, against 4.0% for
-1.1, and was not routed (`runs/c60_floorplan_1.rst`); the second stands
-the seventh response bank on its own and asked too much over 3.9%.
+and the abstract with every pin of 1.1 on its edge and in its order. The
+first floorplan asked more than detailed routing can fill over 6.0% of
+the die at global routing, against 4.0% for 1.1, and was not routed
+(`runs/c60_floorplan_1.rst`). The second stands the seventh response
+bank on its own and asked too much over 3.9%.
 
 ![Final layout of the C60 derivative: macro columns by name, registers coloured by unit](doc/c60_layout.png)
 
@@ -171,10 +172,10 @@ Open, not checked, or properties to know:
   (`runs/c60_floorplan_2.rst`). The window itself rests on the macros'
   typical views.
 
-- The grade's bench patch (`eco/tb_g12.patch`) is not yet among the
-  locked files; until it is, the grade's bench is the project's copy.
-  The patches of the unit and core bench copies (`eco/tb_benches*.patch`)
+- The patches of the unit and core bench copies (`eco/tb_benches*.patch`)
   and the bridge protection bench are the project's own and not locked.
+  The grade's bench patch (`eco/tb_g12.patch`) is now among the locked
+  files, as landed.
 - The update-latency trial checks the interface's bounds. Its late side
   resolves only to the bound: an update one core_clk edge or one
   synchronizer stage later than the design's still passes (interface
