@@ -1,13 +1,14 @@
 # ------------------------------------------------------------------
-# c60.mk  The C60 derivative: release 1.1 in a 2:1 outline at 60%
+# c60.mk  Make targets of the C60 derivative
 # ------------------------------------------------------------------
 # The derivative keeps the function and clocks of release 1.1: the patched
 # copy of the RTL and bench, synthesized at 0.941176 ns with the released
 # settings into a folder of its own. It is laid out anew in a smaller
 # outline, with its own setup (flow/c60_setup.tcl, named to every stage in
-# FLOW_BLOCK_SETUP) and floorplan (flow/c60_floorplan.tcl); the other
-# stages are the 1.0 scripts. Every pin keeps the edge, layer and order it
-# has in 8_eco1. The released layouts read none of these files.
+# FLOW_BLOCK_SETUP), floorplan (flow/c60_floorplan.tcl) and last stage
+# (flow/c60_clock_eco.tcl); the other stages are the 1.0 scripts. Every
+# pin keeps the edge, layer and order it has in 8_eco1. The released
+# layouts read none of these files.
 
 C60_DIR     := $(BUILD)/c60
 C60_DESIGN  := $(C60_DIR)/design.json
