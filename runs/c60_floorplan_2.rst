@@ -114,7 +114,9 @@ Static drop, VDD / VSS (sign-off)          1.05% / 1.44%  n/a            1.53% /
 Power on the workload at TT                114.4 mW       n/a            114.6 mW
 =========================================  =============  =============  =============
 
-The floorplan check passed every rule on the final block (core
+The final layout's DEF, ``build/c60/flow/8_clock.def``, has the SHA-256
+96a44cc0... in this build, against which the clean whole run's can be
+compared. The floorplan check passed every rule on the final block (core
 207.90 um by 103.95 um, die 22,977 um2, 59.99%, placed 62.3%), and every
 bad case of the derivative's own checks failed as it must.
 
