@@ -1120,7 +1120,10 @@ bank alone, asked too much over 3.9%, left 6,974 markers after the first
 detailed pass against 7,636 for 1.1, and routed with none left.
 
 Denser placement shortens the data wires, and the shorter block gives a
-shallower tree. At FF three macro clock pins then came only 15 to 18 ps
+shallower tree. The tree stage adds delay buffers at each root until the
+mean insertion at SS nears 350 ps: one on core_clk and four on smp_clk
+here, against two and four in 1.0, and the clock trees draw 4.28 mW at
+TT against 4.14 mW. At FF three macro clock pins then came only 15 to 18 ps
 before their flip-flops, under the 20 ps of section 9. The derivative's
 last stage, 8_clock, moves the feed of each macro clock pin that comes
 within 25 ps of its flip-flops at FF one tree level up, and routes the
@@ -1145,6 +1148,8 @@ Setup, func, SS / TT / FF                +28.1 / +253.9 / +306.7   +36.6 / +236.
 Hold, both modes, SS / TT / FF           +27.8 / +12.1 / +9.8 ps   +29.2 / +16.0 / +11.4 ps
 Insertion at SS, core_clk / smp_clk      358.8 / 356.8 ps          344.3 / 364.0 ps
 Skew, worst domain and corner            36.8 ps                   34.2 ps
+Root delay buffers, core_clk / smp_clk   2 / 4                     1 / 4
+Clock tree power at TT                   4.14 mW                   4.28 mW
 Macro clock pins early at FF             28.7 to 48.7 ps           22.0 to 44.7 ps
 Hold cells                               0.96% of cell area        1.20%
 SLVT share                               6.4%                      5.0%
