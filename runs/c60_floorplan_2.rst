@@ -90,6 +90,16 @@ apb_clk    +3,470.8  u_bridge.state[0] to scan_out[7]
 
 The worst hold is +11.4 ps at FF, between two solver weight registers
 (``u_core.u_solver.g_weight[15].value[2]`` to ``g_weight[13].value[2]``).
+The hold cells by cause and corner, from the own checks on the sign-off
+run's parasitics, are these::
+
+   cause        SS_um2   TT_um2   FF_um2 none_um2 total_um2    share   plan
+   macro_pin       0.0      0.0      6.0      0.0      6.0    0.07%   3.0%
+   scan_link       0.0      0.0     80.4      0.0     80.4    0.89%   2.0%
+   crossing        0.0      0.0      0.0      0.0      0.0    0.00%   1.0%
+   port            0.0      0.0     10.9      0.0     10.9    0.12%   1.0%
+   other           0.0      0.0     11.5      0.0     11.5    0.13%   3.0%
+   total                                                      108.8    1.20%  10.0%
 The figures against release 1.1 and the first floorplan are listed in
 the following table. Release 1.1 is an ECO on the 1.0 layout, so its
 stages up to 6_final are those of 1.0.
