@@ -74,6 +74,26 @@ change.
 4 Result
 ========
 
+The sign-off run of 8_clock ended as follows (excerpt)::
+
+   PASS  frozen       2 of 2 items passed, 278 s
+   PASS  bench        17 of 17 items passed, 711 s
+   PASS  slack        39 of 39 items passed, 1939 s
+   PASS  ir           2 of 2 items passed, 2051 s
+   PASS  routing      6 of 6 items passed, 2152 s
+   PASS  clocks       22 of 22 items passed, 2402 s
+   PASS  mutants      2 of 2 items passed, 2496 s
+   PASS  goals        3 of 3 items passed, 0 s
+   SIGNOFF PASS thirsk_sic_c60: 29 passed; not applicable: antenna,
+   rebuilt, levels, faults, record
+
+and the release run of the same stage (``make signoff-run-c60 RELEASE=1
+C60_SIGNOFF_DIR=build/signoff/thirsk_sic_c60_release``) with::
+
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS thirsk_sic_c60: 30 passed; not applicable: antenna,
+   rebuilt, levels, faults
+
 The worst path of each clock at SS in the functional mode is listed in
 the following table (sign-off run of 8_clock).
 
