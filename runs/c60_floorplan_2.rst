@@ -145,8 +145,10 @@ Power on the workload at TT                114.4 mW       n/a            114.6 m
 =========================================  =============  =============  =============
 
 The final layout's DEF, ``build/c60/flow/8_clock.def``, has the SHA-256
-96a44cc0... in this build, against which the clean whole run's can be
-compared. The floorplan check passed every rule on the final block (core
+96a44cc0... in this build, and the layout rebuilt from the floorplan on
+into a second folder (``make C60_FLOW=build/def_check/c60
+build/def_check/c60/8_clock.odb``, 142 s) gave the same DEF byte for
+byte. The clean whole run's can be compared with it. The floorplan check passed every rule on the final block (core
 207.90 um by 103.95 um, die 22,977 um2, 59.99%, placed 62.3%), and every
 bad case of the derivative's own checks failed as it must.
 
