@@ -77,8 +77,9 @@ are estimates.
 ## Targets and results
 
 The targets of the C60 derivative are listed against its measured
-results, from its sign-off run and own checks on stage 8_clock at commit
-592e4e4, and against release 1.1's from the clean run of commit cb653a4.
+results, from its sign-off run on stage 8_clock of commit 592e4e4 and
+the own checks of commit faa7404 on that run's parasitics, and against
+release 1.1's from the clean run of commit cb653a4.
 
 | Target | Specification | C60 derivative | Release 1.1 | Source |
 |---|---|---|---|---|
