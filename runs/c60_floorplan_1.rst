@@ -39,10 +39,9 @@ Every floorplan rule passed at placement (core 207.90 um by 103.95 um,
 59.99%, die 22,977 um2, placed 61.2%), and timing was met at the tree
 stage. Global routing left no overflow, but it asked for more than
 detailed routing can fill over 6.0% of the die, against 4.0% in release
-1.1 at the same stage::
-
-   Router: Tightest area (173.3, 57.0) (175.6, 59.3) um: 119% of what
-   detailed routing can fill; 6.0% of the die is above 100%.
+1.1 at the same stage. Its tightest area, (173.3, 57.0) to (175.6,
+59.3) um, asked for 119% of that capacity, against 117% in 1.1
+(``build/c60/attempt1/overflow/5_cts.overflow.rpt``).
 
 The tightest area lies in the gap between the seventh bank and
 ``u_spec_power``, 3 um inside the column's east pin edge. The far ends of

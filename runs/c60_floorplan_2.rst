@@ -28,10 +28,9 @@ checked by ``make own-checks-c60 own-checks-bad-c60``.
 
 Global routing at the tree stage asked for more than detailed routing can
 fill over 3.9% of the die, against 6.0% for the first floorplan and 4.0%
-for release 1.1 at the same stage::
-
-   Router: Tightest area (150.5, 65.0) (152.8, 67.3) um: 116% of what
-   detailed routing can fill; 3.9% of the die is above 100%.
+for release 1.1 at the same stage. Its tightest area, (150.5, 65.0) to
+(152.8, 67.3) um, asked for 116% of that capacity
+(``build/c60/overflow/5_cts.overflow.rpt``).
 
 The tightest area now lies over ``u_resp4``, 8 um inside the east
 response column's pin edge, and 1.1's over its spectrum column. Timing at the tree stage
