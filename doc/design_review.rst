@@ -295,7 +295,8 @@ C6     moderate   A zero overflow cannot show the expected    Each floorplan is 
 
 The covering runs gave the results in the following table, from the
 derivative's runs at commit 592e4e4 (``runs/c60_floorplan_1.rst`` and
-``runs/c60_floorplan_2.rst``).
+``runs/c60_floorplan_2.rst``) and, for C4, the clean whole run of commit
+97cd580 (``runs/signoff_c60.rst``).
 
 =====  ==========================================================================
 ID     Result
@@ -310,14 +311,20 @@ C2     No column holds more than three banks. The channel rule passed on both
        S5 and S6 are placed by the sample path's stage budget (design
        specification, section 17.4).
 C3     The sources are written from the derivative's grid stage, 144 points
-       each on a bump pin of its rail by the bump rule. Sign-off read a drop
+       (72 a rail), each on a bump pin of its rail by the bump rule. Sign-off read a drop
        of 1.53% on VDD and 1.28% on VSS. The bump rule fails a block with a
        bump pin removed, and ``scripts/power_sources.py --check`` fails the
        derivative's configuration against the sources of 1.1's die.
 C4     With the derivative's files, the 1.0, 1.1 and grade layouts rebuilt
        byte for byte as signed off (DEF fe8aa83d..., 80a1651c...,
-       38f07166...). The clean whole run of the four configurations has not
-       yet been made, so its duration is open.
+       38f07166...). The clean whole run of commit 97cd580, alone on the
+       machine, signed off all four configurations in 12,896 s
+       (3 h 34 min 56 s), every own check passing and every bad case
+       failing, with the four DEFs as before (the derivative's 96a44cc0...)
+       and the record unchanged. In the same checkout the derivative's
+       release run passed (30 passed, record 16 of 16, 2,764 s) and
+       ``make handoff-1.0 handoff-1.1 handoff-c60`` built its views from
+       the passing run (3,137 s for the three, beside the release run).
 C5     Sign-off ``frozen`` passed on the derivative, 2 of 2 items (ports and
        pin order against 8_eco1).
 C6     The first floorplan asked too much over 6.0% of the die at global

@@ -837,7 +837,11 @@ views (``thirsk_sic_lib_compare.rpt``).
 ------------
 
 The derivative's hand-off run was ``make handoff-c60`` in the development
-build of commit 194c53d, on its passing sign-off run of stage 8_clock.
+build of commit 194c53d, on its passing sign-off run of stage 8_clock,
+and again in the clean checkout of commit 97cd580 after its whole
+sign-off run, where the abstract, netlist, timing views, SDC files and
+reports came out byte for byte the same (the SPEF and GDS differ only in
+their dates).
 Every mode and corner of the stand-alone SDC was within 0.001 ps of
 sign-off in a plain timing session, and every loaded net was annotated
 (375 drivers without a load and without parasitics). The same check

@@ -1132,7 +1132,8 @@ worst setup and hold were unchanged.
 
 The figures of the final layout against release 1.1 are listed in the
 following table. The derivative's come from its sign-off run and own
-checks on stage 8_clock at commit 592e4e4, and 1.1's from the clean run
+checks on stage 8_clock at commit 592e4e4, which the clean whole run of
+commit 97cd580 repeated to the last digit, and 1.1's from the clean run
 of commit cb653a4. The clock figures of both are the project's clock
 report on each sign-off run's parasitics.
 

@@ -59,20 +59,20 @@ placement wires after the tree's repair (``make
 build/c60/flow/5_cts_func.timing.rpt``), and the drop is the flow's own
 grid analysis at placement.
 
-=========================================  ============  ============
-Figure                                     Release 1.1   First
-=========================================  ============  ============
-Die (um2)                                  26,209        22,977
-Placed utilization at 4_place              53.0%         61.2%
-Die above detailed routing's capacity      4.0%          6.0%
-Tightest area                              117%          119%
-Worst slack core_clk, 5_cts (ps)           +10.4         +20.2
-Worst slack smp_clk, 5_cts (ps)            +36.2         +49.7
-Insertion core_clk at SS, 5_cts (ps)       357.8         365.3
-Insertion smp_clk at SS, 5_cts (ps)        355.5         353.3
-Hold cells added at 5_cts                  518           612
-Drop at placement, VDD / VSS               1.32% / 1.64% 1.20% / 1.44%
-=========================================  ============  ============
+=========================================  ==============  =============
+Figure                                     Release 1.1     First
+=========================================  ==============  =============
+Die (um2)                                  26,209          22,977
+Placed utilization at 4_place              53.0%           61.2%
+Die above detailed routing's capacity      4.0%            6.0%
+Tightest area                              117%            119%
+Worst slack core_clk, 5_cts (ps)           +10.4           +20.2
+Worst slack smp_clk, 5_cts (ps)            +36.2           +49.7
+Insertion core_clk at SS, 5_cts (ps)       357.8           365.3
+Insertion smp_clk at SS, 5_cts (ps)        355.5           353.3
+Hold cells added at 5_cts                  518             612
+Drop at placement, VDD / VSS               1.32% / 1.64%   1.20% / 1.44%
+=========================================  ==============  =============
 
 3 Fix
 =====

@@ -119,6 +119,7 @@ run's parasitics, are these::
    port            0.0      0.0     10.9      0.0     10.9    0.12%   1.0%
    other           0.0      0.0     11.5      0.0     11.5    0.13%   3.0%
    total                                                      108.8    1.20%  10.0%
+
 The figures against release 1.1 and the first floorplan are listed in
 the following table. Release 1.1 is an ECO on the 1.0 layout, so its
 stages up to 6_final are those of 1.0.
@@ -147,9 +148,11 @@ The final layout's DEF, ``build/c60/flow/8_clock.def``, has the SHA-256
 96a44cc0... in this build, and the layout rebuilt from the floorplan on
 into a second folder (``make C60_FLOW=build/def_check/c60
 build/def_check/c60/8_clock.odb``, 142 s) gave the same DEF byte for
-byte. The clean whole run's can be compared with it. The floorplan check passed every rule on the final block (core
-207.90 um by 103.95 um, die 22,977 um2, 59.99%, placed 62.3%), and every
-bad case of the derivative's own checks failed as it must.
+byte, and so did the clean whole run of commit 97cd580
+(``runs/signoff_c60.rst``). The floorplan check passed every rule on the
+final block (core 207.90 um by 103.95 um, die 22,977 um2, 59.99%, placed
+62.3%), and every bad case of the derivative's own checks failed as it
+must.
 
 5 Not checked
 =============

@@ -68,6 +68,8 @@ g12_layout         whole sign-off of 7_eco          +18.5     0.0      +11.3    
 c60_floorplan_1    tree, after repair               +20.2     0.0      n/a       0         n/a           n/a
 c60_floorplan_2    tree, after repair               +30.1     0.0      n/a       0         n/a           n/a
 c60_floorplan_2    whole sign-off of 8_clock        +36.6     0.0      +11.4     0         0, 0          9,082
+signoff_c60        clean run, 8_clock recorded      +36.6     0.0      +11.4     0         0, 0          9,082
+signoff_c60        clean run, 8_clock release       +36.6     0.0      +11.4     0         0, 0          9,082
 =================  ===============================  ========  =======  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
@@ -98,4 +100,8 @@ build/c60/flow/5_cts_func.timing.rpt``), and their overflow the global
 route of ``make c60-overflow STAGE=5_cts``, which also gives the share of
 the die above the detailed router's capacity: 6.0% for the first
 floorplan and 3.9% for the second. Their records are
-``runs/c60_floorplan_1.rst`` and ``runs/c60_floorplan_2.rst``.
+``runs/c60_floorplan_1.rst`` and ``runs/c60_floorplan_2.rst``. The
+signoff_c60 rows are the clean whole run of commit 97cd580 and the
+derivative's release run in the same checkout, whose overflow is the
+second floorplan's at the same bytes; their record is
+``runs/signoff_c60.rst``.

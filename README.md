@@ -12,28 +12,32 @@ clocks (core_clk 1.0625 GHz, or 1.2 GHz in the G12 grade, smp_clk
 
 ![Final layout of thirsk_sic: macro columns by name, registers coloured by unit](doc/layout.png)
 
-**C60 derivative, signed off in development runs** at commit 592e4e4
-(`runs/c60_floorplan_2.rst`); the clean whole run of the four
-configurations is still to be made. The derivative is release 1.1, the
-same function at the same clocks, laid out anew in a 2:1 outline at
-59.99% starting utilization for the SoC's smaller slots (design
-specification, section 17): die 212.22 um by 108.27 um, 22,977 um2, 12.3%
-less than 1.1's 26,209 um2. Every port keeps its edge, layer and order
-along the edge, at new places. It has its own setup, floorplan, last
-stage, make include (`c60.mk`) and sign-off configuration, and the
-released layouts read none of them: with the derivative's files in place,
-1.0, 1.1 and the grade rebuilt byte for byte (DEF fe8aa83d..., 80a1651c...,
-38f07166...). Its sign-off run (`make signoff-run-c60 RECORD=1`) gave
-`SIGNOFF PASS`, 29 passed, in 2,737 s, its release run (`--release`, its
-own output folder) `SIGNOFF PASS`, 30 passed, with the record's 16
-figures equal, in 2,481 s, and the project's own checks and their bad
-cases passed. `make handoff-c60` built the views from the passing run:
-every mode and corner of the stand-alone SDC within 0.001 ps of sign-off,
-and the abstract with every pin of 1.1 on its edge and in its order. The
-first floorplan asked more than detailed routing can fill over 6.0% of
-the die at global routing, against 4.0% for 1.1, and was not routed
+**C60 derivative, signed off** at commit 97cd580
+(`runs/signoff_c60.rst`). The derivative is release 1.1, the same
+function at the same clocks, laid out anew in a 2:1 outline at 59.99%
+starting utilization for the SoC's smaller slots (design specification,
+section 17): die 212.22 um by 108.27 um, 22,977 um2, 12.3% less than
+1.1's 26,209 um2. Every port keeps its edge, layer and order along the
+edge, at new places. It has its own setup, floorplan, last stage, make
+include (`c60.mk`) and sign-off configuration, and the released layouts
+read none of them. Commit 97cd580 was checked out afresh beside the
+locked files into an empty build folder, with nothing else on the
+machine, where `make signoff RECORD=1` built and signed off 1.0, 1.1, the
+grade and the derivative one after another in 3 h 34 min 56 s: `SIGNOFF
+PASS` for all four, with the lock check applied, every own check passing
+and every bad case failing, the record unchanged, and the four layouts
+byte for byte as before (DEF fe8aa83d..., 80a1651c..., 38f07166...,
+96a44cc0...). In the same checkout, the derivative's release run
+(`--release`, its own output folder) gave `SIGNOFF PASS`, 30 passed, with
+the record's 16 figures equal, and `make handoff-1.0 handoff-1.1
+handoff-c60` built the views from the passing runs: every mode and
+corner of the derivative's stand-alone SDC within 0.001 ps of sign-off,
+and the abstract with every pin of 1.1 on its edge and in its order.
+The first floorplan asked more than detailed routing can fill over 6.0%
+of the die at global routing, against 4.0% for 1.1, and was not routed
 (`runs/c60_floorplan_1.rst`). The second stands the seventh response
-bank on its own and asked too much over 3.9%.
+bank on its own, asked too much over 3.9%, and routed clean
+(`runs/c60_floorplan_2.rst`).
 
 ![Final layout of the C60 derivative: macro columns by name, registers coloured by unit](doc/c60_layout.png)
 
@@ -55,8 +59,9 @@ and the record unchanged. The grade's release run (`--release`) in
 the same checkout then gave `SIGNOFF PASS`, 30 passed, with the record's
 16 figures equal. The three layouts
 are byte for byte those of the earlier clean run of commit 7a3630d (1.0
-byte for byte as released). Records: `runs/g12_baseline.rst`,
-`runs/g12_layout.rst` and `runs/signoff_g12.rst`.
+byte for byte as released), and the derivative's clean run of commit
+97cd580 signed all three off again on the same bytes. Records:
+`runs/g12_baseline.rst`, `runs/g12_layout.rst` and `runs/signoff_g12.rst`.
 
 **Release 1.1, signed off**, at commit 0b7ffa8
 (`runs/signoff_release_1_1.rst`), and again by the clean run above on its
@@ -77,8 +82,9 @@ are estimates.
 ## Targets and results
 
 The targets of the C60 derivative are listed against its measured
-results, from its sign-off run on stage 8_clock of commit 592e4e4 and
-the own checks of commit faa7404 on that run's parasitics, and against
+results, from the clean run of commit 97cd580 (its sign-off run on stage
+8_clock and the own checks on that run's parasitics, which repeated the
+development run of commit 592e4e4 to the last digit), and against
 release 1.1's from the clean run of commit cb653a4.
 
 | Target | Specification | C60 derivative | Release 1.1 | Source |
@@ -104,8 +110,8 @@ release 1.1's from the clean run of commit cb653a4.
 | Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 in control | 99.1%, 99.2%; 26 of 30, 16 of 20 | the same | sign-off coverage, mutants |
 | Iteration, RX latency | <= 1,356 cycles; 7 smp_clk cycles | port figure 1,342 cycles (ITER_CYCLES 1,340); 7 cycles | the same | bench |
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed on the final netlist | the same | floorplan check, scan flush |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed (development run, lock applied); release run SIGNOFF PASS, 30 passed, record 16 of 16 | SIGNOFF PASS | `runs/c60_floorplan_2.rst` |
-| Hand-off | stand-alone SDC within 1 ps; same pins in the same order on each edge | every mode and corner within 0.001 ps, every loaded net annotated; LEF with 1.1's pins in their order, new size and places listed; Liberty with 1.1's pins and arcs, 328 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-c60` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, in the clean whole run of 97cd580 with the lock applied (3 h 34 min 56 s for the four configurations); release run in the same checkout SIGNOFF PASS, 30 passed, record 16 of 16 | SIGNOFF PASS | `runs/signoff_c60.rst` |
+| Hand-off | stand-alone SDC within 1 ps; same pins in the same order on each edge | every mode and corner within 0.001 ps, every loaded net annotated; LEF with 1.1's pins in their order, new size and places listed; Liberty with 1.1's pins and arcs, 328 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-c60` in the clean checkout of 97cd580 |
 
 The targets of the specification are listed against the measured results
 of the G12 grade, from the clean run above, and of release 1.1.
@@ -141,32 +147,27 @@ of the G12 grade, from the clean run above, and of release 1.1.
 
 ## Signed off and open
 
-Signed off: releases 1.0 and 1.1 and the G12 grade, everything that the
-sign-off command judges for each (function, logic, the frozen layout,
-timing in both modes at every corner, layout, drop, power, the goals),
-and the project's own checks on all three layouts. The C60 derivative has
-passed the same in its own development sign-off run at commit 592e4e4,
-with its own checks. The open-items list (`tb/pending`) is empty.
+Signed off: releases 1.0 and 1.1, the G12 grade and the C60 derivative,
+everything that the sign-off command judges for each (function, logic,
+the frozen layout, timing in both modes at every corner, layout, drop,
+power, the goals), and the project's own checks on all four layouts, in
+the clean whole run of commit 97cd580. The open-items list (`tb/pending`)
+is empty.
 
 Open, not checked, or properties to know:
 
-- The C60 derivative's clean whole run is still to be made: a fresh
-  checkout of one commit beside the locked files, an empty build folder,
-  `make signoff RECORD=1` signing off 1.0, 1.1, the grade and the
-  derivative one after another (about 4 h 20 min by the plan), then the
-  derivative's release run and `make handoff-1.0 handoff-1.1 handoff-c60`,
-  in a session of its own. Until then the derivative's figures come from
-  the development build, whose layouts of 1.0, 1.1 and the grade were
-  rebuilt byte for byte with the derivative's files in place.
 - The project's clock and cell checks (insertion, skew, macro offsets,
   hold cells, SLVT) were meant to time each layout on its sign-off run's
   SPEF, but the make function took the shell's corner name literally, so
   every run before commit faa7404 timed the checks' own
   extraction instead. The check now reads the sign-off SPEF. The 1.0, 1.1
-  and grade figures in the table below come from the earlier runs; 1.1's
-  own checks on its sign-off SPEF of the clean run of cb653a4 give
-  insertion 358.8 ps and 356.8 ps at SS, skew at most 36.8 ps and macro
-  clock pins 28.7 to 48.7 ps early at FF, all targets met.
+  and grade figures in the grade's table below come from the earlier
+  runs. In the clean run of commit 97cd580 the checks read each sign-off
+  run's SPEF, and every target was met: 1.1 insertion 358.8 ps and
+  356.8 ps at SS, skew at most 36.8 ps, macro clock pins 28.7 to 48.7 ps
+  early at FF (1.0 the same within 0.1 ps); the grade 354.3 ps and
+  346.8 ps, skew at most 33.0 ps, macro clock pins 27.8 to 54.1 ps early
+  at FF; hold cells and SLVT as in the table.
 - The derivative's macro clock feeds were moved one tree level up by a
   stage of its own (8_clock) after its first sign-off of 7_eco showed
   three macro clock pins 15 to 18 ps early at FF, under the 20 ps window
