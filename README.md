@@ -142,7 +142,7 @@ of the G12 grade, from the clean run above, and of release 1.1.
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed | the same | floorplan check, scan flush |
 | Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
 | Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | built at cb653a4 from the passing run: every mode and corner within 0.001 ps, every loaded net annotated; LEF with the same pins and obstructions as 1.1; Liberty with the same pins and arcs, 310 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-g12` |
-| CI | `make ci` passes, about 20 min | 11 passed, 0 failed, 17.5 min with an empty HOME (fresh clone of commit e18f32d); the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open, and the derivative's step its lock and design checks in 9 s | | `.ci/run` |
+| CI | `make ci` passes, about 20 min | 11 passed, 0 failed, 17.7 min with an empty HOME (fresh clone of commit 0417ff1, alone on the machine); the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open, and the derivative's step its lock and design checks in 9 s | | `.ci/run` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at cb653a4 (29 passed), lock applied; release run SIGNOFF PASS (30 passed, record 16 of 16) | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
 ## Signed off and open
@@ -207,13 +207,13 @@ Open, not checked, or properties to know:
 - The shift-mode hand-off SDCs hold the clock gates' SE pins at 0 so that
   OpenSTA with the kit's ICG Liberty passes the rising clock
   (integration notes, section 9.2).
-- `make ci` took 17.5 min in a fresh clone of commit e18f32d, with two
-  bad-case runs of under a minute beside it, of which its three function steps with the
-  full mutant draw took 12.6 min (22.1 min at a605f06 before the
-  derivative's step, on a busier machine). A function step limited to some
-  checks ends `SIGNOFF PARTIAL`
-  by the command's rule; the step fails when that verdict lists anything
-  failed or open.
+- `make ci` took 17.7 min (1,062 s) in a fresh clone of commit 0417ff1
+  with an empty HOME, alone on the machine, of which its three function
+  steps with the full mutant draw took 12.3 min and the derivative's lock
+  and design step 9 s (17.5 min at e18f32d, 22.1 min at a605f06 on a
+  busier machine). A function step limited to some checks ends `SIGNOFF
+  PARTIAL` by the command's rule; the step fails when that verdict lists
+  anything failed or open.
 - Capture mode is not a constrained mode, the drop is not split by layer
   group, and the scan chains are not re-ordered by clock leaf after the
   tree. The hand-off views have not been used in an SoC timing run.
