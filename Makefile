@@ -283,19 +283,23 @@ own-checks-bad: own-layout-bad
 	$(MAKE) --no-print-directory protect-bad
 	@echo "each own check fails its bad case"
 
-own-layout-bad: $(FLOW_DIR)/5_cts.odb
+# The bad cases start from the clock-tree stage, or from a later layout
+# named in BAD_START.
+BAD_START ?= $(FLOW_DIR)/5_cts.odb
+
+own-layout-bad: $(BAD_START)
 	rm -rf $(OWN_BAD) && mkdir -p $(OWN_BAD)
-	CHECK_DB=$(FLOW_DIR)/5_cts.odb BAD_DB=$(OWN_BAD)/clock.odb $(LAYOUT_RUN) tests/cases/clock_bad.tcl > $(OWN_BAD)/clock_make.log 2>&1
+	CHECK_DB=$(BAD_START) BAD_DB=$(OWN_BAD)/clock.odb $(LAYOUT_RUN) tests/cases/clock_bad.tcl > $(OWN_BAD)/clock_make.log 2>&1
 	! CHECK_DB=$(OWN_BAD)/clock.odb CORNER=FF MODE=func REPORT=$(OWN_BAD)/clock.rpt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(OWN_BAD)/clock.log 2>&1
 	@for fault in "skew over" "u_spec_cross.u_macro clk offset" "clock pins over"; do \
 	    grep -q "$$fault" $(OWN_BAD)/clock.rpt || { echo "the clock report passed: $$fault"; exit 1; }; done
-	CHECK_DB=$(FLOW_DIR)/5_cts.odb BAD_DB=$(OWN_BAD)/insertion.odb $(LAYOUT_RUN) tests/cases/insertion_bad.tcl > $(OWN_BAD)/insertion_make.log 2>&1
+	CHECK_DB=$(BAD_START) BAD_DB=$(OWN_BAD)/insertion.odb $(LAYOUT_RUN) tests/cases/insertion_bad.tcl > $(OWN_BAD)/insertion_make.log 2>&1
 	! CHECK_DB=$(OWN_BAD)/insertion.odb CORNER=SS MODE=func REPORT=$(OWN_BAD)/insertion.rpt \
 	    $(LAYOUT_RUN) scripts/clock_report.tcl > $(OWN_BAD)/insertion.log 2>&1
 	@grep "core_clk insertion off 350 ps" $(OWN_BAD)/insertion.rpt | cut -c1-120 \
 	    || { echo "the clock report passed a late core_clk root"; exit 1; }
-	CHECK_DB=$(FLOW_DIR)/5_cts.odb BAD_DB=$(OWN_BAD)/cells.odb $(LAYOUT_RUN) tests/cases/cells_bad.tcl > $(OWN_BAD)/cells_make.log 2>&1
+	CHECK_DB=$(BAD_START) BAD_DB=$(OWN_BAD)/cells.odb $(LAYOUT_RUN) tests/cases/cells_bad.tcl > $(OWN_BAD)/cells_make.log 2>&1
 	CHECK_DB=$(OWN_BAD)/cells.odb CORNER=FF MODE=func OUT_DIR=$(OWN_BAD) \
 	    $(LAYOUT_RUN) scripts/cell_report.tcl > $(OWN_BAD)/cells.log 2>&1
 	@for corner in $(CORNERS); do for mode in $(MODES); do \
@@ -358,6 +362,8 @@ $(ECO_FINAL_DB): $(FLOW_DIR)/7_eco.odb flow/eco1.tcl
 include handoff.mk
 include g12.mk
 include c60.mk
+include eco2.mk
+include sp.mk
 
 # ------------------------------------------------------------------
 # Unit and core benches
