@@ -430,7 +430,7 @@ benches-bad: $(ECO_DESIGN)
 .PHONY: ci-flow ci-eq ci-early ci-floorplan
 # Every step runs, so that one failure does not hide the others; the last
 # line counts them.
-CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-function-c60 ci-flow ci-eq ci-early ci-floorplan ci-scan
+CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-function-c60 ci-function-sp ci-function-eco2 ci-flow ci-eq ci-early ci-floorplan ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -25,11 +25,15 @@
 # Any missing or empty view fails the target.
 
 # Releases: the stage that each ships and its sign-off run
-RELEASES          := 1.0 1.1
+RELEASES          := 1.0 1.1 1.2 1.3
 RELEASE_STAGE_1.0 := 7_eco
 RELEASE_STAGE_1.1 := $(or $(ECO_FINAL),8_eco1)
+RELEASE_STAGE_1.2 := $(or $(SP_FINAL),9_spare)
+RELEASE_STAGE_1.3 := $(or $(ECO2_FINAL),10_eco2)
 SIGNOFF_NAME_1.0  := $(DESIGN)
 SIGNOFF_NAME_1.1  := $(DESIGN)_eco1
+SIGNOFF_NAME_1.2  := $(DESIGN)_sp
+SIGNOFF_NAME_1.3  := $(DESIGN)_eco2
 SIGNOFF_NAME_g12  := $(DESIGN)_g12
 
 RELEASE_STAGE  ?= $(FINAL)
@@ -85,7 +89,7 @@ handoff: export FLOW_CONSTRAINTS := $(DESIGN)
 # sign-off's does (scripts/write_sdc.tcl).
 OPENROAD_RUN = taskset -c $(CORES) openroad -no_splash -threads $(THREADS) -exit
 
-.PHONY: handoff handoff-1.0 handoff-1.1 handoff-g12 handoff-c60 handoff-compare handoff-sdc-bad handoff-spef-bad \
+.PHONY: handoff handoff-1.0 handoff-1.1 handoff-1.2 handoff-1.3 handoff-g12 handoff-c60 handoff-compare handoff-sdc-bad handoff-spef-bad \
         handoff-c60-lef-bad overflow
 handoff:
 	@for file in $(HANDOFF_DB) $(FLOW_DIR)/$(RELEASE_STAGE).def $(FLOW_DIR)/$(RELEASE_STAGE).gds; do \
@@ -163,6 +167,24 @@ handoff-1.0:
 handoff-1.1:
 	$(MAKE) --no-print-directory handoff RELEASE=1.1 RELEASE_STAGE=$(RELEASE_STAGE_1.1)
 	$(MAKE) --no-print-directory handoff-compare
+
+# Release 1.2 against 1.1, and 1.3 against 1.2; the spares and the new
+# wires may change the abstract's obstructions, which are listed. The 1.3
+# hand-off adds the mask list against the 1.2 GDS and the spares used and
+# left.
+handoff-1.2:
+	$(MAKE) --no-print-directory handoff RELEASE=1.2 RELEASE_STAGE=$(RELEASE_STAGE_1.2)
+	$(MAKE) --no-print-directory handoff-compare COMPARE_OLD=$(HANDOFF_ROOT)/1.1 COMPARE_NEW=$(HANDOFF_ROOT)/1.2 \
+	    COMPARE_OBSTRUCTIONS=listed
+
+handoff-1.3:
+	$(MAKE) --no-print-directory handoff RELEASE=1.3 RELEASE_STAGE=$(RELEASE_STAGE_1.3)
+	$(MAKE) --no-print-directory handoff-compare COMPARE_OLD=$(HANDOFF_ROOT)/1.2 COMPARE_NEW=$(HANDOFF_ROOT)/1.3 \
+	    COMPARE_OBSTRUCTIONS=listed
+	$(MAKE) --no-print-directory mask-list MASK_OLD=$(HANDOFF_ROOT)/1.2/$(DESIGN).gds \
+	    MASK_NEW=$(HANDOFF_ROOT)/1.3/$(DESIGN).gds MASK_REPORT=$(HANDOFF_ROOT)/1.3/$(DESIGN)_masks.rpt
+	$(MAKE) --no-print-directory spares-check SPARES_DEF=$(FLOW_DIR)/$(RELEASE_STAGE_1.3).def SPARES_MODE=--used \
+	    SPARES_REPORT=$(HANDOFF_ROOT)/1.3/$(DESIGN)_spares.rpt
 
 # The grade's abstract must keep the pins of 1.1; its obstructions and the
 # differences of its timing views are listed.

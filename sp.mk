@@ -62,3 +62,58 @@ floorplan-bad: $(BAD_START)
 	@grep "^FAIL utilization.*floorplan utilization" $(FLOORPLAN_BAD)/over/check.log | cut -c1-120 \
 	    || { echo "the utilization window passed a netlist over it"; exit 1; }
 	@echo "check_floorplan fails the bad cases on $(notdir $(BAD_START))"
+
+# ------------------------------------------------------------------
+# Spare check
+# ------------------------------------------------------------------
+# Area, reach of every flip-flop, the groups at each domain's control
+# logic and the tie nets of the 1.2 layout; with --used, the table of
+# spares used and left on a metal revision. It must fail a copy without
+# the island nearest the core's centre on a distance rule, and a copy with
+# one spare gate turned into a flip-flop on the gate rule.
+SPARES_DEF    ?= $(FLOW_DIR)/$(SP_FINAL).def
+SPARES_MODE   ?= --base
+SPARES_REPORT ?= $(SP_OWN_DIR)/spares.rpt
+SPARES_BAD    := $(BUILD)/tests/spares_bad
+SPARES_LEFS   := $(foreach vt,R L SL,$(PDK_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(PDK_PLATFORM)/lef/fakeram7_128x64.lef $(PDK_PLATFORM)/lef/fakeregfile_128x64.lef
+SPARES_CHECK   = python3 scripts/check_spares.py --lef $(SPARES_LEFS) --def
+
+spares-check: $(SPARES_DEF) scripts/check_spares.py
+	@mkdir -p $(dir $(SPARES_REPORT))
+	$(SPARES_CHECK) $(SPARES_DEF) $(SPARES_MODE) --report $(SPARES_REPORT) > $(SPARES_REPORT).log \
+	    || { cat $(SPARES_REPORT).log; exit 1; }
+	@grep "^ok\|^FAIL\|^check_spares" $(SPARES_REPORT).log
+
+spares-bad: $(SPARES_DEF) scripts/check_spares.py tests/cases/spares_island_removed.py
+	rm -rf $(SPARES_BAD) && mkdir -p $(SPARES_BAD)
+	python3 tests/cases/spares_island_removed.py --def $(SPARES_DEF) --out $(SPARES_BAD)/island.def --lef $(SPARES_LEFS)
+	! $(SPARES_CHECK) $(SPARES_BAD)/island.def --base > $(SPARES_BAD)/island.log
+	@grep -E "^FAIL (reach|core) " $(SPARES_BAD)/island.log | cut -c1-120 \
+	    || { echo "the spare check passed a layout without an island"; cat $(SPARES_BAD)/island.log; exit 1; }
+	sed -E '0,/^( *- spare_[a-z0-9_]+_[0-9]{2} )[^ ]+/s//\1DFFHQNx1_ASAP7_75t_R/' $(SPARES_DEF) > $(SPARES_BAD)/flip_flop.def
+	! cmp -s $(SPARES_DEF) $(SPARES_BAD)/flip_flop.def
+	! $(SPARES_CHECK) $(SPARES_BAD)/flip_flop.def --base > $(SPARES_BAD)/flip_flop.log
+	@grep "^FAIL gates .* flip-flop" $(SPARES_BAD)/flip_flop.log | cut -c1-120 \
+	    || { echo "the spare check passed a spare flip-flop"; cat $(SPARES_BAD)/flip_flop.log; exit 1; }
+	@echo "the spare check fails a missing island and a spare flip-flop"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+# The configuration against the lock, and its design checks, which need
+# no layout. Its bench is release 1.1's, which ci-function-eco1 runs.
+.PHONY: ci-function-sp
+ci-function-sp: $(ECO_DESIGN)
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(DESIGN)_sp.toml --only lock,design --out $(BUILD)/signoff/function_sp \
+	    > $(BUILD)/signoff/function_sp.log 2>&1; status=$$?; cat $(BUILD)/signoff/function_sp.log; test $$status -eq 0 \
+	    && grep -q "^SIGNOFF " $(BUILD)/signoff/function_sp.log \
+	    && ! grep -Eq "^SIGNOFF .*(failed|open): " $(BUILD)/signoff/function_sp.log \
+	    || { echo "function_sp: the verdict lists items failed or open"; exit 1; }
+
+# ------------------------------------------------------------------
+# Pictures
+# ------------------------------------------------------------------
+doc/sp_layout.png: $(SP_FINAL_DB) scripts/eco_picture.py
+	$${PYTHON_EXE:-python3} scripts/eco_picture.py $(FLOW_DIR)/$(SP_FINAL).def $@ spare_ $(PICTURE_LEFS)
