@@ -362,8 +362,8 @@ $(ECO_FINAL_DB): $(FLOW_DIR)/7_eco.odb flow/eco1.tcl
 include handoff.mk
 include g12.mk
 include c60.mk
-include eco2.mk
 include sp.mk
+include eco2.mk
 
 # ------------------------------------------------------------------
 # Unit and core benches
