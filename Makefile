@@ -193,7 +193,7 @@ OWN_SPEF     = $$(test -s $(SIGNOFF_DIR)/parasitics/$(1).spef && echo $(SIGNOFF_
 # machine: 1.0, then 1.1 on it, then the G12 grade, whose frozen slot is
 # the 1.1 layout (g12.mk), and the C60 derivative, which keeps the pins of
 # 1.1 in its own outline (c60.mk).
-signoff: signoff-1.0 signoff-1.1 signoff-g12 signoff-c60
+signoff: signoff-1.0 signoff-1.1 signoff-g12 signoff-c60 signoff-1.2 signoff-1.3 released-check
 signoff-1.0: signoff-run own-checks own-checks-bad
 signoff-1.1: signoff-run-eco1 own-checks-eco1
 
@@ -223,6 +223,21 @@ signoff-run-eco1: $(FLOW_DIR)/$(ECO_FINAL).gds $(ECO_NETLIST)
 own-checks-eco1: $(ECO_DESIGN) $(ECO_DIR)/tb.f
 	$(MAKE) --no-print-directory own-checks FINAL=$(ECO_FINAL) SIGNOFF_DIR=$(ECO_SIGNOFF_DIR) \
 	    OWN_DIR=$(BUILD)/signoff_own_eco1 TB_FILES=$(ECO_DIR)/tb.f TB_DIR=$(ECO_DIR)/tb_run
+
+# Every released layout byte for byte as released. runs/released_defs.sha256
+# lists the final DEF of each release as its release record gives it, and
+# the check must fail a list with one hash changed.
+RELEASED_DEFS := runs/released_defs.sha256
+RELEASED_BAD  := $(BUILD)/tests/released_bad
+.PHONY: released-check
+released-check: $(RELEASED_DEFS)
+	sha256sum --strict -c $(RELEASED_DEFS)
+	rm -rf $(RELEASED_BAD) && mkdir -p $(RELEASED_BAD)
+	sed '1s/^./0/; 1s/^00/11/' $(RELEASED_DEFS) > $(RELEASED_BAD)/list.sha256
+	! cmp -s $(RELEASED_DEFS) $(RELEASED_BAD)/list.sha256
+	! sha256sum --strict -c $(RELEASED_BAD)/list.sha256 > $(RELEASED_BAD)/check.log 2>&1
+	@grep ": FAILED$$" $(RELEASED_BAD)/check.log
+	@echo "the released layouts are byte for byte as released, and a changed hash fails"
 
 # Outline, utilization, macros, pins, layers and chains of the final block
 floorplan-final: $(FINAL_DB)

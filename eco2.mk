@@ -231,3 +231,28 @@ MASK_OLD    ?= $(FLOW_DIR)/$(SP_FINAL).gds
 MASK_NEW    ?= $(FLOW_DIR)/$(ECO2_FINAL).gds
 MASK_REPORT ?= $(ECO2_OWN_DIR)/masks.rpt
 MASK_BAD    := $(BUILD)/tests/masks_bad
+MASK_THREADS ?= 3
+MASK_LIST     = $${PYTHON_EXE:-python3} scripts/mask_list.py --top $(DESIGN) \
+                    --layers $(PDK_PLATFORM)/KLayout/asap7.lyp --threads $(MASK_THREADS)
+MASK_CASE     = $${PYTHON_EXE:-python3} tests/cases/mask_moved_cell.py --top $(DESIGN)
+
+mask-list:
+	@test -s "$(MASK_OLD)" -a -s "$(MASK_NEW)" || { echo "mask-list: no $(MASK_OLD) or $(MASK_NEW)"; exit 1; }
+	@mkdir -p $(dir $(MASK_REPORT))
+	$(MASK_LIST) $(MASK_OLD) $(MASK_NEW) --report $(MASK_REPORT)
+	@grep "^MASK LIST" $(MASK_REPORT)
+
+mask-list-bad: $(MASK_OLD)
+	rm -rf $(MASK_BAD) && mkdir -p $(MASK_BAD)
+	$(MASK_CASE) $(MASK_OLD) $(MASK_BAD)/moved.gds
+	! $(MASK_LIST) $(MASK_OLD) $(MASK_BAD)/moved.gds --report $(MASK_BAD)/moved.rst
+	@grep "^MASK LIST FAIL: base layers differ" $(MASK_BAD)/moved.rst \
+	    || { echo "the mask list passed a moved cell"; exit 1; }
+	$(MASK_CASE) $(MASK_OLD) $(MASK_BAD)/metal.gds --metal-only
+	$(MASK_LIST) $(MASK_OLD) $(MASK_BAD)/metal.gds --report $(MASK_BAD)/metal.rst
+	@grep -x "MASK LIST PASS: metal and via layers differ (30/0)" $(MASK_BAD)/metal.rst \
+	    || { echo "the mask list did not list M3 alone"; exit 1; }
+	head -c 1000000 $(MASK_OLD) > $(MASK_BAD)/cut.gds
+	$(MASK_LIST) $(MASK_OLD) $(MASK_BAD)/cut.gds > $(MASK_BAD)/cut.log 2>&1; test $$? -eq 2 \
+	    || { echo "the mask list read a GDS cut short"; exit 1; }
+	@echo "the mask list fails a moved cell and a cut GDS, and lists M3 alone"

@@ -219,9 +219,10 @@ the following cases.
 - An access to the bank window with BANK_SEL above 12.
 - Any access while the core domain is in reset.
 - From release 1.1, any write with apb_pprot[1] high (section 4.3).
+- From release 1.3, any write to a read-only register (section 4.4).
 
-Writes to read-only registers are ignored and complete without an error,
-unless section 4.3 refuses them.
+Up to release 1.2, writes to read-only registers are ignored and complete
+without an error, unless section 4.3 refuses them.
 
 4.3 Write protection (release 1.1)
 ----------------------------------
@@ -264,6 +265,23 @@ cycle after any reset ends                   completion; the next secure access 
 A non-secure read in any of these cases behaves as the same read with
 apb_pprot[1] low.
 
+4.4 Read-only registers (release 1.3)
+-------------------------------------
+
+From release 1.3 a write to a read-only register (ID, STATUS, ITER_CYCLES,
+ITER_DONE, MASK0 to MASK3, SOL_CODE, SOL_COEF, REC_CODE and REC_COEF)
+completes with apb_pslverr high and has no effect, whether it is secure or
+not and whatever its apb_pstrb. It is refused in the APB domain with the
+timing of section 4.3: apb_pready is low in the first cycle of the access
+phase and high with apb_pslverr in the second. The unmapped offsets among
+and above the read-only registers (0x02C, 0x138, 0x13C, 0x178 to 0x3FC,
+and 0x800 up) are refused in the same way, so a write to them completes
+earlier than in release 1.2. A write to any other unmapped offset still
+completes with apb_pslverr after the core has decoded it.
+
+WO, W1C and RW registers and the bank window keep their rules, and reads
+are unchanged.
+
 5 Registers
 ===========
 
@@ -297,7 +315,8 @@ Offset         Name                      Type  Reset        Function
 0x400..0x7FC   BANK                      RW    --           Bank window, word w at 0x400+8w
 =============  ========================  ====  ===========  ==============================================
 
-ID reads 0x53494301 in release 1.0 and 0x53494302 in release 1.1.
+ID reads 0x53494301 in release 1.0, 0x53494302 in releases 1.1 and 1.2,
+and 0x53494303 in release 1.3.
 
 ITER_CYCLES counts the core_clk cycles from the start of one iteration to
 the start of the next, or to the start of the result stage for the last
