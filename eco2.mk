@@ -202,7 +202,8 @@ $(ECO2_FINAL_DB): $(SP_FINAL_DB) flow/eco2.tcl
 # ------------------------------------------------------------------
 # Its own configuration on the metal revision, the own checks of 1.1 with
 # the 1.3 bench, and the spare check with the table of spares used and
-# left; each bad case runs on the 1.3 layout.
+# left. The clock and cell bad cases start from the shared tree stage, the
+# floorplan and mask bad cases from the 1.3 and 1.2 layouts.
 signoff-1.3: signoff-run-eco2 own-checks-eco2 own-checks-bad-eco2
 
 signoff-run-eco2: $(FLOW_DIR)/$(ECO2_FINAL).gds $(ECO2_NETLIST) $(ECO2_DESIGN)
@@ -217,7 +218,7 @@ own-checks-eco2: $(ECO2_FINAL_DB) $(ECO2_DIR)/tb.f
 	    MASK_REPORT=$(ECO2_OWN_DIR)/masks.rpt
 
 own-checks-bad-eco2: $(ECO2_FINAL_DB) $(ECO2_DIR)/tb.f
-	$(MAKE) --no-print-directory own-layout-bad BAD_START=$(ECO2_FINAL_DB) OWN_BAD=$(BUILD)/tests/own_bad_eco2
+	$(MAKE) --no-print-directory own-layout-bad OWN_BAD=$(BUILD)/tests/own_bad_eco2
 	$(MAKE) --no-print-directory floorplan-bad BAD_START=$(ECO2_FINAL_DB) FLOORPLAN_BAD=$(BUILD)/tests/floorplan_bad_eco2
 	$(MAKE) --no-print-directory mask-list-bad
 	$(MAKE) --no-print-directory eco2-bench-bad

@@ -23,7 +23,9 @@ $(SP_FINAL_DB): $(ECO_FINAL_DB) flow/spares.tcl
 # Sign-off
 # ------------------------------------------------------------------
 # Its own configuration, then the own checks of 1.1 on the spare layout
-# and the spare check; each bad case runs on the 1.2 layout.
+# and the spare check. The clock and cell bad cases start from the tree
+# stage that 1.0 to 1.3 share, since their delay chains stay unrouted on
+# a routed layout; the floorplan and spare bad cases start from 1.2's.
 signoff-1.2: signoff-run-sp own-checks-sp own-checks-bad-sp
 
 signoff-run-sp: $(FLOW_DIR)/$(SP_FINAL).gds $(ECO_NETLIST) $(ECO_DESIGN)
@@ -36,7 +38,7 @@ own-checks-sp: $(SP_FINAL_DB) $(ECO_DIR)/tb.f
 	    SPARES_REPORT=$(SP_OWN_DIR)/spares.rpt
 
 own-checks-bad-sp: $(SP_FINAL_DB) $(ECO_DIR)/tb.f
-	$(MAKE) --no-print-directory own-layout-bad BAD_START=$(SP_FINAL_DB) OWN_BAD=$(BUILD)/tests/own_bad_sp
+	$(MAKE) --no-print-directory own-layout-bad OWN_BAD=$(BUILD)/tests/own_bad_sp
 	$(MAKE) --no-print-directory floorplan-bad BAD_START=$(SP_FINAL_DB) FLOORPLAN_BAD=$(BUILD)/tests/floorplan_bad_sp
 	$(MAKE) --no-print-directory spares-bad SPARES_DEF=$(FLOW_DIR)/$(SP_FINAL).def
 	@echo "each own check of release 1.2 fails its bad case"
