@@ -216,11 +216,35 @@ own-checks-eco2: $(ECO2_FINAL_DB) $(ECO2_DIR)/tb.f
 	    SPARES_REPORT=$(ECO2_OWN_DIR)/spares.rpt
 	$(MAKE) --no-print-directory mask-list MASK_OLD=$(FLOW_DIR)/$(SP_FINAL).gds MASK_NEW=$(FLOW_DIR)/$(ECO2_FINAL).gds \
 	    MASK_REPORT=$(ECO2_OWN_DIR)/masks.rpt
+	$(MAKE) --no-print-directory eco2-paths
+
+# Setup and hold through the ECO's spares and at read-data bit 0, at each
+# corner on the sign-off run's parasitics. It must fail when it finds no
+# ECO cell.
+ECO2_ENDS := u_core.u_regs.bus_read_data[0]
+.PHONY: eco2-paths eco2-paths-bad
+eco2-paths: $(ECO2_FINAL_DB) scripts/eco_paths.tcl
+	@mkdir -p $(ECO2_OWN_DIR)
+	@for corner in $(CORNERS); do \
+	    CHECK_DB=$(ECO2_FINAL_DB) CORNER=$$corner MODE=func SPEF=$(ECO2_SIGNOFF_DIR)/parasitics/$$corner.spef \
+	    ECO_STAGE=$(ECO2_FINAL) ECO_ENDS='$(ECO2_ENDS)' REPORT=$(ECO2_OWN_DIR)/eco_paths_$$corner.rpt \
+	    $(LAYOUT_RUN) scripts/eco_paths.tcl > $(ECO2_OWN_DIR)/eco_paths_$$corner.log 2>&1 \
+	        || { grep "eco_paths\|rror" $(ECO2_OWN_DIR)/eco_paths_$$corner.log; cat $(ECO2_OWN_DIR)/eco_paths_$$corner.rpt; exit 1; }; \
+	    cat $(ECO2_OWN_DIR)/eco_paths_$$corner.rpt; \
+	done
+
+eco2-paths-bad: $(ECO2_FINAL_DB) scripts/eco_paths.tcl
+	@mkdir -p $(BUILD)/tests/eco_paths_bad
+	! CHECK_DB=$(ECO2_FINAL_DB) CORNER=FF MODE=func SPEF=$(ECO2_SIGNOFF_DIR)/parasitics/FF.spef ECO_STAGE=$(SP_FINAL) \
+	    REPORT=$(BUILD)/tests/eco_paths_bad/eco_paths.rpt $(LAYOUT_RUN) scripts/eco_paths.tcl \
+	    > $(BUILD)/tests/eco_paths_bad/eco_paths.log 2>&1
+	@grep "^eco_paths: no cell of $(SP_FINAL)" $(BUILD)/tests/eco_paths_bad/eco_paths.log
 
 own-checks-bad-eco2: $(ECO2_FINAL_DB) $(ECO2_DIR)/tb.f
 	$(MAKE) --no-print-directory own-layout-bad OWN_BAD=$(BUILD)/tests/own_bad_eco2
 	$(MAKE) --no-print-directory floorplan-bad BAD_START=$(ECO2_FINAL_DB) FLOORPLAN_BAD=$(BUILD)/tests/floorplan_bad_eco2
 	$(MAKE) --no-print-directory mask-list-bad
+	$(MAKE) --no-print-directory eco2-paths-bad
 	$(MAKE) --no-print-directory eco2-bench-bad
 	@echo "each own check of release 1.3 fails its bad case"
 
