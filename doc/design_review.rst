@@ -332,3 +332,68 @@ C6     The first floorplan asked too much over 6.0% of the die at global
        too much over 3.9%, and its first detailed pass left 6,974 markers
        against 7,636 for 1.1.
 =====  ==========================================================================
+
+8 Releases 1.2 and 1.3 review
+=============================
+
+The plan of the spare-cell base and its first metal revision (design
+specification, sections 18 and 19) was reviewed before the layout work.
+The findings are listed in the following table. The runs are those of
+the two releases' own configurations, thirsk_sic_sp and thirsk_sic_eco2.
+
+=====  =========  ==========================================  ==========================================  ==========================================
+ID     Severity   Failing case                                Fix                                         Cover
+=====  =========  ==========================================  ==========================================  ==========================================
+M1     serious    1.3 is built on 1.2 in the same run, so a   From its release, 1.2's final DEF joins     ``make released-check`` in the clean
+                  change to a shared input that moved a       the list of released layouts held byte for  whole run, and the 1.3 hand-off's mask
+                  spare would rebuild both, and the base      byte, and the mask list compares 1.3 with   list
+                  layer check and the mask list would still   the released 1.2 GDS
+                  pass against a 1.2 that no mask has.
+M2     serious    A spare flip-flop fails the scan rule, and  Islands hold gates only; a fix that needs   The floorplan check on 1.2 and the spare
+                  one taken into use adds a clock-tree sink,  a register is a base-layer change           check's gate rule
+                  which a metal revision's frozen clock
+                  tree forbids.
+M3     serious    A spare 30 um away cannot serve a core_clk  core_clk groups within about 10 um of the   The spare check on 1.2, with its bad case
+                  fix at SS, and the draft's dense group      control flip-flops, with SLVT gates; the
+                  stood on the south side.                    spare area sized to 1% to 2%
+M4     serious    Six layouts, two release runs and the       The whole run goes alone in a session of    The recorded durations of both sessions
+                  hand-offs do not fit one session.           its own; the release runs and hand-offs
+                                                              follow in the next
+M5     moderate   The read-only decode takes about 19 gates,  The APB group holds at least twice that,    The 1.3 ECO script's list of spares used
+                  not 10 to 15.                               and the decode may refuse the unmapped
+                                                              holes too
+=====  =========  ==========================================  ==========================================  ==========================================
+
+The covering runs gave the results in the following table, from the
+development build: the spare stage and the sign-off runs of 9_spare
+(commits 958d15e and 03a1e34) and 10_eco2 (commit 4ee5fdf), and the
+own checks on their parasitics (``runs/spares.rst``, ``runs/eco2.rst``).
+The clean whole run and the release runs, which complete M1 and M4, are
+still to come.
+
+=====  ==========================================================================
+ID     Result
+=====  ==========================================================================
+M1     ``runs/released_defs.sha256`` lists the final DEFs of 1.0, 1.1, the
+       grade and the derivative, and ``make released-check``, the last step
+       of ``make signoff``, passed on them and failed a list with one hash
+       changed. 1.2's hash joins the list at its release run. The 1.3
+       hand-off's mask list reads the 1.2 GDS of the 1.2 hand-off. Not yet
+       covered: the clean whole run and the release runs.
+M2     The spares are gates only. The floorplan check on 9_spare passed its
+       scan rule (10,967 scan flip-flops on scan_en, 8 chains of 1,370 to
+       1,371), and the spare check's gate rule passed and failed a copy with
+       one spare turned into a flip-flop.
+M3     Ten core_clk groups, each with six SLVT gates, hold every core_clk
+       control flip-flop within 6.05 um; every flip-flop lies within
+       20.69 um of a spare; the spares take 1.35% of the standard-cell area.
+       The check fails a copy without the island nearest the core's centre
+       (a control flip-flop then 10.32 um from a group).
+M4     In the development build the sign-off of 9_spare took 3,129 s and
+       that of 10_eco2 3,081 s. The durations of the whole run and of the
+       release session are not yet known.
+M5     The APB group holds 48 gates. The decode, with the unmapped words
+       among and above the read-only ones refused too, took 13 of them
+       (five NOR2, three NOR3, two INV, a NAND3, an OAI21 and a NAND2), and
+       35 are left.
+=====  ==========================================================================

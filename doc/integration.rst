@@ -31,8 +31,10 @@ laid out anew in the slot of release 1.1 (design specification, section
 16). Section 10 gives what an integrator changes for it. The C60
 derivative is release 1.1 laid out anew in a smaller outline (design
 specification, section 17), and section 11 gives what changes for it.
-The measured figures of sections 3 to 9 are those of the releases, not
-of the grade or the derivative.
+Releases 1.2 and 1.3 are the 1.1 layout with spare cells, and the
+first metal revision on them, and section 12 gives what changes for
+each. The measured figures of sections 3 to 9 are those of releases 1.0
+and 1.1, not of the grade or the derivative.
 
 The figures in these notes come from the runs in the following table.
 Each table names its run.
@@ -872,7 +874,55 @@ take 1.20% of the cell area and 5.0% of the cells are SLVT
 (``thirsk_sic_hold.rpt``). The reports of the hand-off are in
 ``build/handoff/c60``.
 
-12 Not checked
+12 Releases 1.2 and 1.3
+=======================
+
+12.1 What changes
+-----------------
+
+Release 1.2 (stage 9_spare) is release 1.1 with 1,161 spare cells in the
+free sites of its layout (design specification, section 18). Its
+function, ID, ports, outline, pins, supply, clock trees, scan chains and
+every 1.1 cell are those of 1.1. Software sees no change. The spares'
+inputs are tied low and their outputs are open, so the netlist has 1,161
+more instances and 45 more nets, and the timing views are those of 1.1
+within about 1 ps.
+
+Release 1.3 (stage 10_eco2) is the first metal revision on 1.2 (design
+specification, section 19). It is made on the masks of 1.2 with new
+metal and via masks only, from V1 and M2 to M6 (the mask list of the 1.3
+hand-off, ``thirsk_sic_masks.rpt``). Software sees two changes:
+
+- A write to a read-only register now completes with apb_pslverr high
+  and no effect, whether secure or not (interface specification, section
+  4.4). Drivers that write read-only registers, for example to clear
+  them, must stop doing so, and an error handler must not take such an
+  error for a failed access to a writable register.
+- ID reads 0x53494303.
+
+Writes to the unmapped offsets 0x02C, 0x138, 0x13C, 0x178 to 0x3FC and
+0x800 up complete two APB cycles after the access phase begins, as a
+non-secure write does, where release 1.2 took the core's decode time.
+The response is apb_pslverr in both.
+
+For an integrator, the 1.3 views replace the 1.2 views one for one. The
+abstract has the same pins, the netlist has 13 spares connected and the
+ID gate of bit 0 bypassed, and the timing views add the apb_paddr[11:2]
+arcs into the bridge's refusal logic. The SoC's timing of the APB inputs
+is otherwise unchanged.
+
+12.2 Building the views
+-----------------------
+
+``make handoff-1.2`` writes the 1.2 views into ``build/handoff/1.2`` from
+the sign-off run of stage 9_spare, and compares the abstract and the
+timing views with those of 1.1. ``make handoff-1.3`` writes the 1.3
+views into ``build/handoff/1.3``, compares them with those of 1.2, and
+adds the mask list against the 1.2 GDS of ``build/handoff/1.2`` and the
+table of spares used and left (``thirsk_sic_spares.rpt``). The 1.2
+hand-off must therefore be built first, from the released 1.2 layout.
+
+13 Not checked
 ==============
 
 The following points were not checked for this hand-off.

@@ -1186,3 +1186,342 @@ channels and bump rule, insertion, skew, macro offsets, hold cells by
 cause and corner, the SLVT share and the scan flush of its final netlist,
 each with a bad case that must fail. ``make signoff`` signs off the four
 configurations one after another, the derivative last.
+
+18 Release 1.2
+==============
+
+Release 1.2 is release 1.1 with islands of spare gates in the free sites
+of its layout. Its function, RTL, netlist and ID (0x53494302) are those
+of 1.1. A block that has gone to masks takes its late fixes in metal, by
+connecting spare cells that stand in its base layers, and 1.2 is the base
+of every such revision. It is signed off as thirsk_sic_sp.
+
+18.1 Island contents
+--------------------
+
+An island holds gates only, from the sizes that synthesis may use, in
+RVT like the bulk of the design. Each mix holds the gates listed in the
+following table, 16 gates and 1.76 um2, and each island has one
+TIELOx1 cell that holds every spare input low. Outputs are left open.
+
+================  =====  ======================================================
+Cell              Count  Use in a fix
+================  =====  ======================================================
+NAND2x1, NOR2x1   2, 2   Decodes and enables
+INVx1, INVx2      1, 1   Polarity, a second drive
+BUFx2             2      Hold delay, a split load
+NAND3x1, NOR3x1   1, 1   Three-input decodes
+AOI21x1, OAI21x1  1, 1   A term gated into a next state
+AOI22x1, OAI22x1  1, 1   A two-way mux of next states
+XOR2x2            1      Compares and parity
+BUFx4f            1      A long or heavy net
+================  =====  ======================================================
+
+No spare flip-flop is placed. Every flip-flop of the design must be a scan
+flip-flop on a chain, and a flip-flop taken into use later would add a
+clock-tree sink, which a metal revision cannot. A fix that needs a new
+register is a change of the base layers, as release 1.1 was.
+
+At the core_clk groups each island adds six SLVT gates (NAND2x1 twice,
+NOR2x1, INVx1, AOI21x1 and BUFx2). In the first try of the 1.1 ECO the
+ID gate of bit 1 stood between two read-data flip-flops 40 um apart, and
+setup at SS through it was -83.9 ps. It closed only as an SLVT gate at
+its own flip-flop, at +46.6 ps against +28.1 ps for the whole block (the
+run record of the 1.1 ECO).
+
+18.2 Grid and groups
+--------------------
+
+The grid divides the core (222.48 um by 111.24 um) into 9 by 4 squares
+of 24.72 um by 27.81 um. Each square gets one island of one mix at the
+free point nearest its centre, away from the macros with their halo and
+from the blocked gaps. A square of which less than a fifth is free is
+skipped, which leaves five squares of the macro columns without an
+island and 31 grid islands.
+
+Groups stand beside the control flip-flops of each domain. The control
+flip-flops are listed in the following table. They are covered greedily:
+each group stands at the centre of the uncovered flip-flops within a
+radius of the one that covers most. The radius (7 um at core_clk, 9 um
+at the other clocks) leaves room for the island to spread when it is
+legalized. A group that serves eight flip-flops or more has three mixes,
+a smaller one two, and the APB group three.
+
+=========  ================================================================  ======  ======  =====
+Domain     Control flip-flops                                                Radius  Groups  Gates
+=========  ================================================================  ======  ======  =====
+core_clk   u_regs bus_read_data, bus_ack, bus_error, request_valid,          7 um    10      444
+           request_write, request_word, state; u_solver state, phase,
+           pass_cycle, pass, pass_last, bin_cycle, tap_cycle, full_passes,
+           done (96 flip-flops)
+smp_clk    u_capture armed, running, finished, done_flip, cap_done_toggle,   9 um    3       128
+           sample_count, write_address, settle, since_strobe,
+           request_toggle_seen; u_tap_out announce, slot, tap_strobe,
+           update_pending, update_toggle_seen (59 flip-flops)
+apb_clk    u_bridge state, ready, apb_pslverr, request_toggle (7             9 um    1       48
+           flip-flops)
+=========  ================================================================  ======  ======  =====
+
+The read-data flip-flops lie in two clusters, east of the response column
+at x = 101 to 111 um and between the capture columns at x = 59 to 67 um,
+with four outliers, so they take six of the ten core_clk groups. The APB
+group stands beside the bridge's state flip-flops, 3 um from the south
+edge. Its 48 gates are more than twice the 20 or so that a decode of the
+read-only word addresses takes.
+
+The spare area is sized to lie between 1% and 2% of the standard-cell
+area. The resulting figures are listed in the following table, from the
+project's spare check (``scripts/check_spares.py``) on stage 9_spare.
+
+=========================================  ======================================
+Figure                                     Value
+=========================================  ======================================
+Islands                                    45 (31 grid, 10 core_clk, 3 smp_clk,
+                                           1 apb_clk)
+Spare gates and tie cells                  1,116 and 45
+Spare area                                 120.47 um2, 1.35% of 8,955.90 um2
+SLVT gates                                 60, all in core_clk groups
+Worst flip-flop to its nearest spare       20.69 um (limit 30 um)
+Worst core_clk control flip-flop           6.05 um to a core_clk group (limit 10 um)
+Worst smp_clk control flip-flop            3.53 um to an smp_clk group (limit 15 um)
+Worst APB control flip-flop                0.63 um to the APB group (limit 15 um)
+=========================================  ======================================
+
+Distances are taken between cell centres. The check fails a layout whose
+spare area leaves the window, a flip-flop over 30 um from every spare
+gate, a core_clk control flip-flop over 10 um from a core_clk group, a
+core_clk group with fewer than two SLVT gates, an APB group of fewer than
+40 gates, a spare that is not a gate, and a spare input off its tie net.
+
+18.3 Insertion
+--------------
+
+The stage (``flow/spares.tcl``, stage 9_spare) locks every 1.1 cell,
+takes the fill out, places each island's cells at its point and
+legalizes them into free sites, fills the rows again and routes the
+tie nets. Only the tie nets are new. No data or clock net is touched, so
+1.1's timing changes only by the coupling of the new wires. The router
+may move a neighbour's wire to make room for a tie net.
+
+The insertion took 21 s. The sign-off of stage 9_spare found no start
+cell moved or removed, 1,161 cells added and 58 nets routed anew, of
+which 45 are the tie nets and 13 neighbours that the router moved. Every
+worst path of every mode, corner and check is the path of release 1.1,
+with its slack within 1.2 ps. The figures are listed in the following
+table, for 1.2 from its sign-off run and the project's own checks on
+that run's parasitics, and for 1.1 from the 1.1 sign-off run and own
+checks of the clean run of commit 97cd580.
+
+=======================================  =====================  =====================
+Figure                                   Release 1.1            Release 1.2
+=======================================  =====================  =====================
+Placed cells                             56,437                 57,598
+Cell area                                8,955.9 um2            9,076.4 um2
+Wire length                              414,963 um             415,595 um
+Setup, func, SS / TT / FF                +28.1 / +253.9 /       +28.1 / +253.5 /
+                                         +306.7 ps              +305.6 ps
+Setup, shift, SS / TT / FF               +4,430.7 / +4,536.1 /  +4,430.9 / +4,536.1 /
+                                         +4,592.8 ps            +4,592.9 ps
+Hold, both modes, SS / TT / FF           +27.8 / +12.1 /        +27.8 / +12.1 /
+                                         +9.8 ps                +9.8 ps
+Insertion at SS, core_clk / smp_clk      358.8 / 356.8 ps       358.8 / 356.8 ps
+Skew, worst domain and corner            36.8 ps                36.8 ps
+Macro clock pins early at FF             28.7 to 48.7 ps        28.7 to 48.7 ps
+Hold cells                               0.96% of cell area     0.95%
+SLVT share                               6.4%                   6.3%
+Static drop, VDD / VSS                   1.05% / 1.44%          1.05% / 1.44%
+Power on the workload at TT              114.39 mW              114.39 mW
+=======================================  =====================  =====================
+
+The hold cells and the SLVT share are the same cells over a larger total,
+since the spares count in it.
+
+18.4 What a metal fix can do
+----------------------------
+
+A later revision can build combinational logic from the spares in reach,
+add delay on a path with spare buffers, gate or invert an existing
+signal, and change a constant (the ID), all in wires and vias. It cannot
+add a register, change a flip-flop's clock, add a clock-tree sink, or
+change a macro. The spares of one island reach the flip-flops within
+about 30 um. A core_clk fix that must close at SS needs the SLVT gates of
+the group beside its flip-flops.
+
+19 Release 1.3
+==============
+
+Release 1.3 is the first metal revision on release 1.2. A write to a
+read-only register completes with apb_pslverr and no effect, as a write
+to an unmapped address already does (interface specification, section
+4.4), and the ID reads 0x53494303. The change is made in wires and vias
+on the 1.2 database, with no cell added, moved, resized or removed, and
+is signed off as thirsk_sic_eco2.
+
+19.1 Read-only decode
+---------------------
+
+The bridge's refusal of 1.1 widens from a non-secure write to a write
+that is non-secure or goes to a read-only word, decoded from
+apb_paddr[11:2] in the phases where apb_pprot[1] is read. As in 1.1, a
+refused write launches nothing to the core, is not staged and completes
+with the timing of the other refused accesses.
+
+The 36 read-only words are refused with the unmapped words among and
+above them, which already complete with an error. With word = 
+apb_paddr[11:2], the refused words are 0x000 to 0x00F other than the
+writable 0x002 to 0x008, 0x040 to 0x0FF, and 0x200 up, 713 of the 1,024
+words:
+
+``read_only = w[9] | ~w[8] & (w[7] | w[6]) | (w[9:4] == 0) & (~w[3] & ~w[2] & ~w[1] | w[3] & (w[2] | w[1] | w[0]))``
+
+The refusal term becomes apb_pwrite & (apb_pprot[1] | read_only). In the
+1.1 layout two gates read apb_pprot[1] from its port buffer, the
+secure-write NAND2 (eco1_secure_write) and the staging NAND3
+(eco1_stage_allowed). The ECO moves both B pins from apb_pprot[1] to the
+output of the decode, which ORs apb_pprot[1] in. The decode takes 13
+gates of the APB group, which are listed in the following table. Their
+inputs are the outputs of the apb_paddr port buffers.
+
+=============  ========  ===============  ==================================================
+Spare          Cell      Output net       Function
+=============  ========  ===============  ==================================================
+spare_apb1_19  NOR2x1    eco2_w76_zero    ~(w[7] | w[6])
+spare_apb1_02  NOR2x1    eco2_w040_0ff    ~w[8] & (w[7] | w[6]), words 0x040 to 0x0FF
+spare_apb1_35  NOR2x1    eco2_w98_zero    ~(w[9] | w[8])
+spare_apb1_34  NOR2x1    eco2_w54_zero    ~(w[5] | w[4])
+spare_apb1_08  NAND3x1   eco2_w00x_not    not words 0x000 to 0x00F
+spare_apb1_04  INVx1     eco2_w00x        words 0x000 to 0x00F
+spare_apb1_09  NOR3x1    eco2_w31_zero    ~w[3] & ~w[2] & ~w[1]
+spare_apb1_41  NOR3x1    eco2_w20_zero    ~(w[2] | w[1] | w[0])
+spare_apb1_36  INVx1     eco2_w3_not      ~w[3]
+spare_apb1_18  NOR2x1    eco2_w009_00f    w[3] & (w[2] | w[1] | w[0])
+spare_apb1_11  OAI21x1   eco2_wlow_not    not a read-only word of 0x000 to 0x00F
+spare_apb1_25  NOR3x1    eco2_other_not   ~(apb_pprot[1] | w[9] | words 0x040 to 0x0FF)
+spare_apb1_01  NAND2x1   eco2_blocked     apb_pprot[1] | read_only
+=============  ========  ===============  ==================================================
+
+19.2 ID
+-------
+
+The netlist of 1.2 was read before the script was written. The D pin of
+u_core.u_regs.bus_read_data[0] is on net eco1_bit0_next, whose only
+driver is the 1.1 gate eco1_id_bit0 (AND2x2, SLVT). Its A pin is on net
+_056683_, the next state of bit 0 from 1.0's read-data mux, and its B
+pin on eco1_not_id, the inverse of the ID select. The ECO checks these
+connections by name and moves the D pin back to _056683_. Bit 0 of an ID
+read is then 1 again, as in 1.0, while the 1.1 OR gate keeps bit 1 set,
+so the ID reads 0x53494303. The AND gate stays in place with its output
+open.
+
+19.3 ECO
+--------
+
+The ECO (``flow/eco2.tcl``, stage 10_eco2) finds each object by name and
+connection, connects the spare pins, cuts their tie connections and
+routes again only the nets it touched, with no placement, fill, buffer or
+diode step. It records every cell's master, place and orientation, fill
+included, before the change and fails if any differs after it.
+
+The ECO ran in under a minute. It used 13 spares of the APB group, and its routing
+left no router marker on its first pass. The sign-off of stage 10_eco2
+found no cell added, moved, removed or resized and the base layers equal
+to 9_spare's. It routed 27 nets anew: the 13 new nets, the ten
+apb_paddr buffer outputs, apb_pprot[1]'s buffer output, the APB group's
+tie net and the two nets of read-data bit 0, and no neighbour.
+Equivalence with the 1.3 netlist proved all 10,979 registers' next
+states, all 188 outputs and all 1,250 macro inputs.
+
+The new paths were timed on the sign-off run's parasitics
+(``scripts/eco_paths.tcl``). Their figures are listed in the following
+table. Hold through the decode is smallest at FF, at +88.4 ps, far above
+the block's +9.8 ps, so no spare buffer was needed for hold. Every worst
+path of every mode, corner and check is the path of release 1.2.
+
+=================================  ===========  ===========  ===========
+Path                               SS           TT           FF
+=================================  ===========  ===========  ===========
+Setup through the decode           +3,977.4 ps  +4,178.7 ps  +4,285.7 ps
+Hold through the decode            +190.0 ps    +123.8 ps    +88.4 ps
+Setup at bus_read_data[0]          +111.2 ps    +358.6 ps    +496.0 ps
+Hold at bus_read_data[0]           +147.0 ps    +94.9 ps     +64.4 ps
+=================================  ===========  ===========  ===========
+
+The block figures of 1.3 are those of 1.2 within 1.1 ps of slack, as
+listed in the following table.
+
+=======================================  =====================  =====================
+Figure                                   Release 1.2            Release 1.3
+=======================================  =====================  =====================
+Setup, func, SS / TT / FF                +28.1 / +253.5 /       +28.1 / +253.5 /
+                                         +305.6 ps              +305.6 ps
+Setup, shift, SS / TT / FF               +4,430.9 / +4,536.1 /  +4,430.9 / +4,536.2 /
+                                         +4,592.9 ps            +4,592.9 ps
+Hold, both modes, SS / TT / FF           +27.8 / +12.1 /        +27.8 / +12.1 /
+                                         +9.8 ps                +9.8 ps
+Insertion at SS, core_clk / smp_clk      358.8 / 356.8 ps       358.8 / 356.8 ps
+Skew, worst domain and corner            36.8 ps                36.8 ps
+Macro clock pins early at FF             28.7 to 48.7 ps        28.7 to 48.7 ps
+Hold cells                               0.95%                  0.95%
+SLVT share                               6.3%                   6.3%
+Static drop, VDD / VSS                   1.05% / 1.44%          1.05% / 1.44%
+Power on the workload at TT              114.39 mW              114.39 mW
+Wire length                              415,595 um             415,680 um
+=======================================  =====================  =====================
+
+19.4 Mask list
+--------------
+
+The hand-off of 1.3 lists the layers whose shapes differ between its GDS
+and the released 1.2 GDS, from a layer-by-layer comparison of the
+flattened layouts (``scripts/mask_list.py``). Only metal and via layers
+from V1 up may differ. The comparison fails a 1.2 GDS with one cell moved
+by a site, on its base layers.
+
+The mask list of 10_eco2 against 9_spare of the same build is given in
+the following table. Only V1 and M2 to M6 differ, no base layer and not
+M1, and the labels of every layer are equal. The hand-off's list
+compares the 1.3 GDS with the released 1.2 GDS in the same way.
+
+==========  ==============  =============  ==============  ================
+Layer       Layer/datatype  Only in 1.2    Only in 1.3     Difference (um2)
+==========  ==============  =============  ==============  ================
+M2          20/0            100            207             0.669
+V1          21/0            51             63              0.037
+V2          25/0            50             90              0.045
+M3          30/0            81             181             0.866
+V3          35/0            2              28              0.013
+M4          40/0            8              47              1.924
+V4          45/0            4              2               0.003
+M5          50/0            11             8               0.066
+V5          55/0            2              2               0.003
+M6          60/0            3              3               2.915
+==========  ==============  =============  ==============  ================
+
+Shapes are counted as drawn, so a wire that was split or joined counts
+in both columns. A moved cell shows on the fin, active, local
+interconnect, implant and well layers, which the bad case checks.
+
+19.5 Files and sign-off
+-----------------------
+
+Both releases have their own stage scripts, make includes (``sp.mk`` and
+``eco2.mk``) and sign-off configurations. The RTL and bench of 1.3 are
+the 1.1 copy with a second RTL patch (``eco/rtl_eco2.patch``) and a
+second bench patch (``eco/tb_eco2.patch``), applied to a copy of their
+own, and its netlist is that copy synthesized with the 1.0 script. The
+bench's protect run goes on with the read-only sequence, so the sign-off
+runs stay twelve.
+
+The configurations include the locked limits of 1.0. The frozen table of
+1.2 keeps ports, pins, pin order, outline, clock tree and placement
+against 8_eco1, with no cell moved or removed. That of 1.3 keeps ports,
+pins, pin order, outline, clock tree and the base layers against
+9_spare, with no cell added, moved, removed or resized. Equivalence of
+1.2 is against the 1.1 netlist and of 1.3 against the 1.3 netlist. The
+project's own checks of both are those of the derivative, and the spare
+check, each with a bad case that must fail.
+
+Once 1.2 is released, its final DEF is held byte for byte with the
+other released layouts, with its hash in the release record, so that a
+change to a shared input that would move a spare cell is caught before
+1.3 is compared with it.

@@ -70,6 +70,11 @@ c60_floorplan_2    tree, after repair               +30.1     0.0      n/a      
 c60_floorplan_2    whole sign-off of 8_clock        +36.6     0.0      +11.4     0         0, 0          9,082
 signoff_c60        clean run, 8_clock recorded      +36.6     0.0      +11.4     0         0, 0          9,082
 signoff_c60        clean run, 8_clock release       +36.6     0.0      +11.4     0         0, 0          9,082
+spares_trial       1.2 trial, seven islands         +21.8     0.0      +13.0     n/a       0             n/a
+spares             1.2 spare stage, 45 islands      +21.8     0.0      +13.0     n/a       0             n/a
+spares             whole sign-off of 9_spare        +28.1     0.0      +9.8      n/a       0, 0          9,076
+eco2               1.3 metal ECO, 13 spares         +21.8     0.0      +13.0     n/a       0             n/a
+eco2               whole sign-off of 10_eco2        +28.1     0.0      +9.8      n/a       0, 0          9,076
 =================  ===============================  ========  =======  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
@@ -105,3 +110,11 @@ signoff_c60 rows are the clean whole run of commit 97cd580 and the
 derivative's release run in the same checkout, whose overflow is the
 second floorplan's at the same bytes; their record is
 ``runs/signoff_c60.rst``.
+
+The spares_trial, spares and eco2 rows are releases 1.2 and 1.3 in the
+development build. Their stage rows are the worst slack of each stage's
+own three-corner session on its own extraction, and their sign-off rows
+the sign-off runs of 9_spare and 10_eco2. No global route was run, since
+only the tie nets and the ECO's nets were routed. Their records are
+``runs/spares_trial.rst``, ``runs/spares.rst`` and ``runs/eco2.rst``.
+
