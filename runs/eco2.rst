@@ -127,6 +127,39 @@ Every worst path of every mode, corner and check is the same path as in
 1.1, with its slack within 1.2 ps. The mask list against 9_spare lists
 V1 and M2 to M6 (design specification, section 19.4).
 
+The worst path of each clock, setup at SS and hold at FF in the
+functional mode, from the run's reports (``scripts/path_excerpt.py``),
+is given below. The group named path holds the sample-side reset status
+into the core's synchronizer, which set_max_delay bounds. Each is the
+same path as in 1.1's sign-off run of the clean run of commit 97cd580,
+with the same slack to 0.1 ps but apb_clk's setup (3,508.0 ps there).
+
+.. code-block:: text
+
+   setup, SS
+   group core_clk: slack 28.1 ps
+     start u_core.u_solver.u_cordic.vector_stage[0][17]$_DFF_P_
+     end   u_core.u_solver.u_cordic.vector_stage[1][56]$_DFF_P_
+   group smp_clk: slack 109.2 ps
+     start u_tap_out.coefficients[23]$_SDFF_PP0_
+     end   u_canceller.product_i_s2[1][25]$_DFF_P_
+   group path: slack 205.6 ps
+     start u_smp_reset.reset_stage[1]$_DFF_P_
+     end   u_core.u_smp_sync.stage[0][0]$_DFF_P_
+   group apb_clk: slack 3507.4 ps
+     start u_bridge.request_word[49]$_DFF_P_
+     end   scan_out[7] (output port clocked by apb_clk)
+   hold, FF
+   group apb_clk: slack 9.8 ps
+     start apb_pwdata[19] (input port clocked by apb_clk)
+     end   u_bridge.request_word[23]$_SDFF_PP0_
+   group core_clk: slack 12.2 ps
+     start u_core.u_solver.g_weight[27].value[15]$_SDFF_PP0_
+     end   u_core.u_solver.g_weight[25].value[15]$_SDFF_PP0_
+   group smp_clk: slack 12.7 ps
+     start u_canceller.valid_s2$_SDFF_PP0_
+     end   u_capture.tx_high[28]$_DFF_P_
+
 5 Not checked
 =============
 
