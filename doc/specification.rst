@@ -1303,8 +1303,9 @@ tie nets. Only the tie nets are new. No data or clock net is touched, so
 1.1's timing changes only by the coupling of the new wires. The router
 may move a neighbour's wire to make room for a tie net.
 
-The insertion took 21 s. The sign-off of stage 9_spare found no start
-cell moved or removed, 1,161 cells added and 58 nets routed anew, of
+The insertion took 21 s. The sign-off of stage 9_spare (development
+build, the recorded run at commit 03a1e34) found no start cell moved or
+removed, 1,161 cells added and 58 nets routed anew, of
 which 45 are the tie nets and 13 neighbours that the router moved. Every
 worst path of every mode, corner and check is the path of release 1.1,
 with its slack within 1.2 ps. The figures are listed in the following
@@ -1425,7 +1426,8 @@ included, before the change and fails if any differs after it.
 The ECO ran in under a minute. It used 13 spares of the APB group, and its routing
 left no router marker on its first pass. The sign-off of stage 10_eco2
 found no cell added, moved, removed or resized and the base layers equal
-to 9_spare's. It routed 27 nets anew: the 13 new nets, the ten
+to 9_spare's (development build, the recorded run at commit 4ee5fdf).
+It routed 27 nets anew: the 13 new nets, the ten
 apb_paddr buffer outputs, apb_pprot[1]'s buffer output, the APB group's
 tie net and the two nets of read-data bit 0, and no neighbour.
 Equivalence with the 1.3 netlist proved all 10,979 registers' next

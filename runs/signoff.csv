@@ -41,6 +41,20 @@ thirsk_sic_eco1,setup_slack_ns,0.028107
 thirsk_sic_eco1,synth_cells,51993
 thirsk_sic_eco1,timed_endpoints,46313
 thirsk_sic_eco1,wire_length_um,414963
+thirsk_sic_eco2,bench_iteration_cycles,1342
+thirsk_sic_eco2,cell_area_um2,9076.37
+thirsk_sic_eco2,core_area_um2,24748.7
+thirsk_sic_eco2,die_area_um2,26209
+thirsk_sic_eco2,excepted_endpoints,2876
+thirsk_sic_eco2,exceptions,25
+thirsk_sic_eco2,hold_slack_ns,0.009801
+thirsk_sic_eco2,max_delays_ns,20.9757
+thirsk_sic_eco2,period_ns,0.941176
+thirsk_sic_eco2,power_mw,114.39
+thirsk_sic_eco2,setup_slack_ns,0.028075
+thirsk_sic_eco2,synth_cells,50940
+thirsk_sic_eco2,timed_endpoints,46313
+thirsk_sic_eco2,wire_length_um,415680
 thirsk_sic_g12,bench_iteration_cycles,1340
 thirsk_sic_g12,cell_area_um2,9119.67
 thirsk_sic_g12,core_area_um2,24748.7
@@ -55,3 +69,17 @@ thirsk_sic_g12,setup_slack_ns,0.018459
 thirsk_sic_g12,synth_cells,52225
 thirsk_sic_g12,timed_endpoints,46313
 thirsk_sic_g12,wire_length_um,420591
+thirsk_sic_sp,bench_iteration_cycles,1342
+thirsk_sic_sp,cell_area_um2,9076.37
+thirsk_sic_sp,core_area_um2,24748.7
+thirsk_sic_sp,die_area_um2,26209
+thirsk_sic_sp,excepted_endpoints,2876
+thirsk_sic_sp,exceptions,25
+thirsk_sic_sp,hold_slack_ns,0.009779
+thirsk_sic_sp,max_delays_ns,20.9757
+thirsk_sic_sp,period_ns,0.941176
+thirsk_sic_sp,power_mw,114.39
+thirsk_sic_sp,setup_slack_ns,0.028101
+thirsk_sic_sp,synth_cells,51993
+thirsk_sic_sp,timed_endpoints,46313
+thirsk_sic_sp,wire_length_um,415595
