@@ -906,10 +906,12 @@ non-secure write does, where release 1.2 took the core's decode time.
 The response is apb_pslverr in both.
 
 For an integrator, the 1.3 views replace the 1.2 views one for one. The
-abstract has the same pins, the netlist has 13 spares connected and the
-ID gate of bit 0 bypassed, and the timing views add the apb_paddr[11:2]
-arcs into the bridge's refusal logic. The SoC's timing of the APB inputs
-is otherwise unchanged.
+abstract has the same pins, and the netlist has 13 spares connected and
+the ID gate of bit 0 bypassed. The timing views keep 1.2's pins and
+arcs. The apb_paddr[11:2] inputs now also reach the bridge's refusal
+logic, and apb_pprot[1] reaches it through the decode's last two gates,
+so its hold requirement falls by up to 69.7 ps at SS. The SoC's timing of
+the APB inputs is otherwise unchanged.
 
 12.2 Building the views
 -----------------------
@@ -921,6 +923,24 @@ views into ``build/handoff/1.3``, compares them with those of 1.2, and
 adds the mask list against the 1.2 GDS of ``build/handoff/1.2`` and the
 table of spares used and left (``thirsk_sic_spares.rpt``). The 1.2
 hand-off must therefore be built first, from the released 1.2 layout.
+
+Both hand-offs were tried in the development build at commit e2a6bda,
+from the recorded sign-off runs, and their figures are listed in the
+following table. The release hand-offs follow the release runs.
+
+=====================================  ===========================  ===========================
+Figure                                 Release 1.2                  Release 1.3
+=====================================  ===========================  ===========================
+Stand-alone SDC against sign-off       0.000 ps, every mode and     0.000 ps, every mode and
+                                       corner                       corner
+Drivers without a load                 1,457, of them 1,116 spares  1,445, of them 1,103 spares
+Abstract                               the same pins, shapes and    the same pins, shapes and
+                                       obstructions as 1.1's        obstructions as 1.2's
+Timing views, pin capacitances         1 of 1.1's changed           5 of 1.2's changed
+Timing views, arc tables changed       407 to 439, at most 1.84 ps  166 to 174
+Mask list                              n/a                          V1, M2 to M6
+Spares used and left                   none used, 1,116 left        13 used, 1,103 left
+=====================================  ===========================  ===========================
 
 13 Not checked
 ==============

@@ -12,6 +12,32 @@ clocks (core_clk 1.0625 GHz, or 1.2 GHz in the G12 grade, smp_clk
 
 ![Final layout of thirsk_sic: macro columns by name, registers coloured by unit](doc/layout.png)
 
+**Releases 1.2 and 1.3, passing in the development build, not yet
+signed off from a clean checkout.** Release 1.2 (`thirsk_sic_sp`, stage
+9_spare) is release 1.1 with 45 islands of spare gates in the free sites
+of its layout: 1,116 gates and 45 tie cells, 120.47 um2, 1.35% of the
+standard-cell area, every flip-flop within 20.69 um of a spare and every
+core_clk control flip-flop within 6.05 um of a group with SLVT gates
+(design specification, section 18; `runs/spares.rst`). Release 1.3
+(`thirsk_sic_eco2`, stage 10_eco2) is the first metal revision on it: a
+write to a read-only register completes with apb_pslverr and no effect,
+and ID reads 0x53494303 (interface specification, section 4.4). It uses
+13 spares of the APB group and moves read-data bit 0 around the 1.1 ID
+gate, in wires and vias only, with no cell added, moved, resized or
+removed; only V1 and M2 to M6 differ from 1.2 (design specification,
+section 19; `runs/eco2.rst`). In the development build, 1.3's recorded
+sign-off run at commit 4ee5fdf gave `SIGNOFF PASS` (29 passed), and so
+did 1.2's recorded run at 03a1e34 (29 passed), after a first run at
+958d15e had passed every check but the record, which has no row for a
+configuration until it is recorded. The project's own checks passed
+on both, each bad case failing. Still open for both: the clean whole run
+of the six configurations, alone in a session of its own, and then the
+release runs of 1.2 and 1.3 with `make handoff-1.2 handoff-1.3` from the
+same commit; 1.2's final DEF joins the byte-for-byte list
+(`runs/released_defs.sha256`) from its release on.
+
+![Release 1.2: the spare islands (yellow rings) on the 1.1 layout](doc/sp_layout.png)
+
 **C60 derivative, signed off** at commit 97cd580
 (`runs/signoff_c60.rst`). The derivative is release 1.1, the same
 function at the same clocks, laid out anew in a 2:1 outline at 59.99%
@@ -81,6 +107,39 @@ are estimates.
 
 ## Targets and results
 
+The targets of releases 1.2 and 1.3 are listed against their measured
+results in the development build: the sign-off runs of 9_spare (commit
+958d15e, and with `--record` at 03a1e34) and of 10_eco2 (commit 4ee5fdf,
+recorded), and the own checks on those runs' parasitics. Release 1.1's
+figures come from the clean run of commit 97cd580.
+
+| Target | Specification | Release 1.2 | Release 1.3 | Release 1.1 | Source |
+|---|---|---|---|---|---|
+| Function | 1.2: 1.1 exactly; 1.3: read-only writes refused, ID 0x53494303 | 1.1's RTL; equivalence with 1.1's netlist proved (10,979 registers, scan_en = 0) | equivalence with the 1.3 RTL synthesized by the 1.0 script proved (10,979 registers, 188 outputs, 1,250 macro inputs) | itself | sign-off equiv, rtl |
+| Layout change | 1.2: spares and tie nets only; 1.3: wires and vias only | 1,161 cells added, 0 moved or removed, 58 nets rerouted | 0 cells added, moved, removed or resized, fill included; 27 nets rerouted | | sign-off frozen, goals |
+| Frozen | ports, pins, pin order, outline, clock tree, and placement (1.2) or base layers (1.3) | 6 of 6 unchanged against 8_eco1 | 6 of 6 unchanged against 9_spare | | sign-off frozen |
+| Spare area | 1% to 2% of standard-cell area | 120.47 um2, 1.35% | the same cells | | spare check |
+| Spare reach | every flip-flop within 30 um; core_clk control flip-flops within about 10 um, with SLVT gates | 20.69 um worst; 6.05 um worst, 6 SLVT gates in each of 10 core_clk groups | the same | | spare check |
+| APB group | at least twice the read-only decode | 48 gates | 13 used, 35 left; 1,103 of 1,116 spares left | | spare check, `flow/eco2.tcl` |
+| Setup, func | slack >= 0 at SS, TT, FF | +28.1 / +253.5 / +305.6 ps | +28.1 / +253.5 / +305.6 ps | +28.1 / +253.9 / +306.7 ps | sign-off slack |
+| Setup, shift | slack >= 0 | +4,430.9 / +4,536.1 / +4,592.9 ps | +4,430.9 / +4,536.2 / +4,592.9 ps | +4,430.7 / +4,536.1 / +4,592.8 ps | sign-off slack |
+| Hold, func and shift | slack >= 0 at SS, TT, FF | +27.8 / +12.1 / +9.8 ps | +27.8 / +12.1 / +9.8 ps | +27.8 / +12.1 / +9.8 ps | sign-off slack |
+| New paths of 1.3 | hold on the apb_paddr paths met with spare buffers only | | hold +88.4 ps at FF through the decode, no buffer needed; read-data bit 0 setup +111.2 ps at SS | | `make eco2-paths` on the sign-off SPEF |
+| Insertion delay, SS | 350 ps +-10% | 358.8 ps, 356.8 ps | the same | 358.8 ps, 356.8 ps | clock report on each sign-off run's SPEF |
+| Skew per domain | <= 80 ps at every corner | <= 36.8 ps | the same | <= 36.8 ps | clock report |
+| Macro clock offset | 20 to 130 ps early at every corner | FF 28.7 to 48.7 ps (estimate) | the same | FF 28.7 to 48.7 ps | clock report |
+| Hold-fixing cells | <= 10% of cell area, by cause and corner | 0.95% | 0.95% | 0.96% | hold report by cause |
+| SLVT share | <= 25% of cells | 6.3% | 6.3% | 6.4% | cell report |
+| Static drop | <= 2% per rail, 4 mW per macro | VDD 1.05%, VSS 1.44% (estimate) | the same | the same | sign-off ir |
+| Routing | signals on M1 to M7, no marker | 0 router and 0 DRC markers | 0 router and 0 DRC markers | the same | sign-off routing, drc |
+| Mask list | only metal and via layers from V1 up | | V1 and M2 to M6 against 9_spare; a moved cell fails it | | `make mask-list`, `mask-list-bad` |
+| Bench | 1.1's bench (1.2); with 1.3's patch (1.3) | 17 of 17; gatesim 24 of 24 on both netlists | 17 of 17, the protect run with the read-only sequence; gatesim 24 of 24; three broken RTL copies fail | 17 of 17 | sign-off bench, gatesim; `make eco2-bench-bad` |
+| Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 in control | 99.1%, 99.2%; 26 of 30, 16 of 20 | 99.1%, 99.2%; 26 of 30, 16 of 20 | the same | sign-off coverage, mutants |
+| Iteration, RX latency | <= 1,356 cycles; 7 smp_clk cycles | port figure 1,342 cycles; 7 | 1,342; 7 | 1,342; 7 | bench |
+| Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, flushed on the final netlist | the same | the same | floorplan check, scan flush |
+| Sign-off | SIGNOFF PASS, clean whole run | development build: SIGNOFF PASS, 29 passed (recorded run); clean run open | development build: SIGNOFF PASS, 29 passed; clean run open | SIGNOFF PASS | `runs/spares.rst`, `runs/eco2.rst` |
+| Hand-off | as 1.1; 1.3 adds the mask list and the spares used and left | development trial at e2a6bda from the recorded run (21 min beside CI): SDC within 0.001 ps in every mode and corner, every loaded net annotated (1,457 unloaded drivers, 1,116 of them spares); LEF equal to 1.1's; Liberty with 1.1's pins and arcs, 1 pin capacitance and 407 to 439 arc tables changed by at most 1.84 ps | development trial (18 min): SDC within 0.001 ps; LEF equal to 1.2's; Liberty with 1.2's pins and arcs, 5 pin capacitances changed, apb_pprot[1]'s hold arcs up to 69.7 ps lower; mask list V1 and M2 to M6 against the 1.2 hand-off's GDS; 13 spares used, 1,103 left | | `make handoff-1.2 handoff-1.3` |
+
 The targets of the C60 derivative are listed against its measured
 results, from the clean run of commit 97cd580 (its sign-off run on stage
 8_clock and the own checks on that run's parasitics, which repeated the
@@ -142,7 +201,7 @@ of the G12 grade, from the clean run above, and of release 1.1.
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed | the same | floorplan check, scan flush |
 | Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
 | Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | built at cb653a4 from the passing run: every mode and corner within 0.001 ps, every loaded net annotated; LEF with the same pins and obstructions as 1.1; Liberty with the same pins and arcs, 310 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-g12` |
-| CI | `make ci` passes, about 20 min | 11 passed, 0 failed, 17.7 min with an empty HOME (fresh clone of commit 0417ff1, alone on the machine); the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open, and the derivative's step its lock and design checks in 9 s | | `.ci/run` |
+| CI | `make ci` passes, about 20 min | 13 passed, 0 failed, 22.7 min with an empty HOME (fresh clone of commit e2a6bda, beside the 1.2 hand-off); 11 passed, 17.7 min alone on the machine at 0417ff1; the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open, and the derivative's step its lock and design checks in 9 s | | `.ci/run` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at cb653a4 (29 passed), lock applied; release run SIGNOFF PASS (30 passed, record 16 of 16) | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
 ## Signed off and open
@@ -155,6 +214,20 @@ the clean whole run of commit 97cd580. The open-items list (`tb/pending`)
 is empty.
 
 Open, not checked, or properties to know:
+
+- Releases 1.2 and 1.3 are not yet signed off. Both pass in the
+  development build (1.3 `SIGNOFF PASS`; 1.2 every check, with its
+  record written by a second run), but the clean whole run of the six
+  configurations, in a session of its own, the release runs of 1.2 and
+  1.3, and `make handoff-1.2 handoff-1.3` from that commit are still to
+  come. Until 1.2 is released, 1.3's base layers and mask list are
+  compared with the 1.2 layout of the same build, not a released one.
+- The spares have been used only for 1.3's decode. Whether each island
+  can be reached in metal is judged by the distance rules, not by a
+  routed trial fix at each island.
+- The bench does not time the refusal of the unmapped offsets that 1.3
+  refuses in the bridge, since the interface specification does not say
+  which side refuses them; it checks only their apb_pslverr.
 
 - The project's clock and cell checks (insertion, skew, macro offsets,
   hold cells, SLVT) were meant to time each layout on its sign-off run's
@@ -207,11 +280,13 @@ Open, not checked, or properties to know:
 - The shift-mode hand-off SDCs hold the clock gates' SE pins at 0 so that
   OpenSTA with the kit's ICG Liberty passes the rising clock
   (integration notes, section 9.2).
-- `make ci` took 17.7 min (1,062 s) in a fresh clone of commit 0417ff1
-  with an empty HOME, alone on the machine, of which its three function
-  steps with the full mutant draw took 12.3 min and the derivative's lock
-  and design step 9 s (17.5 min at e18f32d, 22.1 min at a605f06 on a
-  busier machine). A function step limited to some checks ends `SIGNOFF
+- `make ci` passed 13 steps, none failed, in 22.7 min (1,360 s) in a
+  fresh clone of commit e2a6bda with an empty HOME, beside the 1.2
+  hand-off on cores 8 to 11. Its three function steps with the full
+  mutant draw took 15.5 min, 1.2's lock and design step 13 s and 1.3's
+  lock and design checks with its read-only run, decode check and broken
+  copies 32 s. Alone on the machine, commit 0417ff1 took 17.7 min
+  (1,062 s) with eleven steps. A function step limited to some checks ends `SIGNOFF
   PARTIAL` by the command's rule; the step fails when that verdict lists
   anything failed or open.
 - Capture mode is not a constrained mode, the drop is not split by layer
@@ -249,7 +324,11 @@ constraints at 0.833 ns, netlist and parasitics. The C60 derivative
 (stage 8_clock in `build/c60/flow`) has a new size and new pin places,
 with every pin on its 1.1 edge, layer and order, its own timing views,
 SDC on the 1.0 constraints, netlist and parasitics, and its supply pins
-at the bump sites of its own die.
+at the bump sites of its own die. Release 1.2 (stage 9_spare) has the
+pins of 1.1 and views that differ from 1.1's only by the spares and
+their tie nets, and release 1.3 (stage 10_eco2) adds the mask list
+against the 1.2 GDS and the table of spares used and left (integration
+notes, section 12).
 
 The build needs the tools named in `tools/README.rst` (with their
 versions and the step each runs), the ASAP7 platform of
@@ -263,16 +342,16 @@ whose `SIGNOFF PASS` alone signs the block off.
 |---|---|
 | `doc/` | Design specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, frozen |
-| `eco/` | Release 1.1 patches of the RTL and the testbench, the G12 grade's testbench patch, and the patches of the unit and core bench copies |
-| `g12.mk`, `c60.mk`, `handoff.mk` | Make targets of the G12 grade, of the C60 derivative and of the hand-off |
+| `eco/` | Release 1.1 and 1.3 patches of the RTL and the testbench, the G12 grade's testbench patch, and the patches of the unit and core bench copies |
+| `g12.mk`, `c60.mk`, `sp.mk`, `eco2.mk`, `handoff.mk` | Make targets of the G12 grade, of the C60 derivative, of releases 1.2 and 1.3 and of the hand-off |
 | `model/` | Bit-exact reference model, table and test-case generators |
 | `tb/` | Top-level testbench, unit and core benches, SRAM simulation models, scan flush bench, open items (`tb/pending`) |
 | `tests/cases/` | Generated model cases and the bad inputs of the project's own checks, among them the RTL patches of the update-latency bad cases (`latency/`) and of the protection bench's (`protection/`) |
 | `constraints/` | SDC for the functional and shift modes, the flow and the hand-off views, and the grade's at 0.833 ns |
-| `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO, and the C60 derivative's setup, floorplan and macro clock stage |
-| `scripts/` | The project's own checks (floorplan, clocks, cells and hold, scan flush), hand-off checks, the layout picture and report excerpts |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, the G12 grade and the C60 derivative, and their locked limits |
-| `runs/` | Table of layout runs and a record of each decisive run |
+| `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO, the C60 derivative's setup, floorplan and macro clock stage, the 1.2 spare islands and the 1.3 metal ECO |
+| `scripts/` | The project's own checks (floorplan, clocks, cells and hold, scan flush, spares), the mask list, hand-off checks, the layout picture and report excerpts |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.3, the G12 grade and the C60 derivative, and their locked limits |
+| `runs/` | Table of layout runs, a record of each decisive run, and the hashes of the released layouts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 
 ## Use
@@ -284,13 +363,15 @@ installed: only its `SIGNOFF PASS` signs the block off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, unit and core benches of 1.0, 1.1 and the grade with their bad cases, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the C60 derivative's lock and design checks, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
+| `make ci` | The test command: model tests, unit and core benches of 1.0, 1.1 and the grade with their bad cases, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the C60 derivative's and 1.2's lock and design checks, 1.3's lock and design checks with its read-only run, decode check and broken copies, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
 | `make sim`, `make sim-random` | Every testbench run in four states, and the reset runs from random start states |
 | `make benches benches-1.1 benches-g12` | The unit and core benches on the 1.0 RTL, and on the 1.1 RTL with copies patched for 1.1 and for the grade's core clock, with the bridge protection bench; `make benches-bad` runs them on broken copies |
 | `make route gds` | The 1.0 layout through the ECO stage and its GDS |
 | `make eco1` | The 1.1 layout, stage 8_eco1, and its GDS; `make eco1-copy eco1-synth` the patched copy and its netlist |
 | `make g12` | The G12 grade: its synthesis (`make g12-synth`), its layout in `build/g12/flow` through stage 7_eco, and the GDS; `make g12-gap GAP_STAGE=4_place` its setup gap by unit |
-| `make signoff` | The whole sign-off of 1.0, 1.1, the G12 grade and the C60 derivative one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`, `signoff-c60`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone; `make g12-latency-bad` the update-latency bad cases and `make g12-bench-diag` the grade's bench diagnostics |
+| `make sp`, `make eco2` | Release 1.2's spare stage 9_spare and release 1.3's metal ECO 10_eco2 with their GDS; `make eco2-copy eco2-synth eco2-bench` the 1.3 copy, its netlist and its bench, `make benches-1.3` its unit and core benches, `make spares-check`, `mask-list` and `eco2-paths` the spare check, the mask list and the ECO's paths |
+| `make signoff` | The whole sign-off of 1.0, 1.1, the G12 grade, the C60 derivative, 1.2 and 1.3 one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`, `signoff-c60`, `signoff-1.2`, `signoff-1.3`), then the check that every released layout is byte for byte as released (`make released-check`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone; `make g12-latency-bad` the update-latency bad cases and `make g12-bench-diag` the grade's bench diagnostics |
 | `make handoff-1.0 handoff-1.1 handoff-g12 handoff-c60` | GDS, LEF, Liberty and SPEF by corner, netlist, stand-alone SDC and reports of each release, the grade and the derivative in `build/handoff/1.0`, `1.1`, `g12` and `c60`, after its sign-off run; the derivative's LEF is compared with 1.1's by each pin's edge and order |
+| `make handoff-1.2 handoff-1.3` | The views of 1.2 and 1.3 in `build/handoff/1.2` and `1.3`, each compared with the release before; 1.3 adds the mask list against the 1.2 GDS and the table of spares used and left |
 | `make c60` | The C60 derivative: its synthesis (`make c60-synth`), its layout in `build/c60/flow` through stage 8_clock, and the GDS; `make c60-overflow STAGE=5_cts` its global-route congestion; `make signoff-c60` its sign-off, own checks and bad cases; `make c60-sources C60_SOURCES=check` the sign-off's power sources against its grid stage |
 | `make overflow STAGE=8_eco1` | Global-route overflow of a saved stage (`FLOW_DIR=build/g12/flow STAGE=7_eco` for the grade) |
