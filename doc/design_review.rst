@@ -368,8 +368,9 @@ The covering runs gave the results in the following table, from the
 development build: the spare stage and the sign-off runs of 9_spare
 (commits 958d15e and 03a1e34) and 10_eco2 (commit 4ee5fdf), and the
 own checks on their parasitics (``runs/spares.rst``, ``runs/eco2.rst``).
-The clean whole run and the release runs, which complete M1 and M4, are
-still to come.
+M1 and M4 are covered in part by the clean whole run of commit 9268fd4
+(``runs/signoff_sp_eco2.rst``); the release runs of 1.2 and 1.3 and
+their hand-offs, which complete both, are still to come.
 
 =====  ==========================================================================
 ID     Result
@@ -377,9 +378,11 @@ ID     Result
 M1     ``runs/released_defs.sha256`` lists the final DEFs of 1.0, 1.1, the
        grade and the derivative, and ``make released-check``, the last step
        of ``make signoff``, passed on them and failed a list with one hash
-       changed. 1.2's hash joins the list at its release run. The 1.3
-       hand-off's mask list reads the 1.2 GDS of the 1.2 hand-off. Not yet
-       covered: the clean whole run and the release runs.
+       changed, in the development build and again in the clean whole run
+       of commit 9268fd4, where 1.2 and 1.3 were built on them in the same
+       run. 1.2's hash (f03e270e...) joins the list at its release run. The
+       1.3 hand-off's mask list reads the 1.2 GDS of the 1.2 hand-off. Not
+       yet covered: the release runs and their hand-offs.
 M2     The spares are gates only. The floorplan check on 9_spare passed its
        scan rule (10,967 scan flip-flops on scan_en, 8 chains of 1,370 to
        1,371), and the spare check's gate rule passed and failed a copy with
@@ -389,9 +392,12 @@ M3     Ten core_clk groups, each with six SLVT gates, hold every core_clk
        20.69 um of a spare; the spares take 1.35% of the standard-cell area.
        The check fails a copy without the island nearest the core's centre
        (a control flip-flop then 10.32 um from a group).
-M4     In the development build the sign-off of 9_spare took 3,129 s and
-       that of 10_eco2 3,081 s. The durations of the whole run and of the
-       release session are not yet known.
+M4     The clean whole run of commit 9268fd4 began the session and ran
+       alone on the machine: six configurations in 23,285 s (6 h 28 min 5 s), of which
+       the sign-off runs took 3,507 s (1.0), 3,209 s (1.1), 3,180 s (the
+       grade), 3,536 s (the derivative), 3,423 s (1.2) and 3,701 s
+       (1.3). The session of the release runs and hand-offs is still to
+       come, so its duration is not yet known.
 M5     The APB group holds 48 gates. The decode, with the unmapped words
        among and above the read-only ones refused too, took 13 of them
        (five NOR2, three NOR3, two INV, a NAND3, an OAI21 and a NAND2), and

@@ -163,8 +163,9 @@ with the same slack to 0.1 ps but apb_clk's setup (3,508.0 ps there).
 5 Not checked
 =============
 
-The sign-off ran on the development build, not on a clean checkout; the
-clean whole run of the six configurations and the release runs of 1.2
+The sign-off above ran on the development build. The clean whole run of
+commit 9268fd4 signed 10_eco2 off again on the same bytes with the
+record unchanged (``runs/signoff_sp_eco2.rst``); the release runs of 1.2
 and 1.3 are still to come, and with them the comparison with the
 released 1.2 GDS. The decode's timing at the SoC's APB inputs was timed
 only in the block. The bench does not time the refusal of the unmapped

@@ -75,6 +75,8 @@ spares             1.2 spare stage, 45 islands      +21.8     0.0      +13.0    
 spares             whole sign-off of 9_spare        +28.1     0.0      +9.8      n/a       0, 0          9,076
 eco2               1.3 metal ECO, 13 spares         +21.8     0.0      +13.0     n/a       0             n/a
 eco2               whole sign-off of 10_eco2        +28.1     0.0      +9.8      n/a       0, 0          9,076
+signoff_sp_eco2    clean run, 9_spare recorded      +28.1     0.0      +9.8      n/a       0, 0          9,076
+signoff_sp_eco2    clean run, 10_eco2 recorded      +28.1     0.0      +9.8      n/a       0, 0          9,076
 =================  ===============================  ========  =======  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
@@ -117,4 +119,7 @@ own three-corner session on its own extraction, and their sign-off rows
 the sign-off runs of 9_spare and 10_eco2. No global route was run, since
 only the tie nets and the ECO's nets were routed. Their records are
 ``runs/spares_trial.rst``, ``runs/spares.rst`` and ``runs/eco2.rst``.
+The signoff_sp_eco2 rows are the clean whole run of commit 9268fd4, on
+the same bytes as the development build; their record is
+``runs/signoff_sp_eco2.rst``.
 

@@ -133,9 +133,10 @@ commit 97cd580, with the same slack to 0.1 ps but apb_clk's setup
 4 Not checked
 =============
 
-Both runs were in the development build. The clean whole run of the six
-configurations and 1.2's release run, which sets the released DEF hash,
-are still to come. The spares have not been used in a fix other than
+Both runs were in the development build. The clean whole run of commit
+9268fd4 signed 9_spare off again on the same bytes with the record
+unchanged (``runs/signoff_sp_eco2.rst``); 1.2's release run, which sets
+the released DEF hash, is still to come. The spares have not been used in a fix other than
 release 1.3's, so whether each island can be reached in metal is judged
 only by the distance rules and the 1.1 congestion. The macro views are
 typical only, so drop and power remain estimates.

@@ -12,29 +12,33 @@ clocks (core_clk 1.0625 GHz, or 1.2 GHz in the G12 grade, smp_clk
 
 ![Final layout of thirsk_sic: macro columns by name, registers coloured by unit](doc/layout.png)
 
-**Releases 1.2 and 1.3, passing in the development build, not yet
-signed off from a clean checkout.** Release 1.2 (`thirsk_sic_sp`, stage
-9_spare) is release 1.1 with 45 islands of spare gates in the free sites
-of its layout: 1,116 gates and 45 tie cells, 120.47 um2, 1.35% of the
-standard-cell area, every flip-flop within 20.69 um of a spare and every
-core_clk control flip-flop within 6.05 um of a group with SLVT gates
-(design specification, section 18; `runs/spares.rst`). Release 1.3
-(`thirsk_sic_eco2`, stage 10_eco2) is the first metal revision on it: a
-write to a read-only register completes with apb_pslverr and no effect,
-and ID reads 0x53494303 (interface specification, section 4.4). It uses
-13 spares of the APB group and moves read-data bit 0 around the 1.1 ID
-gate, in wires and vias only, with no cell added, moved, resized or
-removed; only V1 and M2 to M6 differ from 1.2 (design specification,
-section 19; `runs/eco2.rst`). In the development build, 1.3's recorded
-sign-off run at commit 4ee5fdf gave `SIGNOFF PASS` (29 passed), and so
-did 1.2's recorded run at 03a1e34 (29 passed), after a first run at
-958d15e had passed every check but the record, which has no row for a
-configuration until it is recorded. The project's own checks passed
-on both, each bad case failing. Still open for both: the clean whole run
-of the six configurations, alone in a session of its own, and then the
-release runs of 1.2 and 1.3 with `make handoff-1.2 handoff-1.3` from the
-same commit; 1.2's final DEF joins the byte-for-byte list
-(`runs/released_defs.sha256`) from its release on.
+**Releases 1.2 and 1.3, signed off in the clean whole run of commit
+9268fd4; their release runs and hand-offs are still to come.** Release
+1.2 (`thirsk_sic_sp`, stage 9_spare) is release 1.1 with 45 islands of
+spare gates in the free sites of its layout: 1,116 gates and 45 tie
+cells, 120.47 um2, 1.35% of the standard-cell area, every flip-flop
+within 20.69 um of a spare and every core_clk control flip-flop within
+6.05 um of a group with SLVT gates (design specification, section 18;
+`runs/spares.rst`). Release 1.3 (`thirsk_sic_eco2`, stage 10_eco2) is
+the first metal revision on it: a write to a read-only register
+completes with apb_pslverr and no effect, and ID reads 0x53494303
+(interface specification, section 4.4). It uses 13 spares of the APB
+group and moves read-data bit 0 around the 1.1 ID gate, in wires and
+vias only, with no cell added, moved, resized or removed; only V1 and M2
+to M6 differ from 1.2 (design specification, section 19;
+`runs/eco2.rst`). Commit 9268fd4 was checked out afresh beside the
+locked files into an empty build folder, with nothing else on the
+machine, where `make signoff RECORD=1` built and signed off 1.0, 1.1,
+the grade, the derivative, 1.2 and 1.3 one after another in
+6 h 28 min 5 s: `SIGNOFF PASS` for all six (29 passed each, 28 for 1.0),
+with the lock check applied, every own check passing and every bad
+case failing, the record unchanged, the six layouts byte for byte as in
+the development build and the four released DEFs as released
+(`make released-check`; `runs/signoff_sp_eco2.rst`). Still open for
+both: the release runs (`--release`) of 1.2 and 1.3 and `make
+handoff-1.2 handoff-1.3` from the same commit, in a session of their
+own; 1.2's final DEF (f03e270e...) joins the byte-for-byte list
+(`runs/released_defs.sha256`) at its release run.
 
 ![Release 1.2: the spare islands (yellow rings) on the 1.1 layout](doc/sp_layout.png)
 
@@ -110,8 +114,10 @@ are estimates.
 The targets of releases 1.2 and 1.3 are listed against their measured
 results in the development build: the sign-off runs of 9_spare (commit
 958d15e, and with `--record` at 03a1e34) and of 10_eco2 (commit 4ee5fdf,
-recorded), and the own checks on those runs' parasitics. Release 1.1's
-figures come from the clean run of commit 97cd580.
+recorded), and the own checks on those runs' parasitics. The clean whole
+run of commit 9268fd4 repeated both layouts byte for byte and both
+records unchanged (`runs/signoff_sp_eco2.rst`). Release 1.1's figures
+come from the clean run of commit 97cd580.
 
 | Target | Specification | Release 1.2 | Release 1.3 | Release 1.1 | Source |
 |---|---|---|---|---|---|
@@ -137,7 +143,7 @@ figures come from the clean run of commit 97cd580.
 | Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 in control | 99.1%, 99.2%; 26 of 30, 16 of 20 | 99.1%, 99.2%; 26 of 30, 16 of 20 | the same | sign-off coverage, mutants |
 | Iteration, RX latency | <= 1,356 cycles; 7 smp_clk cycles | port figure 1,342 cycles; 7 | 1,342; 7 | 1,342; 7 | bench |
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, flushed on the final netlist | the same | the same | floorplan check, scan flush |
-| Sign-off | SIGNOFF PASS, clean whole run | development build: SIGNOFF PASS, 29 passed (recorded run); clean run open | development build: SIGNOFF PASS, 29 passed; clean run open | SIGNOFF PASS | `runs/spares.rst`, `runs/eco2.rst` |
+| Sign-off | SIGNOFF PASS, clean whole run | SIGNOFF PASS, 29 passed, in the clean whole run of 9268fd4 with the lock applied (3,423 s); release run open | SIGNOFF PASS, 29 passed, in the same run (3,701 s); release run open | SIGNOFF PASS | `runs/signoff_sp_eco2.rst`, `runs/spares.rst`, `runs/eco2.rst` |
 | Hand-off | as 1.1; 1.3 adds the mask list and the spares used and left | development trial at e2a6bda from the recorded run (21 min beside CI): SDC within 0.001 ps in every mode and corner, every loaded net annotated (1,457 unloaded drivers, 1,116 of them spares); LEF equal to 1.1's; Liberty with 1.1's pins and arcs, 1 pin capacitance and 407 to 439 arc tables changed by at most 1.84 ps | development trial (18 min): SDC within 0.001 ps; LEF equal to 1.2's; Liberty with 1.2's pins and arcs, 5 pin capacitances changed, apb_pprot[1]'s hold arcs up to 69.7 ps lower; mask list V1 and M2 to M6 against the 1.2 hand-off's GDS; 13 spares used, 1,103 left | | `make handoff-1.2 handoff-1.3` |
 
 The targets of the C60 derivative are listed against its measured
@@ -210,18 +216,19 @@ Signed off: releases 1.0 and 1.1, the G12 grade and the C60 derivative,
 everything that the sign-off command judges for each (function, logic,
 the frozen layout, timing in both modes at every corner, layout, drop,
 power, the goals), and the project's own checks on all four layouts, in
-the clean whole run of commit 97cd580. The open-items list (`tb/pending`)
+the clean whole run of commit 97cd580, and again in the clean whole run
+of commit 9268fd4, where releases 1.2 and 1.3 passed too (their release
+runs are still to come). The open-items list (`tb/pending`)
 is empty.
 
 Open, not checked, or properties to know:
 
-- Releases 1.2 and 1.3 are not yet signed off. Both pass in the
-  development build (1.3 `SIGNOFF PASS`; 1.2 every check, with its
-  record written by a second run), but the clean whole run of the six
-  configurations, in a session of its own, the release runs of 1.2 and
-  1.3, and `make handoff-1.2 handoff-1.3` from that commit are still to
-  come. Until 1.2 is released, 1.3's base layers and mask list are
-  compared with the 1.2 layout of the same build, not a released one.
+- Releases 1.2 and 1.3 passed the clean whole run of commit 9268fd4
+  (`SIGNOFF PASS` each), but their release runs (`--release`) and
+  `make handoff-1.2 handoff-1.3` from that commit are still to come, in
+  a session of their own. Until 1.2 is released, 1.3's base layers and
+  mask list are compared with the 1.2 layout of the same build, not a
+  released one.
 - The spares have been used only for 1.3's decode. Whether each island
   can be reached in metal is judged by the distance rules, not by a
   routed trial fix at each island.
