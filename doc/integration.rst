@@ -239,7 +239,7 @@ The resets may be asserted and released in any order, because every
 crossing absorbs a reset in either order (design specification, section
 5.3). Software must not access the block until four core_clk and three
 apb_clk cycles (about 28 ns) after core_rst_n rises, because an earlier
-access completes with apb_pslverr (interface specification, section
+access may complete with apb_pslverr (interface specification, section
 7.2). In scan shift
 the three resets are held high.
 

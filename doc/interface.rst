@@ -51,7 +51,7 @@ txref_iq           in     32     west   smp_clk   TX reference sample, same form
 txref_valid        in     1      west   smp_clk   TX reference sample valid
 slot_sync          in     1      west   smp_clk   Slot boundary, one cycle high
 tap_code           out    120    west   smp_clk   RF tap codes, tap t in bits 15t+14 to 15t
-tap_strobe         out    1      west   smp_clk   Tap codes changed, one cycle high
+tap_strobe         out    1      west   smp_clk   Tap codes applied, one cycle high
 canc_iq            out    32     east   smp_clk   Cancelled RX sample, same format as rx_iq
 canc_valid         out    1      east   smp_clk   Cancelled sample valid
 apb_paddr          in     12     south  apb_clk   APB4 address (byte address)
@@ -196,9 +196,9 @@ phase has no effect, whatever apb_penable does. apb_pstrb and apb_pwdata
 are ignored during a read.
 
 While the APB domain is in reset, apb_pready is low, so no transfer
-completes. While the core domain is in reset (as seen from the APB
-domain), every access completes with apb_pslverr high and no effect, and a
-read returns zero.
+completes. An access whose access phase begins in a core reset completes
+with apb_pslverr high and no effect, and a read returns zero. Section 7.2
+gives the window of a core reset and the accesses at its edges.
 
 Register writes honour apb_pstrb byte by byte. Writes to the bank window
 must have all four strobes set.
@@ -217,7 +217,8 @@ the following cases.
 - A write to the bank window whose BANK_SEL is a capture bank, or whose
   apb_pstrb is not 1111.
 - An access to the bank window with BANK_SEL above 12.
-- Any access while the core domain is in reset.
+- Any access whose access phase begins inside the window of a core reset
+  and before core_rst_n rises (section 7.2).
 - From release 1.1, any write with apb_pprot[1] high (section 4.3).
 - From release 1.3, any write to a read-only register (section 4.4).
 
@@ -337,7 +338,8 @@ Bits   Field         Function
 4      MEASURED      A valid measurement is held
 5      NORMALIZED    The held measurement has been normalized
 6      CAPTURING     A capture has been requested and has not returned
-7      SMP_RESET     The sample domain is in reset, as seen from the core
+7      SMP_RESET     The sample domain's reset (section 7.1), three core_clk
+                     cycles late
 =====  ============  ===========================================================
 
 5.3 ERROR
@@ -388,7 +390,9 @@ SOLVE_CFG    7:0    ITERATIONS       Full iterations per solve (0 to 255)
 SOLVE_CFG    11:8   HOLD_ITERATIONS  Final iterations with the RF codes held (0 to 15)
 SOLVE_CFG    16     AUTO_APPLY       Apply the result when a solve ends
 MU           5:0    SHIFT_RF         Step shift of the RF weights, taps 0 to 7 (0 to 63)
-MU           13:8   SHIFT_DIG        Step shift of the digital weights, taps 8 to 13
+MU           13:8   SHIFT_DIG        Step shift of the digital weights, taps 8 to 13.
+                                     Software sets both shifts for the loaded responses
+                                     before a SOLVE (design specification, section 4.5)
 FLOOR        31:0   FLOOR            A bin with P(b) <= FLOOR is masked
 BANK_SEL     3:0    BANK             Bank in the window (table in 5.7)
 ===========  =====  ===============  ======================================================
@@ -417,7 +421,7 @@ bits 63:32 at 0x404+8w. A read returns the addressed half of the word. A
 write to the low half stores the data in a staging register, and a write
 to the high half writes the whole word, with the staged data as its low
 half. The staging register is shared by all banks and is not cleared by
-the high write.
+the high write, and a core reset clears it.
 
 =======  ==============  ===========================  ==================================
 BANK     Memory          Access                       Word w holds
@@ -439,6 +443,10 @@ and P(w) is a 32-bit signed value that is never negative.
 
 6 Engine commands
 =================
+
+The configuration registers can be written while a command runs. A
+command reads MEAS_CFG and SOLVE_CFG when it starts. CAP_SETTLE, MU or
+FLOOR written while it runs may take effect in it.
 
 6.1 MEASURE
 -----------
@@ -554,26 +562,38 @@ smp_rst_n   canc_valid is low, the TX delay line clears, and canc_iq is zero fro
             strobe, and an update with the reset codes is made pending (section 3.2). A
             capture in progress is aborted. The core fails a pending capture with
             ERROR.CAP_FAIL and fails a running measurement with ERROR.MEAS_FAIL.
+            Inputs sampled at an smp_clk edge in reset, the fourth after smp_rst_n rises
+            included, are ignored. slot_sync has no effect there, and those RX samples
+            leave on canc_iq as zero with canc_valid low.
 core_rst_n  The engine, weights, registers and flags return to their reset values, and
             MEASURED clears. The sample side keeps its active coefficients and tap codes,
             drops a pending update and aborts a capture in progress. APB accesses complete
             with apb_pslverr while the core is in reset.
 apb_rst_n   The APB slave returns to idle with apb_pready low. A core access in flight
-            completes in the core, and its acknowledge is discarded.
+            completes in the core, and its acknowledge is discarded. apb_rst_n must
+            reset the APB master too, so that no transfer is held across it.
 ==========  ================================================================================
 
 7.2 Accesses around resets
 --------------------------
 
-The first APB transfer after any reset ends, including one whose setup
+The first APB transfer after an APB reset ends, including one whose setup
 phase is in the first cycle after apb_rst_n rises, completes normally,
-with apb_pslverr as the register map gives, once the core domain has left
-reset as seen from the APB domain, which is at most three apb_clk cycles
-after it leaves reset. A transfer whose access phase lies inside a core-domain reset as seen
-from the APB domain (from two core_clk and three apb_clk cycles after
-core_rst_n falls until it rises) completes with apb_pslverr high. Whether a write whose access phase overlaps an
-APB-domain reset takes effect in the core is free; no other access is
-affected by it.
+with apb_pslverr as the register map gives, unless the core domain is in
+reset. Whether a write whose access phase overlaps an APB-domain reset
+takes effect in the core is free; no other access is affected by it.
+
+A core reset is seen from the APB domain in a window from two core_clk and
+three apb_clk cycles after core_rst_n falls to four core_clk and three
+apb_clk cycles after it rises. A transfer whose access phase begins inside
+the window and before core_rst_n rises completes with apb_pslverr high in
+the second cycle of its access phase. One whose access phase begins
+between the rise and the end of the window either completes with
+apb_pslverr and no effect or completes normally, and one that begins after
+the window completes normally. An access in flight when core_rst_n falls,
+or whose access phase begins between the fall and the window, completes
+normally or with apb_pslverr. A write may have taken effect either way (a
+register is then reset, a memory keeps it).
 
 8 Requests that meet
 ====================
@@ -628,7 +648,9 @@ ITER_CYCLES                             5.1      core_clk cycles of an iteration
 Core reset acting in the core domain    7.1      core_clk 3 after core_rst_n falls   --                    --
                                                  to core_clk 4 after it rises
 Core reset as seen from the APB domain  7.2      from 2 core_clk and 3 apb_clk       --                    --
-                                                 cycles after core_rst_n falls
+                                                 cycles after core_rst_n falls to
+                                                 4 core_clk and 3 apb_clk cycles
+                                                 after it rises
 Minimum reset length                    7.1      --                                  64                    64
 ======================================  =======  ==================================  ====================  ====================
 

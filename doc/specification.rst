@@ -267,8 +267,17 @@ gives.
 
 The products and sums have the following bounds: each component of f·H
 is below 2^31, so S(b) < 2^35, and g(k) < 2^38, which fits the 40-bit
-accumulators. With weight state at 2^23 and g at 2^30 for unit values, a
-shift s gives a step of 2^(7-s). The reset shift of 12 is a step of 1/32.
+accumulators.
+
+The weight state is at 2^23 and g at 2^30 for unit values, and g(k) sums
+over the bins. With responses of unit magnitude over N unmasked bins, an
+update with shift s therefore removes N·2^(7-s)·d from a weight error d.
+The fit converges only while 2^(7-s) times the largest eigenvalue of the
+matrix M(k, l) = sum over unmasked b of conj(H(k, b))·H(l, b), in units of
+2^30, is below 2. The digital taps of section 4.4 have magnitude 32767 in
+all 128 bins, which gives a step of 2^(14-s)·d, so they need a shift of at
+least 14. At the reset shift of 12 their step is 4·d and the solve
+diverges.
 
 4.6 Quantization and rebuild
 ----------------------------
