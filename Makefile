@@ -379,6 +379,7 @@ include g12.mk
 include c60.mk
 include sp.mk
 include eco2.mk
+include cdc.mk
 
 # ------------------------------------------------------------------
 # Unit and core benches

@@ -236,7 +236,8 @@ reset from at most two edges of its clock after its pin falls until four
 edges after it rises.
 
 The resets may be asserted and released in any order, because every
-crossing absorbs a reset in either order (design specification, section
+crossing absorbs a reset in either order and no reset changes a word
+that the other domain can still take (design specification, section
 5.3). Software must not access the block until four core_clk and three
 apb_clk cycles (about 28 ns) after core_rst_n rises, because an earlier
 access may complete with apb_pslverr (interface specification, section

@@ -548,9 +548,11 @@ Each domain has its own active-low reset. A reset is asserted
 asynchronously at the pin and acts synchronously inside its domain:
 registers take their reset values at every edge of the domain's clock
 from the third after the pin falls to the fourth after it rises, the
-first edge after a pin change counted as the first. The memories keep
-their contents through every reset. Every reset must be held
-low for at least 64 ns with all three clocks running. The effects of a
+first edge after a pin change counted as the first. SOL_CODE and SOL_COEF
+take theirs from the tenth core_clk edge after core_rst_n falls (design
+specification, section 5.3). The memories keep their contents through
+every reset. Every reset must be held low for at least 64 ns with all
+three clocks running. The effects of a
 reset of one domain alone are listed in the following table.
 
 ==========  ================================================================================
@@ -616,8 +618,9 @@ Two updates before a slot_sync             The second replaces the first
 slot_sync during a capture                 Ignored by the capture
 Sample-domain reset during a capture       Capture aborted, CAP_FAIL and MEAS_FAIL
 Core-domain reset during a capture         Capture aborted on the sample side, no record
-Resets in any phase of a handshake         No transfer is taken twice and none is taken from a
-                                           reset-flipped toggle (design specification, 5.4)
+Resets in any phase of a handshake         No transfer is taken twice, none is taken from a
+                                           reset-flipped toggle, and a transfer is taken whole
+                                           or not at all (design specification, section 5.3)
 =========================================  ====================================================
 
 9 Core clock of the G12 grade

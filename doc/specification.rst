@@ -388,19 +388,40 @@ acknowledge or a capture-done word, for as long as the capture is pending
 for a capture request, and for 64 core_clk cycles for an update. The
 receiver synchronizes the toggle, and in the cycle in which the
 synchronized toggle differs from its own copy it updates the copy and
-takes the word if, and only if, its valid bit is set.
+takes the word if, and only if, its valid bit is set. A reset of the
+sender does not shorten the hold (section 5.3).
 
 5.3 Resets and handshakes
 -------------------------
 
-A reset clears the sender's toggle and the valid bit of its word on the
-same edge. A toggle flipped by a reset therefore arrives with an invalid
-word, and the receiver takes nothing, in whichever order it sees the
-toggle and the reset status. While the receiver is in reset, or while it
-sees the sender's reset status asserted, its copy follows the synchronized
-toggle and it takes no word. A receiver that is not waiting for a word
-(an APB bridge with no access outstanding) lets its copy follow the
-synchronized toggle too. The outcomes are as follows.
+No reset changes a word, its valid bit or its toggle while the receiver
+can still take the word. The receiver takes nothing while it is in
+reset or sees the sender's reset status asserted, and it sees that status
+up to one crossing delay and two of its own cycles late: 5.1 ns in the
+sample domain and 25 ns in the APB domain. Each word, with its valid bit
+and toggle, is therefore cleared as the following table gives.
+
+===============  ==========================================  ==========================================
+Word             Cleared by                                  Receiver at that time
+===============  ==========================================  ==========================================
+APB request      APB reset                                   Has taken the word, within 5 ns of the
+                                                             toggle and before the next apb_clk edge
+Acknowledge      APB-domain reset status, in core_clk        In reset
+Capture request  Core reset, from its eighth cycle on        Sees the core reset status, 7.5 ns after
+                                                             the reset at the earliest
+Update           Core reset, from its eighth cycle on        As for a capture request
+Capture done     Core-domain reset status, in smp_clk        In reset
+===============  ==========================================  ==========================================
+
+Every core reset reaches the late-cleared words, because a reset lasts
+at least 64 ns. The toggle and the valid bit are cleared on the same
+edge, so a toggle flipped by a reset arrives with an invalid word and the
+receiver takes nothing, in whichever order it sees the toggle and the
+reset status. While the receiver is in reset, or while it sees the
+sender's reset status asserted, its copy follows the synchronized toggle
+and it takes no word. A receiver that is not waiting for a word (an APB
+bridge with no access outstanding) lets its copy follow the synchronized
+toggle too. The outcomes are as follows.
 
 - An APB reset during an access: the core completes the access, and its
   acknowledge arrives while the APB domain is still in reset and is
@@ -408,11 +429,13 @@ synchronized toggle too. The outcomes are as follows.
 - An APB reset after a write: the toggle flip has an invalid word, so the
   write is not repeated.
 - A core reset: the sample side aborts a capture, drops a pending update
-  and keeps its active values. It never applies an update from a
-  reset-flipped toggle. The APB bridge completes accesses with an error.
+  and keeps its active values. An update sent before the reset is
+  applied whole or not at all, and never from a reset-flipped toggle. A
+  read whose acknowledge is in flight completes with the register's value
+  or with an error, and later accesses complete with an error.
 - A sample-domain reset: the core fails a pending capture and a running
-  measurement. A capture-done toggle flipped by the reset is never taken as
-  a finished capture.
+  measurement. The capture-done word and toggle keep their values, so no
+  finished capture is announced by the reset.
 
 6 Memories
 ==========

@@ -8,7 +8,11 @@
 set flow_corners {SS TT FF}
 source [file join [file dirname [info script]] setup.tcl]
 set ::clock_tree_built 1
-load_stage 8_eco1
+
+# Start and saved stage; a layout other than release 1.2's names its own
+set spare_start [expr {[info exists ::env(SPARE_START)] ? $::env(SPARE_START) : "8_eco1"}]
+set spare_stage [expr {[info exists ::env(SPARE_STAGE)] ? $::env(SPARE_STAGE) : "9_spare"}]
+load_stage $spare_start
 run_hook spares_pre
 
 set block [ord::get_db_block]
@@ -245,7 +249,7 @@ foreach inst [$block getInsts] {
         $inst setPlacementStatus LOCKED
     }
 }
-spare_note "$start_cells cells of 8_eco1 besides fill, each locked"
+spare_note "$start_cells cells of $spare_start besides fill, each locked"
 
 proc master {name} {
     set found [$::db findMaster $name]
@@ -316,7 +320,7 @@ proc marker_nets {report} {
     lmap {all name} [regexp -all -inline {net:(\S+)} $text] {set name}
 }
 
-set report $out_dir/9_spare.drc.rpt
+set report $out_dir/$spare_stage.drc.rpt
 for {set pass 0} {$pass < 5} {incr pass} {
     detailed_route -output_drc $report -bottom_routing_layer M2 -top_routing_layer M7 -or_seed [expr {$pass + 1}]
     set left [marker_nets $report]
@@ -330,7 +334,7 @@ for {set pass 0} {$pass < 5} {incr pass} {
         }
     }
 }
-extract_routed $out_dir/9_spare.extracted.spef
+extract_routed $out_dir/$spare_stage.extracted.spef
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
@@ -343,10 +347,10 @@ foreach inst [$block getInsts] {
     }
 }
 foreach inst $spares {
-    odb::dbStringProperty_create $inst spare 9_spare
+    odb::dbStringProperty_create $inst spare $spare_stage
 }
 check_placement -verbose
 check_supplies placed
 
 run_hook spares_post
-save_stage 9_spare
+save_stage $spare_stage
