@@ -193,7 +193,7 @@ OWN_SPEF     = $$(test -s $(SIGNOFF_DIR)/parasitics/$(1).spef && echo $(SIGNOFF_
 # machine: 1.0, then 1.1 on it, then the G12 grade, whose frozen slot is
 # the 1.1 layout (g12.mk), and the C60 derivative, which keeps the pins of
 # 1.1 in its own outline (c60.mk).
-signoff: signoff-1.0 signoff-1.1 signoff-g12 signoff-c60 signoff-1.2 signoff-1.3 released-check
+signoff: signoff-1.0 signoff-1.1 signoff-g12 signoff-c60 signoff-1.2 signoff-1.3 signoff-1.4 released-check
 signoff-1.0: signoff-run own-checks own-checks-bad
 signoff-1.1: signoff-run-eco1 own-checks-eco1
 
@@ -380,6 +380,7 @@ include c60.mk
 include sp.mk
 include eco2.mk
 include cdc.mk
+include crossing.mk
 
 # ------------------------------------------------------------------
 # Unit and core benches
@@ -446,7 +447,7 @@ benches-bad: $(ECO_DESIGN)
 .PHONY: ci-flow ci-eq ci-early ci-floorplan
 # Every step runs, so that one failure does not hide the others; the last
 # line counts them.
-CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-function-c60 ci-function-sp ci-function-eco2 ci-flow ci-eq ci-early ci-floorplan ci-scan
+CI_STEPS := ci-model ci-units ci-function ci-function-eco1 ci-function-g12 ci-function-c60 ci-function-sp ci-function-eco2 ci-function-cdc ci-flow ci-eq ci-early ci-floorplan ci-scan
 ci:
 	@passed=0; failed=0; \
 	for step in $(CI_STEPS); do \

@@ -73,10 +73,11 @@ benches-1.4: $(CDC_DESIGN) $(ECO2_BENCH_PATCHES)
 # ------------------------------------------------------------------
 # The 1.0 stage scripts on the 1.4 netlist and the 1.0 constraints, into a
 # folder of its own. The floorplan takes the die and every pin from the
-# 1.3 layout, whose slot 1.4 fills, and spare islands are added as for
-# release 1.2, so that 1.4 is again a base for metal revisions.
+# 1.0 layout, which releases 1.1 to 1.3 kept, so that no ECO script of
+# theirs is needed here. Spare islands are added as for release 1.2, so
+# that 1.4 is again a base for metal revisions.
 CDC_FLOW  ?= $(CDC_DIR)/flow
-CDC_SLOT  := $(FLOW_DIR)/$(ECO2_FINAL).def
+CDC_SLOT  := $(FLOW_DIR)/7_eco.def
 CDC_ENV    = FLOW_OUT=$(abspath $(CDC_FLOW)) FLOW_NETLIST=$(abspath $(CDC_NETLIST)) \
              FLOW_CONSTRAINTS=$(DESIGN) SCAN_OUT=$(abspath $(CDC_FLOW))/scan
 CDC_FINAL := 8_spare
@@ -162,3 +163,28 @@ own-checks-bad-cdc: $(CDC_FLOW)/5_cts.odb $(CDC_FINAL_DB) $(CDC_DIR)/tb.f
 	$(MAKE) --no-print-directory spares-bad SPARES_DEF=$(CDC_FLOW)/$(CDC_FINAL).def
 	$(MAKE) --no-print-directory crossing-benches-bad
 	@echo "each own check of release 1.4 fails its bad case"
+
+# ------------------------------------------------------------------
+# Continuous integration
+# ------------------------------------------------------------------
+# The configuration against the lock and its design checks, the unit and
+# core benches on the 1.4 copy, the crossing benches and their failure on
+# the 1.3 RTL, and the top-level core reset runs
+CDC_CI_RUNS := reset_core reset_all
+
+.PHONY: ci-function-cdc
+ci-function-cdc: $(CDC_DESIGN) $(CDC_DIR)/tb.f
+	@mkdir -p $(BUILD)/signoff
+	signoff run signoff/$(DESIGN)_cdc.toml --only lock,design --out $(BUILD)/signoff/function_cdc \
+	    > $(BUILD)/signoff/function_cdc.log 2>&1; status=$$?; cat $(BUILD)/signoff/function_cdc.log; test $$status -eq 0 \
+	    && grep -q "^SIGNOFF " $(BUILD)/signoff/function_cdc.log \
+	    && ! grep -Eq "^SIGNOFF .*(failed|open): " $(BUILD)/signoff/function_cdc.log \
+	    || { echo "function_cdc: the verdict lists items failed or open"; exit 1; }
+	$(MAKE) --no-print-directory benches-1.4
+	$(MAKE) --no-print-directory crossing-benches
+	$(MAKE) --no-print-directory crossing-benches-bad
+	rm -f $(foreach run,$(CDC_CI_RUNS),$(call run_log,$(CDC_TB_DIR),$(run)))
+	$(MAKE) --no-print-directory TB_FILES=$(CDC_DIR)/tb.f TB_DIR=$(CDC_TB_DIR) \
+	    $(foreach run,$(CDC_CI_RUNS),$(call run_log,$(CDC_TB_DIR),$(run))) > $(CDC_DIR)/ci_bench.log 2>&1 \
+	    || { for run in $(CDC_CI_RUNS); do grep -m3 "ERROR\|BENCH" $(call run_log,$(CDC_TB_DIR),$$run).tmp; done; exit 1; }
+	@for run in $(CDC_CI_RUNS); do echo "pass  $$run: $$(tail -n 1 $(call run_log,$(CDC_TB_DIR),$$run))"; done

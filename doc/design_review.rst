@@ -35,8 +35,12 @@ R3     serious    No core reset status reached the sample     Both reset statuse
                   core, so a reset-flipped toggle was taken   status is asserted.
                   as a transfer.
 R4     serious    A toggle flipped by a reset could arrive    Every qualified word carries a valid bit    Sweeps in the three reset runs, each
-                  before the reset status.                    that the sender's reset clears on the       outcome seen at least once
-                                                              same edge as the toggle.
+                  before the reset status.                    that is cleared on the same edge as the     outcome seen at least once; the crossing
+                                                              toggle. No reset changes a word, its        benches (``make crossing-benches``), which
+                                                              valid bit or its toggle while the           watch every word from its toggle to the
+                                                              receiver can still take the word (design    receiver's take and skew the bits of the
+                                                              specification, section 5.3).                acknowledge and update words, and fail
+                                                                                                          the 1.3 RTL
 R5     serious    The static drop failed with a checkerboard  A 50 um grid for each rail, eight bumps     Grid analysis at placement, then the
                   of bumps and point feeds.                   each, feed over the 16 um landings,         sign-off drop check
                                                               M8/M9 near maximum width.

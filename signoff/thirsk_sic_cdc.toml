@@ -18,12 +18,13 @@ gds   = "build/cdc/flow/$stage.gds"
 # ------------------------------------------------------------------
 # Drop-in
 # ------------------------------------------------------------------
-# Release 1.4 takes the slot of release 1.3: the same die, core, pins and
-# pin order. Cells, macros, trees and spares are laid out anew.
+# Release 1.4 takes the slot of releases 1.0 to 1.3: the same die, core,
+# pins and pin order as the 1.0 layout, which the later releases kept.
+# Cells, macros, trees and spares are laid out anew.
 [frozen]
-start  = "build/flow/10_eco2.def"
+start  = "build/flow/7_eco.def"
 keep   = ["ports", "pins", "pin_order", "outline"]
-reason = "release 1.4 is a drop-in for the slot and routing of release 1.3"
+reason = "release 1.4 is a drop-in for the slot and routing of releases 1.0 to 1.3"
 
 # ------------------------------------------------------------------
 # Modes
