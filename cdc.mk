@@ -77,10 +77,10 @@ benches-1.4: $(CDC_DESIGN) $(ECO2_BENCH_PATCHES)
 # theirs is needed here. Spare islands are added as for release 1.2, so
 # that 1.4 is again a base for metal revisions.
 CDC_FLOW  ?= $(CDC_DIR)/flow
-CDC_SLOT  := $(FLOW_DIR)/7_eco.def
+CDC_SLOT  := $(BUILD)/flow/7_eco.def
 CDC_ENV    = FLOW_OUT=$(abspath $(CDC_FLOW)) FLOW_NETLIST=$(abspath $(CDC_NETLIST)) \
              FLOW_CONSTRAINTS=$(DESIGN) SCAN_OUT=$(abspath $(CDC_FLOW))/scan
-CDC_FINAL := 8_spare
+CDC_FINAL := 9_spare
 
 .PHONY: cdc-place cdc-cts cdc-route cdc
 cdc-place: $(CDC_FLOW)/4_place.odb
@@ -102,14 +102,23 @@ $(CDC_FLOW)/4_place.odb: $(CDC_FLOW)/4_stitch.odb flow/place.tcl
 $(CDC_FLOW)/5_cts.odb: $(CDC_FLOW)/4_place.odb flow/cts.tcl
 $(CDC_FLOW)/6_final.odb: $(CDC_FLOW)/5_cts.odb flow/route.tcl
 $(CDC_FLOW)/7_eco.odb: $(CDC_FLOW)/6_final.odb flow/eco.tcl
+$(CDC_FLOW)/8_clock.odb: $(CDC_FLOW)/7_eco.odb flow/c60_clock_eco.tcl
+
+# Stage to script, as for the grade. The first 1.4 layout brought the
+# write clock of u_cap_tx0 only 18.1 ps before its flip-flops at FF,
+# under the 20 ps window, as the derivative's first layout did with three
+# pins; 8_clock runs the derivative's stage that moves such a macro clock
+# feed one tree level up.
+CDC_SCRIPT_8_clock := c60_clock_eco
+cdc_script = flow/$(or $(CDC_SCRIPT_$(1)),$(G12_SCRIPT_$(1)),$(word 2,$(subst _, ,$(1)))).tcl
 
 $(CDC_FLOW)/%.odb:
-	$(CDC_ENV) $(LAYOUT_RUN) $(call g12_script,$*) > $(CDC_FLOW)/$*.log 2>&1 \
+	$(CDC_ENV) $(LAYOUT_RUN) $(call cdc_script,$*) > $(CDC_FLOW)/$*.log 2>&1 \
 	    || { grep -i error $(CDC_FLOW)/$*.log | tail -5; exit 1; }
 
-# Spare islands on the timing-repaired layout
-$(CDC_FLOW)/$(CDC_FINAL).odb: $(CDC_FLOW)/7_eco.odb flow/spares.tcl
-	SPARE_START=7_eco SPARE_STAGE=$(CDC_FINAL) $(CDC_ENV) $(LAYOUT_RUN) flow/spares.tcl > $(CDC_FLOW)/$(CDC_FINAL).log 2>&1 \
+# Spare islands on the layout with its macro clocks in their window
+$(CDC_FLOW)/$(CDC_FINAL).odb: $(CDC_FLOW)/8_clock.odb flow/spares.tcl
+	SPARE_START=8_clock SPARE_STAGE=$(CDC_FINAL) $(CDC_ENV) $(LAYOUT_RUN) flow/spares.tcl > $(CDC_FLOW)/$(CDC_FINAL).log 2>&1 \
 	    || { grep -i "error\|^spares:" $(CDC_FLOW)/$(CDC_FINAL).log | tail -8; exit 1; }
 	@grep "^spares: \(island\|grid\|[0-9]\)\|^worst" $(CDC_FLOW)/$(CDC_FINAL).log
 
@@ -188,3 +197,23 @@ ci-function-cdc: $(CDC_DESIGN) $(CDC_DIR)/tb.f
 	    $(foreach run,$(CDC_CI_RUNS),$(call run_log,$(CDC_TB_DIR),$(run))) > $(CDC_DIR)/ci_bench.log 2>&1 \
 	    || { for run in $(CDC_CI_RUNS); do grep -m3 "ERROR\|BENCH" $(call run_log,$(CDC_TB_DIR),$$run).tmp; done; exit 1; }
 	@for run in $(CDC_CI_RUNS); do echo "pass  $$run: $$(tail -n 1 $(call run_log,$(CDC_TB_DIR),$$run))"; done
+
+# The 1.4 layout, drawn as the 1.0 picture is
+doc/cdc_layout.png: $(CDC_FINAL_DB) scripts/layout_picture.py
+	$${PYTHON_EXE:-python3} scripts/layout_picture.py $(CDC_FLOW)/$(CDC_FINAL).def $@ $(PICTURE_LEFS)
+
+# ------------------------------------------------------------------
+# Hand-off
+# ------------------------------------------------------------------
+# The 1.4 views from its own flow folder and sign-off run, compared with
+# those of 1.3 (COMPARE_OLD, by default the 1.3 hand-off of this build).
+# The abstract must keep 1.3's pins; its obstructions are listed.
+CDC_HANDOFF_DIR  ?= $(HANDOFF_ROOT)/1.4
+CDC_COMPARE_DIR  ?= $(HANDOFF_ROOT)/1.3
+
+.PHONY: handoff-1.4
+handoff-1.4:
+	$(MAKE) --no-print-directory handoff RELEASE=1.4 RELEASE_STAGE=$(CDC_FINAL) FLOW_DIR=$(CDC_FLOW) \
+	    SIGNOFF_OUT=$(CDC_SIGNOFF_DIR) HANDOFF_DIR=$(CDC_HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-compare COMPARE_OLD=$(CDC_COMPARE_DIR) COMPARE_NEW=$(CDC_HANDOFF_DIR) \
+	    COMPARE_OBSTRUCTIONS=listed

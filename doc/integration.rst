@@ -33,8 +33,10 @@ derivative is release 1.1 laid out anew in a smaller outline (design
 specification, section 17), and section 11 gives what changes for it.
 Releases 1.2 and 1.3 are the 1.1 layout with spare cells, and the
 first metal revision on them, and section 12 gives what changes for
-each. The measured figures of sections 3 to 9 are those of releases 1.0
-and 1.1, not of the grade or the derivative.
+each. Release 1.4 is release 1.3 with a mend of the crossings' reset
+behaviour, laid out anew in the same slot, and section 13 gives what
+changes for it. The measured figures of sections 3 to 9 are those of
+releases 1.0 and 1.1, not of the grade, the derivative or 1.4.
 
 The figures in these notes come from the runs in the following table.
 Each table names its run.
@@ -943,7 +945,36 @@ Mask list                              n/a                          V1, M2 to M6
 Spares used and left                   none used, 1,116 left        13 used, 1,103 left
 =====================================  ===========================  ===========================
 
-13 Not checked
+13 Release 1.4
+==============
+
+Release 1.4 (stage 9_spare in ``build/cdc/flow``) has the function, ID
+and register map of release 1.3. It changes only what a reset does to a
+transfer between domains that is under way (design specification,
+section 5.3):
+
+- A read whose acknowledge is crossing when core_rst_n falls completes
+  with the register's value or with apb_pslverr, never with other data.
+- An update sent before a core reset is applied whole or not at all.
+- SOL_CODE and SOL_COEF take their reset values at the tenth core_clk
+  edge after core_rst_n falls, which no access can see (interface
+  specification, section 7.1).
+
+Releases 1.0 to 1.3, the G12 grade and the C60 derivative keep the
+earlier behaviour, in which such a read could return wrong data with
+apb_pslverr low and such an update could reach tap_code and the FIR as a
+mixture of new and reset values. Software that runs on them and resets
+the core domain alone should read a register again after the reset, and
+send the solution again with APPLY.
+
+Release 1.4 is laid out anew in the slot of 1.0 to 1.3: the same die,
+pins, pin order and supply, and new cells, trees and spare islands. Its
+views replace the 1.3 views one for one, with new timing views and every
+mask new. ``make handoff-1.4`` writes them into ``build/handoff/1.4`` from
+the sign-off run of stage 9_spare and compares the abstract and timing
+views with the 1.3 hand-off (``CDC_COMPARE_DIR``).
+
+14 Not checked
 ==============
 
 The following points were not checked for this hand-off.

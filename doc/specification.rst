@@ -1559,3 +1559,46 @@ Once 1.2 is released, its final DEF is held byte for byte with the
 other released layouts, with its hash in the release record, so that a
 change to a shared input that would move a spare cell is caught before
 1.3 is compared with it.
+
+20 Release 1.4
+==============
+
+Release 1.4 is release 1.3 with the crossings mended: no reset changes a
+word, its valid bit or its toggle while the receiver can still take the
+word (section 5.3). Its function, ID and register map are those of 1.3.
+The RTL is the 1.3 RTL with a third patch, and the bench is 1.3's. It is
+laid out anew by the 1.0 stage scripts in the slot of releases 1.0 to
+1.3, with spare islands as in 1.2, and signed off as thirsk_sic_cdc under
+the locked limits.
+
+20.1 Reset of the crossing words
+--------------------------------
+
+The words whose receiver is in reset while they are cleared take the
+receiver's reset status, synchronized into the sender's domain: the
+acknowledge word the APB domain's, the capture-done word the core
+domain's. The capture request and update words cannot wait for the
+sample domain's reset, because the update word is SOL_CODE and SOL_COEF,
+which a core reset must return to their reset values. A separate copy of
+the 241 bits would add 87.8 um2 of scan flip-flops, more than the 82 um2
+left in the utilization window. These two words therefore take the core
+reset late: sic_core asserts word_reset once the core reset has been
+asserted for seven cycles, so the words change 7.5 ns after the reset at
+the earliest. The sample side sees the core reset status after at most
+0.941 ns and two smp_clk cycles, 5.1 ns, and takes nothing after that.
+Every core reset reaches word_reset, because it lasts at least 64 ns.
+
+20.2 Layout and sign-off
+------------------------
+
+The floorplan takes the die and every pin from the 1.0 layout (7_eco),
+which 1.1 to 1.3 kept, so the 1.4 layout needs none of their ECO
+scripts. On the new layout's 7_eco the write clock of u_cap_tx0 came
+18.1 ps before its flip-flops at FF, under the 20 ps window, so stage
+8_clock runs the derivative's macro clock stage (section 17.6), which
+moves the feed of each macro clock pin less than 25 ps early one tree
+level up. The spare stage runs on 8_clock and is saved as 9_spare. The
+[frozen] table keeps ports, pins, pin order and outline against the 1.0
+layout. The targets are those of release 1.3 (section 19), and
+the crossing benches are added to the project's own checks: they must
+pass on the 1.4 RTL and fail on the 1.3 RTL.

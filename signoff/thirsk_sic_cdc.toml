@@ -8,7 +8,7 @@ design  = "build/cdc/design.json"
 # The 1.4 RTL (three patches on 1.0's) and the 1.3 bench, its netlist from
 # the 1.0 synthesis script, and its own layout with spare islands
 [vars]
-stage = "8_spare"
+stage = "9_spare"
 
 [files]
 synth = "build/cdc/synth/thirsk_sic.v"
