@@ -927,9 +927,10 @@ adds the mask list against the 1.2 GDS of ``build/handoff/1.2`` and the
 table of spares used and left (``thirsk_sic_spares.rpt``). The 1.2
 hand-off must therefore be built first, from the released 1.2 layout.
 
-Both hand-offs were tried in the development build at commit e2a6bda,
-from the recorded sign-off runs, and their figures are listed in the
-following table. The release hand-offs follow the release runs.
+Both hand-offs were built at commit 9268fd4 from the release runs of
+1.2 and 1.3, in a fresh checkout, and their figures, the same as those of
+the earlier trial in the development build, are listed in the following
+table.
 
 =====================================  ===========================  ===========================
 Figure                                 Release 1.2                  Release 1.3

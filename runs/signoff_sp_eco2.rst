@@ -144,12 +144,73 @@ flush's, the spare check's (an island removed: a control flip-flop
 a cut GDS), the ECO path report's, and the 1.3 bench's three broken
 copies (ITER_DONE accepted, FLOOR refused, the 1.1 ID).
 
-5 Not checked
+5 Release runs and hand-offs
+============================
+
+The release runs followed in a later session, on a new machine. Commit
+9268fd4 was cloned afresh beside the locked files (``LOCK PASS``, 0 of
+48 locked files missing or changed), into a new, empty build folder.
+``make eco2`` there laid out 1.0 to 1.3 from synthesis in about 3.5 min, and the
+DEFs of 7_eco, 8_eco1, 9_spare and 10_eco2 came out byte for byte as
+listed in section 2. The sign-off runs then went one after another on the
+same checkout, each hand-off beside the next run on cores 8 to 11. The
+1.0 and 1.1 runs are there because the 1.2 hand-off compares its views
+with 1.1's and the 1.1 hand-off with 1.0's, and a hand-off needs a
+passing run of its own stage.
+
+=======================================  =========  ============  ====================================
+Step                                     Time       Verdict       Notes
+=======================================  =========  ============  ====================================
+``make signoff-run`` (1.0)               1,901 s    SIGNOFF PASS  29 passed, record 16 of 16
+``make signoff-run-eco1`` (1.1)          1,946 s    SIGNOFF PASS  30 passed, record 16 of 16
+``make signoff-run-sp RELEASE=1``        2,333 s    SIGNOFF PASS  30 passed, record 16 of 16, goals 5
+                                                                  of 5, frozen 6 of 6
+``make signoff-run-eco2 RELEASE=1``      2,303 s    SIGNOFF PASS  30 passed, record 16 of 16, goals 7
+                                                                  of 7, frozen 6 of 6
+``make handoff-1.0``                     800 s      exit 0        0 faults, 0 targets missed
+``make handoff-1.1``                     821 s      exit 0        compared with 1.0
+``make handoff-1.2``                     883 s      exit 0        compared with 1.1
+``make handoff-1.3``                     888 s      exit 0        compared with 1.2, mask list, spares
+=======================================  =========  ============  ====================================
+
+The release runs apply the release bars, under which an open item
+fails, and compare every figure with the record; each of the 16 figures
+of 1.2 and 1.3 equalled the recorded one. Their verdict lines are the
+following.
+
+.. code-block:: text
+
+   SIGNOFF PASS thirsk_sic_sp: 30 passed; not applicable: antenna,
+     rebuilt, levels, faults
+   SIGNOFF PASS thirsk_sic_eco2: 30 passed; not applicable: antenna,
+     rebuilt, levels, faults
+
+The runs took about two thirds of the time of the whole run's in the
+earlier session (1.0 1,901 s against 3,507 s). The machine was another
+one; the cause was not looked into.
+
+The hand-offs gave the following, among others:
+
+.. code-block:: text
+
+   check_sdc: every mode and corner within 1.0 ps of sign-off, every loaded net annotated   (each)
+   compare_lef: the same pins, directions, uses, shapes and obstructions                    (1.2 on 1.1)
+   SS: 0 pins added, removed or turned, 0 arcs added or removed, 1 pin capacitances changed;
+     439 arcs kept with other tables                                                       (1.2 on 1.1)
+   compare_lef: the same pins, directions, uses, shapes and obstructions                    (1.3 on 1.2)
+   SS: 0 pins added, removed or turned, 0 arcs added or removed, 5 pin capacitances changed;
+     174 arcs kept with other tables                                                       (1.3 on 1.2)
+   MASK LIST PASS: metal and via layers differ (20/0 21/0 25/0 30/0 35/0 40/0 45/0 50/0 55/0 60/0)
+   ok ties   13 spare gates used, 1103 left, notes 0                                       (1.3)
+
+The final DEFs of 1.2 and 1.3 joined the list of released layouts
+(``runs/released_defs.sha256``) with their full hashes, so that
+``make released-check`` now reads six DEFs.
+
+6 Not checked
 =============
 
-The release runs of 1.2 and 1.3 and their hand-offs from this checkout
-follow in a session of their own; until then 1.2's final DEF is not on
-the list of released layouts. The macro timing, the macro clock window,
-the power and the drop rest on the macros' typical views and are
-estimates. The clean run repeats the working build's layouts; it judges
-no other floorplan or spare plan.
+The macro timing, the macro clock window, the power and the drop rest on
+the macros' typical views and are estimates. The clean run repeats the
+working build's layouts; it judges no other floorplan or spare plan. The
+hand-off views have not been used in a timing run of an SoC.
