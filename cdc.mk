@@ -150,7 +150,12 @@ CDC_OWN_DIR     := $(BUILD)/signoff_own_cdc
 CDC_FINAL_DB    := $(CDC_FLOW)/$(CDC_FINAL).odb
 CDC_OWN_ARGS     = FLOW_DIR=$(CDC_FLOW) FINAL=$(CDC_FINAL) SCAN_DIR=$(CDC_FLOW)/scan \
                    SIGNOFF_DIR=$(CDC_SIGNOFF_DIR) OWN_DIR=$(CDC_OWN_DIR) OWN_BAD=$(BUILD)/tests/own_bad_cdc \
-                   TB_FILES=$(CDC_DIR)/tb.f TB_DIR=$(CDC_DIR)/tb_run
+                   TB_FILES=$(CDC_DIR)/tb.f TB_DIR=$(CDC_DIR)/tb_run $(CDC_STAGE_NAMES)
+
+# Release 1.2's rules build $(FLOW_DIR)/9_spare from 8_eco1. In a sub-make
+# on the 1.4 folder their stages are renamed, so that they cannot claim
+# 1.4's own 9_spare.
+CDC_STAGE_NAMES := SP_FINAL=release_1.2_final ECO2_FINAL=release_1.3_final
 
 .PHONY: signoff-1.4 signoff-run-cdc own-checks-cdc own-checks-bad-cdc
 signoff-1.4: signoff-run-cdc own-checks-cdc own-checks-bad-cdc
@@ -168,7 +173,7 @@ own-checks-bad-cdc: $(CDC_FLOW)/5_cts.odb $(CDC_FINAL_DB) $(CDC_DIR)/tb.f
 	FLOOR_SLOT_DEF=$(abspath $(CDC_SLOT)) $(CDC_ENV) $(MAKE) --no-print-directory own-layout-bad four-state-bad \
 	    $(CDC_OWN_ARGS) BAD_START=$(CDC_FLOW)/5_cts.odb XCHECK_BAD=$(BUILD)/tests/xcheck_bad_cdc
 	FLOOR_SLOT_DEF=$(abspath $(CDC_SLOT)) $(CDC_ENV) $(MAKE) --no-print-directory floorplan-bad \
-	    FLOW_DIR=$(CDC_FLOW) BAD_START=$(CDC_FINAL_DB) FLOORPLAN_BAD=$(BUILD)/tests/floorplan_bad_cdc
+	    FLOW_DIR=$(CDC_FLOW) BAD_START=$(CDC_FINAL_DB) FLOORPLAN_BAD=$(BUILD)/tests/floorplan_bad_cdc $(CDC_STAGE_NAMES)
 	$(MAKE) --no-print-directory spares-bad SPARES_DEF=$(CDC_FLOW)/$(CDC_FINAL).def
 	$(MAKE) --no-print-directory crossing-benches-bad
 	@echo "each own check of release 1.4 fails its bad case"

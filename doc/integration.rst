@@ -973,7 +973,12 @@ pins, pin order and supply, and new cells, trees and spare islands. Its
 views replace the 1.3 views one for one, with new timing views and every
 mask new. ``make handoff-1.4`` writes them into ``build/handoff/1.4`` from
 the sign-off run of stage 9_spare and compares the abstract and timing
-views with the 1.3 hand-off (``CDC_COMPARE_DIR``).
+views with the 1.3 hand-off (``CDC_COMPARE_DIR``). Tried in the
+development build against the 1.3 release hand-off, it gave every mode
+and corner of the stand-alone SDC within 0.001 ps of sign-off, an
+abstract with the same pins, shapes and obstructions as 1.3's, and
+timing views with 1.3's pins and arcs, 290 to 291 pin capacitances and
+461 arc tables changed.
 
 14 Not checked
 ==============

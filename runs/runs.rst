@@ -77,6 +77,13 @@ eco2               1.3 metal ECO, 13 spares         +21.8     0.0      +13.0    
 eco2               whole sign-off of 10_eco2        +28.1     0.0      +9.8      n/a       0, 0          9,076
 signoff_sp_eco2    clean run, 9_spare recorded      +28.1     0.0      +9.8      n/a       0, 0          9,076
 signoff_sp_eco2    clean run, 10_eco2 recorded      +28.1     0.0      +9.8      n/a       0, 0          9,076
+signoff_sp_eco2    release run, 9_spare             +28.1     0.0      +9.8      n/a       0, 0          9,076
+signoff_sp_eco2    release run, 10_eco2             +28.1     0.0      +9.8      n/a       0, 0          9,076
+cdc                1.4 route, new netlist           +35.6     n/a      +10.5     n/a       0             n/a
+cdc                1.4 spares on 7_eco (8_spare)    +36.0     n/a      +2.9      n/a       0             n/a
+cdc                whole sign-off of 8_spare        +47.9     0.0      +2.6      n/a       0, 0          9,147
+cdc                macro clock stage, 9_spare       +36.0     n/a      +2.9      n/a       0             n/a
+cdc                whole sign-off of 9_spare        +47.9     0.0      +2.6      n/a       0, 0          9,147
 =================  ===============================  ========  =======  ========  ========  ============  ===========
 
 The placement and tree rows are at two lanes, and the rest at three. The
@@ -120,6 +127,12 @@ the sign-off runs of 9_spare and 10_eco2. No global route was run, since
 only the tie nets and the ECO's nets were routed. Their records are
 ``runs/spares_trial.rst``, ``runs/spares.rst`` and ``runs/eco2.rst``.
 The signoff_sp_eco2 rows are the clean whole run of commit 9268fd4, on
-the same bytes as the development build; their record is
+the same bytes as the development build, and the release runs of the
+same commit in a fresh checkout; their record is
 ``runs/signoff_sp_eco2.rst``.
+
+The cdc rows are release 1.4, laid out anew in ``build/cdc``. Its stage
+rows are the worst slack of each stage's own session on its own
+extraction, and its sign-off rows the sign-off runs (``--record``). No
+global route overflow was read. Their record is ``runs/cdc.rst``.
 

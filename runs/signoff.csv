@@ -27,6 +27,20 @@ thirsk_sic_c60,setup_slack_ns,0.036561
 thirsk_sic_c60,synth_cells,51993
 thirsk_sic_c60,timed_endpoints,46313
 thirsk_sic_c60,wire_length_um,415198
+thirsk_sic_cdc,bench_iteration_cycles,1342
+thirsk_sic_cdc,cell_area_um2,9147.43
+thirsk_sic_cdc,core_area_um2,24748.7
+thirsk_sic_cdc,die_area_um2,26209
+thirsk_sic_cdc,excepted_endpoints,2876
+thirsk_sic_cdc,exceptions,25
+thirsk_sic_cdc,hold_slack_ns,0.002634
+thirsk_sic_cdc,max_delays_ns,20.9757
+thirsk_sic_cdc,period_ns,0.941176
+thirsk_sic_cdc,power_mw,114.437
+thirsk_sic_cdc,setup_slack_ns,0.04789
+thirsk_sic_cdc,synth_cells,51469
+thirsk_sic_cdc,timed_endpoints,46341
+thirsk_sic_cdc,wire_length_um,414801
 thirsk_sic_eco1,bench_iteration_cycles,1342
 thirsk_sic_eco1,cell_area_um2,8955.9
 thirsk_sic_eco1,core_area_um2,24748.7

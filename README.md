@@ -12,33 +12,70 @@ clocks (core_clk 1.0625 GHz, or 1.2 GHz in the G12 grade, smp_clk
 
 ![Final layout of thirsk_sic: macro columns by name, registers coloured by unit](doc/layout.png)
 
-**Releases 1.2 and 1.3, signed off in the clean whole run of commit
-9268fd4; their release runs and hand-offs are still to come.** Release
-1.2 (`thirsk_sic_sp`, stage 9_spare) is release 1.1 with 45 islands of
-spare gates in the free sites of its layout: 1,116 gates and 45 tie
-cells, 120.47 um2, 1.35% of the standard-cell area, every flip-flop
-within 20.69 um of a spare and every core_clk control flip-flop within
-6.05 um of a group with SLVT gates (design specification, section 18;
-`runs/spares.rst`). Release 1.3 (`thirsk_sic_eco2`, stage 10_eco2) is
-the first metal revision on it: a write to a read-only register
-completes with apb_pslverr and no effect, and ID reads 0x53494303
-(interface specification, section 4.4). It uses 13 spares of the APB
-group and moves read-data bit 0 around the 1.1 ID gate, in wires and
-vias only, with no cell added, moved, resized or removed; only V1 and M2
-to M6 differ from 1.2 (design specification, section 19;
-`runs/eco2.rst`). Commit 9268fd4 was checked out afresh beside the
-locked files into an empty build folder, with nothing else on the
-machine, where `make signoff RECORD=1` built and signed off 1.0, 1.1,
-the grade, the derivative, 1.2 and 1.3 one after another in
-6 h 28 min 5 s: `SIGNOFF PASS` for all six (29 passed each, 28 for 1.0),
-with the lock check applied, every own check passing and every bad
-case failing, the record unchanged, the six layouts byte for byte as in
-the development build and the four released DEFs as released
-(`make released-check`; `runs/signoff_sp_eco2.rst`). Still open for
-both: the release runs (`--release`) of 1.2 and 1.3 and `make
-handoff-1.2 handoff-1.3` from the same commit, in a session of their
-own; 1.2's final DEF (f03e270e...) joins the byte-for-byte list
-(`runs/released_defs.sha256`) at its release run.
+**Release 1.4 (`thirsk_sic_cdc`, stage 9_spare), signed off in the
+development build; its clean whole run, release run and hand-off from a
+clean checkout are still to come** (`runs/cdc.rst`). Release 1.4 mends a
+fault of every earlier layout in the clock-domain crossings: a reset
+cleared a crossing word while the other domain could still take it, and
+the bits of a word reach the other domain up to 0.9 ns apart, so a core
+reset in the last nanosecond before the take could complete an APB read
+with apb_pslverr low and wrong data, or apply a mixture of solved and
+reset codes to tap_code and the FIR. In 1.4 no reset changes a word, its
+valid bit or its toggle while the receiver can still take it (design
+specification, sections 5.3 and 20). The function is otherwise release
+1.3's, ID 0x53494303 included: the RTL is the 1.3 RTL with a third patch
+(`eco/rtl_cdc.patch`) and the bench is 1.3's. It is laid out anew by the
+1.0 stage scripts in the slot of 1.0 to 1.3, with the derivative's macro
+clock stage and spare islands as in 1.2 (`cdc.mk`), and needs none of
+the ECO scripts of 1.1 to 1.3. Its recorded sign-off run of stage 9_spare at commit b02bc5e gave
+`SIGNOFF PASS`, 29 passed (2,182 s): setup +47.9 ps at SS and hold
++2.6 ps at FF, both modes at every corner, and the project's own checks
+on its parasitics met every target. Three unit benches sweep
+resets over every crossing with each word watched from its toggle to the
+receiver's take; they pass on 1.4 and fail on the 1.3 RTL (144 wrong
+reads, 66 mixed updates; `make crossing-benches crossing-benches-bad`).
+
+![Release 1.4: macro columns by name, registers coloured by unit](doc/cdc_layout.png)
+
+**Releases 1.0, 1.1, 1.2 and 1.3, the G12 grade and the C60 derivative
+carry the crossing fault.** All six have been handed off, and none is
+changed; integration notes section 13 says what software on them should
+do after a reset of the core domain alone. Their ECO scripts
+(`flow/eco1.tcl`, `flow/eco2.tcl`, and `flow/spares.tcl` on 8_eco1) stay
+in the tree for them; they run in `make signoff` and in each release's
+own targets, outside `make` and CI, and were last run from a clean
+checkout at commit 9268fd4.
+
+**Releases 1.2 and 1.3, released at commit 9268fd4**
+(`runs/signoff_sp_eco2.rst`). Release 1.2 (`thirsk_sic_sp`, stage
+9_spare) is release 1.1 with 45 islands of spare gates in the free sites
+of its layout: 1,116 gates and 45 tie cells, 120.47 um2, 1.35% of the
+standard-cell area, every flip-flop within 20.69 um of a spare and every
+core_clk control flip-flop within 6.05 um of a group with SLVT gates
+(design specification, section 18; `runs/spares.rst`). Release 1.3
+(`thirsk_sic_eco2`, stage 10_eco2) is the first metal revision on it: a
+write to a read-only register completes with apb_pslverr and no effect,
+and ID reads 0x53494303 (interface specification, section 4.4). It uses
+13 spares of the APB group and moves read-data bit 0 around the 1.1 ID
+gate, in wires and vias only, with no cell added, moved, resized or
+removed; only V1 and M2 to M6 differ from 1.2 (design specification,
+section 19; `runs/eco2.rst`). Commit 9268fd4 was checked out afresh
+beside the locked files into an empty build folder, where `make signoff
+RECORD=1` built and signed off 1.0, 1.1, the grade, the derivative, 1.2
+and 1.3 one after another in 6 h 28 min 5 s: `SIGNOFF PASS` for all six,
+with the lock check applied, every own check passing and every bad case
+failing, and the record unchanged. On a new machine the same commit was
+checked out afresh again, into an empty build folder (`LOCK PASS`); its
+layouts came out byte for byte the same, and there the release runs
+(`--release`) gave `SIGNOFF PASS`, 30 passed, record 16 of 16, for 1.2
+(2,333 s) and for 1.3 (2,303 s). `make handoff-1.0 handoff-1.1
+handoff-1.2 handoff-1.3` then built the views from the passing runs (1.0
+and 1.1 from runs of their own in the same checkout, `SIGNOFF PASS`):
+every mode and corner of each stand-alone SDC within 1 ps of sign-off,
+1.2's abstract equal to 1.1's and 1.3's to 1.2's, and the 1.3 mask list
+V1 and M2 to M6 against the 1.2 hand-off's GDS. The final DEFs of 1.2
+(f03e270e...) and 1.3 (e6cae122...) have joined the byte-for-byte list
+(`runs/released_defs.sha256`).
 
 ![Release 1.2: the spare islands (yellow rings) on the 1.1 layout](doc/sp_layout.png)
 
@@ -111,6 +148,35 @@ are estimates.
 
 ## Targets and results
 
+The targets of release 1.4 are listed against its measured results in
+the development build, from its recorded sign-off run of stage 9_spare
+at commit b02bc5e and the own checks on that run's parasitics, and
+against release 1.3's from its release run at commit 9268fd4.
+
+| Target | Specification | Release 1.4 | Release 1.3 | Source |
+|---|---|---|---|---|
+| Function | 1.3's, and no reset changes a crossing word while its receiver can still take it | equivalence with the 1.4 RTL proved (10,986 registers); the 1.3 bench 17 of 17, gatesim 24 of 24 | 1.3's function | sign-off equiv, bench, gatesim |
+| Crossings under resets | every read returns the register's value or apb_pslverr; an update applied whole or not at all | 0 wrong reads in 5,952 trials, 0 mixed updates in 3,198, 0 changed words in 36,834 windows | 144 wrong reads, 66 mixed updates, 6,120 changed words | `make crossing-benches crossing-benches-bad` |
+| Slot | die, pins and pin order of 1.0 to 1.3 | 4 of 4 frozen items against 7_eco | the same | sign-off frozen |
+| Starting utilization | 51.5% to 52.5% | 52.17% (8,537.09 um2 of cells as scan flip-flops) | 51.97% | floorplan check |
+| Setup, func | slack >= 0 at SS, TT, FF | +47.9 / +240.3 / +298.6 ps | +28.1 / +253.5 / +305.6 ps | sign-off slack |
+| Setup, shift | slack >= 0 | +4,413.0 / +4,527.4 / +4,587.3 ps | +4,430.9 / +4,536.2 / +4,592.9 ps | sign-off slack |
+| Hold, func and shift | slack >= 0 at SS, TT, FF | +17.2 / +12.0 / +2.6 ps | +27.8 / +12.1 / +9.8 ps | sign-off slack |
+| Insertion delay, SS | 350 ps +-10% | core_clk 351.0 ps, smp_clk 359.0 ps | 358.8 ps, 356.8 ps | clock report on the sign-off run's SPEF |
+| Skew per domain | <= 80 ps at every corner | <= 27.3 ps | <= 36.8 ps | clock report |
+| Macro clock offset | 20 to 130 ps early at every corner | FF 24.9 to 46.6 ps, SS up to 91.1 ps (estimate) | FF 28.7 to 48.7 ps | clock report |
+| Hold-fixing cells | <= 10% of cell area, by cause and corner | 1.16% (scan links 0.96%) | 0.95% | hold report by cause |
+| SLVT share | <= 25% of cells | 6.5% | 6.3% | cell report |
+| Static drop | <= 2% per rail, 4 mW per macro | VDD 1.05%, VSS 1.44% (estimate) | VDD 1.05%, VSS 1.44% | sign-off ir |
+| Power on the workload, TT | about 120 mW | 114.44 mW (estimate) | 114.39 mW | sign-off power |
+| Routing | signals on M1 to M7, no marker | 0 router and 0 DRC markers | the same | sign-off routing, drc |
+| Spares | 1% to 2% of cell area; every flip-flop within 30 um; core_clk control flip-flops within 10 um | 113.01 um2, 1.25%, 43 islands; 18.21 um; 5.94 um | 120.47 um2, 1.35%; 20.69 um; 6.05 um | spare check |
+| Scan | 8 chains within 5%, flushed | 1,371 to 1,372 flip-flops, all 8 flushed on the final netlist | 1,370 to 1,371, flushed | floorplan check, scan flush |
+| Bench, coverage, mutants | 1.3's bench; >= 90%; >= 26 of 30, >= 14 of 20 in control | 17 of 17, gatesim 24 of 24; 99.2%, 99.2%; 27 of 30, 16 of 20 | 17 of 17; 99.1%, 99.2%; 26 of 30, 16 of 20 | sign-off bench, gatesim, coverage, mutants |
+| Four-state run, unit and core benches | pass | pass; 14 of 14 | pass; 14 of 14 | own checks, `make benches-1.4` |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 29 passed, recorded at b02bc5e (2,182 s); clean whole run and release run open | release run SIGNOFF PASS, 30 passed, at 9268fd4 | `runs/cdc.rst` |
+| Hand-off | as 1.3, compared with 1.3 | trial in the development build against the 1.3 release hand-off (14 min): SDC within 0.001 ps in every mode and corner, every loaded net annotated (1,393 unloaded drivers); LEF with the same pins, shapes and obstructions as 1.3's; Liberty with 1.3's pins and arcs, 290 to 291 pin capacitances and 461 arc tables changed; from a clean checkout open | built at 9268fd4 | `make handoff-1.4` |
+
 The targets of releases 1.2 and 1.3 are listed against their measured
 results in the development build: the sign-off runs of 9_spare (commit
 958d15e, and with `--record` at 03a1e34) and of 10_eco2 (commit 4ee5fdf,
@@ -143,8 +209,8 @@ come from the clean run of commit 97cd580.
 | Coverage, mutants | >= 90%; >= 26 of 30, >= 14 of 20 in control | 99.1%, 99.2%; 26 of 30, 16 of 20 | 99.1%, 99.2%; 26 of 30, 16 of 20 | the same | sign-off coverage, mutants |
 | Iteration, RX latency | <= 1,356 cycles; 7 smp_clk cycles | port figure 1,342 cycles; 7 | 1,342; 7 | 1,342; 7 | bench |
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, flushed on the final netlist | the same | the same | floorplan check, scan flush |
-| Sign-off | SIGNOFF PASS, clean whole run | SIGNOFF PASS, 29 passed, in the clean whole run of 9268fd4 with the lock applied (3,423 s); release run open | SIGNOFF PASS, 29 passed, in the same run (3,701 s); release run open | SIGNOFF PASS | `runs/signoff_sp_eco2.rst`, `runs/spares.rst`, `runs/eco2.rst` |
-| Hand-off | as 1.1; 1.3 adds the mask list and the spares used and left | development trial at e2a6bda from the recorded run (21 min beside CI): SDC within 0.001 ps in every mode and corner, every loaded net annotated (1,457 unloaded drivers, 1,116 of them spares); LEF equal to 1.1's; Liberty with 1.1's pins and arcs, 1 pin capacitance and 407 to 439 arc tables changed by at most 1.84 ps | development trial (18 min): SDC within 0.001 ps; LEF equal to 1.2's; Liberty with 1.2's pins and arcs, 5 pin capacitances changed, apb_pprot[1]'s hold arcs up to 69.7 ps lower; mask list V1 and M2 to M6 against the 1.2 hand-off's GDS; 13 spares used, 1,103 left | | `make handoff-1.2 handoff-1.3` |
+| Sign-off | SIGNOFF PASS, clean whole run, release run | SIGNOFF PASS, 29 passed, in the clean whole run of 9268fd4 with the lock applied (3,423 s); release run of 9268fd4 in a fresh checkout SIGNOFF PASS, 30 passed, record 16 of 16 (2,333 s) | SIGNOFF PASS, 29 passed, in the same whole run (3,701 s); release run SIGNOFF PASS, 30 passed, record 16 of 16 (2,303 s) | SIGNOFF PASS | `runs/signoff_sp_eco2.rst`, `runs/spares.rst`, `runs/eco2.rst` |
+| Hand-off | as 1.1; 1.3 adds the mask list and the spares used and left | built at 9268fd4 from the release run (883 s): SDC within 0.001 ps in every mode and corner, every loaded net annotated (1,457 unloaded drivers, 1,116 of them spares); LEF equal to 1.1's; Liberty with 1.1's pins and arcs, 1 pin capacitance and 407 to 439 arc tables changed by at most 1.84 ps | built at 9268fd4 from the release run (888 s): SDC within 0.001 ps; LEF equal to 1.2's; Liberty with 1.2's pins and arcs, 5 pin capacitances changed; mask list V1 and M2 to M6 against the 1.2 hand-off's GDS; 13 spares used, 1,103 left | | `make handoff-1.2 handoff-1.3` |
 
 The targets of the C60 derivative are listed against its measured
 results, from the clean run of commit 97cd580 (its sign-off run on stage
@@ -212,23 +278,39 @@ of the G12 grade, from the clean run above, and of release 1.1.
 
 ## Signed off and open
 
-Signed off: releases 1.0 and 1.1, the G12 grade and the C60 derivative,
+Signed off: releases 1.0 to 1.3, the G12 grade and the C60 derivative,
 everything that the sign-off command judges for each (function, logic,
 the frozen layout, timing in both modes at every corner, layout, drop,
-power, the goals), and the project's own checks on all four layouts, in
-the clean whole run of commit 97cd580, and again in the clean whole run
-of commit 9268fd4, where releases 1.2 and 1.3 passed too (their release
-runs are still to come). The open-items list (`tb/pending`)
-is empty.
+power, the goals), and the project's own checks on every layout, in the
+clean whole run of commit 9268fd4, with the release runs and hand-offs
+of 1.2 and 1.3 from the same commit. Release 1.4 is signed off in the
+development build (its recorded sign-off run of stage 9_spare at commit b02bc5e, `SIGNOFF
+PASS`, and the project's own checks on that run). The open-items list (`tb/pending`) is
+empty.
 
 Open, not checked, or properties to know:
 
-- Releases 1.2 and 1.3 passed the clean whole run of commit 9268fd4
-  (`SIGNOFF PASS` each), but their release runs (`--release`) and
-  `make handoff-1.2 handoff-1.3` from that commit are still to come, in
-  a session of their own. Until 1.2 is released, 1.3's base layers and
-  mask list are compared with the 1.2 layout of the same build, not a
-  released one.
+- Release 1.4 has not yet been through a clean whole run, a release run
+  (`--release`) or a hand-off from a clean checkout. `make signoff` now
+  signs off seven configurations one after another: at this session's
+  run times (32 to 39 min each) about 5 h, at the previous session's
+  (53 to 62 min) about 7 h, longer than a session, so the next whole run
+  may have to be split by release targets.
+- Releases 1.0 to 1.3, the grade and the derivative keep the crossing
+  fault that 1.4 mends (integration notes, section 13). The grade and
+  the derivative have no mended layout.
+- Hold at FF in 1.4 is +2.6 ps, against +9.8 ps in 1.3, on a lane
+  accumulator path from the measurement unit (u_core.u_measure.cross_i
+  to u_core.g_lane[1].u_lane.acc_i), not in the mended logic. It meets
+  the limit of 0 and was not pushed further.
+- The crossing benches judge the capture request and record by the
+  monitor alone, without per-bit delays: a capture request word cleared
+  after five cycles instead of seven still passes them, while the update
+  bench fails six. The APB request path is not skewed, no sample-domain
+  reset is swept over the update, and the benches reach into the
+  modules by hierarchical names (`runs/cdc.rst`).
+- The sign-off's mutant draw placed no mutant in 1.4's new logic; the
+  hand-made ones in `runs/cdc.rst` were run outside the make files.
 - The spares have been used only for 1.3's decode. Whether each island
   can be reached in metal is judged by the distance rules, not by a
   routed trial fix at each island.
@@ -293,9 +375,11 @@ Open, not checked, or properties to know:
   mutant draw took 15.5 min, 1.2's lock and design step 13 s and 1.3's
   lock and design checks with its read-only run, decode check and broken
   copies 32 s. Alone on the machine, commit 0417ff1 took 17.7 min
-  (1,062 s) with eleven steps. A function step limited to some checks ends `SIGNOFF
-  PARTIAL` by the command's rule; the step fails when that verdict lists
-  anything failed or open.
+  (1,062 s) with eleven steps. Release 1.4's step (`ci-function-cdc`)
+  passed alone in the development build at commit 2a380a7 in about 4 min.
+  A function step limited to some checks ends `SIGNOFF PARTIAL` by
+  the command's rule; the step fails when that verdict lists anything
+  failed or open.
 - Capture mode is not a constrained mode, the drop is not split by layer
   group, and the scan chains are not re-ordered by clock leaf after the
   tree. The hand-off views have not been used in an SoC timing run.
@@ -303,8 +387,11 @@ Open, not checked, or properties to know:
 ## Releases
 
 The views that integration receives are built from a clean checkout by
-`make signoff` and `make handoff-1.0 handoff-1.1 handoff-g12 handoff-c60`,
-into `build/handoff/1.0`, `1.1`, `g12` and `c60`, and none is committed.
+`make signoff` and `make handoff-1.0 handoff-1.1 handoff-g12 handoff-c60
+handoff-1.2 handoff-1.3`, into `build/handoff/1.0`, `1.1`, `g12`, `c60`,
+`1.2` and `1.3`, and none is committed. `make handoff-1.4` writes the 1.4
+views into `build/handoff/1.4` and compares them with a 1.3 hand-off
+(integration notes, section 13).
 Integration is described in `doc/integration.rst`, the grade in its
 section 10 and the derivative in its section 11.
 
@@ -349,15 +436,15 @@ whose `SIGNOFF PASS` alone signs the block off.
 |---|---|
 | `doc/` | Design specification, interface specification, integration notes, design review |
 | `rtl/` | SystemVerilog RTL of release 1.0, one module per file, frozen |
-| `eco/` | Release 1.1 and 1.3 patches of the RTL and the testbench, the G12 grade's testbench patch, and the patches of the unit and core bench copies |
-| `g12.mk`, `c60.mk`, `sp.mk`, `eco2.mk`, `handoff.mk` | Make targets of the G12 grade, of the C60 derivative, of releases 1.2 and 1.3 and of the hand-off |
+| `eco/` | Release 1.1 and 1.3 patches of the RTL and the testbench, the release 1.4 RTL patch, the G12 grade's testbench patch, and the patches of the unit and core bench copies |
+| `g12.mk`, `c60.mk`, `sp.mk`, `eco2.mk`, `cdc.mk`, `crossing.mk`, `handoff.mk` | Make targets of the G12 grade, of the C60 derivative, of releases 1.2, 1.3 and 1.4, of the crossing benches and of the hand-off |
 | `model/` | Bit-exact reference model, table and test-case generators |
-| `tb/` | Top-level testbench, unit and core benches, SRAM simulation models, scan flush bench, open items (`tb/pending`) |
+| `tb/` | Top-level testbench, unit and core benches, the crossing benches, SRAM simulation models, scan flush bench, open items (`tb/pending`) |
 | `tests/cases/` | Generated model cases and the bad inputs of the project's own checks, among them the RTL patches of the update-latency bad cases (`latency/`) and of the protection bench's (`protection/`) |
 | `constraints/` | SDC for the functional and shift modes, the flow and the hand-off views, and the grade's at 0.833 ns |
 | `flow/` | Floorplan, power grid, placement, scan stitching, clock tree, routing, ECO, GDS, the 1.1 ECO, the C60 derivative's setup, floorplan and macro clock stage, the 1.2 spare islands and the 1.3 metal ECO |
 | `scripts/` | The project's own checks (floorplan, clocks, cells and hold, scan flush, spares), the mask list, hand-off checks, the layout picture and report excerpts |
-| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.3, the G12 grade and the C60 derivative, and their locked limits |
+| `signoff/` | Sign-off configurations of 1.0, 1.1, 1.2, 1.3, 1.4, the G12 grade and the C60 derivative, and their locked limits |
 | `runs/` | Table of layout runs, a record of each decisive run, and the hashes of the released layouts |
 | `tools/` | Everything that names the synthesis, layout, simulation and equivalence tools, with versions |
 
@@ -370,15 +457,16 @@ installed: only its `SIGNOFF PASS` signs the block off.
 
 | Command | Result |
 |---|---|
-| `make ci` | The test command: model tests, unit and core benches of 1.0, 1.1 and the grade with their bad cases, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the C60 derivative's and 1.2's lock and design checks, 1.3's lock and design checks with its read-only run, decode check and broken copies, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
+| `make ci` | The test command: model tests, unit and core benches of 1.0, 1.1 and the grade with their bad cases, sign-off of design, bench, coverage and mutants of both releases (1.1 on the patched copy) and of the G12 grade at 0.833 ns, the C60 derivative's and 1.2's lock and design checks, 1.3's lock and design checks with its read-only run, decode check and broken copies, 1.4's lock and design checks with its unit and core benches, the crossing benches on 1.4 and on the 1.3 RTL and its reset runs, the flow through placement, equivalence, the early sign-off and the floorplan and scan checks, ending in a count of passed and failed steps |
 | `make sim`, `make sim-random` | Every testbench run in four states, and the reset runs from random start states |
 | `make benches benches-1.1 benches-g12` | The unit and core benches on the 1.0 RTL, and on the 1.1 RTL with copies patched for 1.1 and for the grade's core clock, with the bridge protection bench; `make benches-bad` runs them on broken copies |
 | `make route gds` | The 1.0 layout through the ECO stage and its GDS |
 | `make eco1` | The 1.1 layout, stage 8_eco1, and its GDS; `make eco1-copy eco1-synth` the patched copy and its netlist |
 | `make g12` | The G12 grade: its synthesis (`make g12-synth`), its layout in `build/g12/flow` through stage 7_eco, and the GDS; `make g12-gap GAP_STAGE=4_place` its setup gap by unit |
 | `make sp`, `make eco2` | Release 1.2's spare stage 9_spare and release 1.3's metal ECO 10_eco2 with their GDS; `make eco2-copy eco2-synth eco2-bench` the 1.3 copy, its netlist and its bench, `make benches-1.3` its unit and core benches, `make spares-check`, `mask-list` and `eco2-paths` the spare check, the mask list and the ECO's paths |
-| `make signoff` | The whole sign-off of 1.0, 1.1, the G12 grade, the C60 derivative, 1.2 and 1.3 one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`, `signoff-c60`, `signoff-1.2`, `signoff-1.3`), then the check that every released layout is byte for byte as released (`make released-check`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone; `make g12-latency-bad` the update-latency bad cases and `make g12-bench-diag` the grade's bench diagnostics |
+| `make signoff` | The whole sign-off of 1.0, 1.1, the G12 grade, the C60 derivative, 1.2, 1.3 and 1.4 one after another (`make signoff-1.0`, `signoff-1.1`, `signoff-g12`, `signoff-c60`, `signoff-1.2`, `signoff-1.3`, `signoff-1.4`), then the check that every released layout is byte for byte as released (`make released-check`), each with its configuration and followed by the project's own checks on its layout and their bad cases; `RECORD=1` writes `runs/signoff.csv`, `RELEASE=1` applies the release bars (separate runs); `make signoff-run-eco1` or `signoff-run-g12` a sign-off alone; `make g12-latency-bad` the update-latency bad cases and `make g12-bench-diag` the grade's bench diagnostics |
 | `make handoff-1.0 handoff-1.1 handoff-g12 handoff-c60` | GDS, LEF, Liberty and SPEF by corner, netlist, stand-alone SDC and reports of each release, the grade and the derivative in `build/handoff/1.0`, `1.1`, `g12` and `c60`, after its sign-off run; the derivative's LEF is compared with 1.1's by each pin's edge and order |
 | `make handoff-1.2 handoff-1.3` | The views of 1.2 and 1.3 in `build/handoff/1.2` and `1.3`, each compared with the release before; 1.3 adds the mask list against the 1.2 GDS and the table of spares used and left |
+| `make cdc` | Release 1.4: its patched copy and netlist (`make cdc-copy cdc-synth`), its layout in `build/cdc/flow` through stage 9_spare, and the GDS; `make cdc-bench` and `benches-1.4` its top-level, unit and core benches, `make crossing-benches crossing-benches-bad` the crossing benches on 1.4 and on the 1.3 RTL, `make signoff-1.4` its sign-off, own checks and bad cases, `make handoff-1.4` its views |
 | `make c60` | The C60 derivative: its synthesis (`make c60-synth`), its layout in `build/c60/flow` through stage 8_clock, and the GDS; `make c60-overflow STAGE=5_cts` its global-route congestion; `make signoff-c60` its sign-off, own checks and bad cases; `make c60-sources C60_SOURCES=check` the sign-off's power sources against its grid stage |
 | `make overflow STAGE=8_eco1` | Global-route overflow of a saved stage (`FLOW_DIR=build/g12/flow STAGE=7_eco` for the grade) |
