@@ -27,13 +27,14 @@ specification, sections 5.3 and 20). The function is otherwise release
 (`eco/rtl_cdc.patch`) and the bench is 1.3's. It is laid out anew by the
 1.0 stage scripts in the slot of 1.0 to 1.3, with the derivative's macro
 clock stage and spare islands as in 1.2 (`cdc.mk`), and needs none of
-the ECO scripts of 1.1 to 1.3. Its recorded sign-off run of stage 9_spare at commit b02bc5e gave
-`SIGNOFF PASS`, 29 passed (2,182 s): setup +47.9 ps at SS and hold
-+2.6 ps at FF, both modes at every corner, and the project's own checks
-on its parasitics met every target. Three unit benches sweep
-resets over every crossing with each word watched from its toggle to the
-receiver's take; they pass on 1.4 and fail on the 1.3 RTL (144 wrong
-reads, 66 mixed updates; `make crossing-benches crossing-benches-bad`).
+the ECO scripts of 1.1 to 1.3. Its recorded sign-off run of stage
+9_spare at commit b02bc5e gave `SIGNOFF PASS`, 29 passed (2,182 s):
+setup +47.9 ps at SS and hold +2.6 ps at FF, both modes at every corner,
+and the project's own checks on its parasitics met every target. Three
+unit benches sweep resets over every crossing with each word watched
+from its toggle to the receiver's take; they pass on 1.4 and fail on the
+1.3 RTL (144 wrong reads, 66 mixed updates; `make crossing-benches
+crossing-benches-bad`).
 
 ![Release 1.4: macro columns by name, registers coloured by unit](doc/cdc_layout.png)
 
