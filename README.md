@@ -274,7 +274,7 @@ of the G12 grade, from the clean run above, and of release 1.1.
 | Scan | 8 chains within 5%, flushed | 1,370 to 1,371 flip-flops, all 8 flushed | the same | floorplan check, scan flush |
 | Four-state run | no output unknown after reset | passes at 0.833 ns | passes | own checks |
 | Hand-off | stand-alone SDC within 1 ps of sign-off; pins of 1.1 | built at cb653a4 from the passing run: every mode and corner within 0.001 ps, every loaded net annotated; LEF with the same pins and obstructions as 1.1; Liberty with the same pins and arcs, 310 pin capacitances and 461 arc tables changed | within 0.001 ps | `make handoff-g12` |
-| CI | `make ci` passes, about 20 min | 13 passed, 0 failed, 22.7 min with an empty HOME (fresh clone of commit e2a6bda, beside the 1.2 hand-off); 11 passed, 17.7 min alone on the machine at 0417ff1; the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open, and the derivative's step its lock and design checks in 9 s | | `.ci/run` |
+| CI | `make ci` passes, about 20 min | 14 passed, 0 failed, 18.3 min with an empty HOME (fresh clone of commit 9ae4e66, alone on the machine, with 1.4's step); 13 passed, 22.7 min at e2a6bda beside the 1.2 hand-off; 11 passed, 17.7 min alone on the machine at 0417ff1; the grade's step runs its bench, coverage and mutants at 0.833 ns with nothing failed or open, and the derivative's step its lock and design checks in 9 s | | `.ci/run` |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS at cb653a4 (29 passed), lock applied; release run SIGNOFF PASS (30 passed, record 16 of 16) | SIGNOFF PASS | `runs/signoff_g12.rst` |
 
 ## Signed off and open
@@ -376,8 +376,9 @@ Open, not checked, or properties to know:
   mutant draw took 15.5 min, 1.2's lock and design step 13 s and 1.3's
   lock and design checks with its read-only run, decode check and broken
   copies 32 s. Alone on the machine, commit 0417ff1 took 17.7 min
-  (1,062 s) with eleven steps. Release 1.4's step (`ci-function-cdc`)
-  passed alone in the development build at commit 2a380a7 in about 4 min.
+  (1,062 s) with eleven steps. A fresh clone of commit 9ae4e66, alone on
+  the machine with an empty HOME, passed 14 steps, none failed, in
+  18.3 min (1,095 s), release 1.4's step (`ci-function-cdc`) in 120 s.
   A function step limited to some checks ends `SIGNOFF PARTIAL` by
   the command's rule; the step fails when that verdict lists anything
   failed or open.
